@@ -1,0 +1,309 @@
+Crenelo-LVC specification
+=========================
+
+Crenelo-LVC checks liveness properties on an emulator's probe stream. It takes one 512-bit probe
+vector per emulated cycle, evaluates 32 predicates on it, and checks 32 tagged eventually and
+until properties in eight identical slices. It returns violation records and a stop request.
+The design is built in ASAP7 for 1.0 GHz as two levels: the hardened slice ``lvc_slice``,
+placed eight times, and the top ``lvc_top``. The interface document gives the ports,
+registers, record format and collision outcomes; this document gives the design behind them.
+
+Function
+--------
+
+The top registers the probe vector at the west edge, evaluates predicate k as
+``(field_k & mask_k) == (value_k & mask_k)`` on field k (bits ``16k+15:16k``), and broadcasts
+the vector, the 32 predicate bits and the valid bit to the eight slices. A slice holds four
+property units. A unit selects its trigger, discharge, hold and fairness predicates from the 32
+bits and takes its allocation and discharge tags (7 bits each) from configurable byte
+positions of the vector. It keeps one pending bit per tag, a tag memory that stores each
+obligation's start beat, stored fairness count and age-queue slot, and an age queue that feeds
+its watchdog. The property semantics, the steps of a beat and the records are defined in the
+interface document, section "Property semantics".
+
+Each slice returns four event flags per unit and per cycle, and report records. The top counts
+the flags with carry-shower full-adder trees (N = 32 for triggers, 32 for discharges, 64 for
+until and overdue records together) into 48-bit statistic counters, merges the eight record
+streams onto ``viol_record``, and raises ``stop_req``.
+
+Pipeline
+--------
+
+Cycles are counted from the rising edge of ``clk`` that samples the beat at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Edge
+     - Level
+     - Registered result
+   * - 1
+     - top
+     - Probe input registers at the middle of the west edge. They capture in every cycle and
+       are not clock-gated.
+   * - 2
+     - top
+     - 32 predicate bits; the vector and the valid bit delayed alongside (registers gated by
+       the registered valid).
+   * - 3
+     - top
+     - Broadcast registers that drive the spine.
+   * - 4
+     - slice
+     - Slice input registers at the west edge (gated by ``bcast_valid``).
+   * - 5
+     - slice
+     - Per unit: the four selected predicate bits, the binary tags, the one-hot 128-bit tags,
+       the beat number.
+   * - 6
+     - slice
+     - Per unit: pending update, memory writes, tag memory read at the discharge tag, until
+       check, watchdog compare; event flags and records registered.
+   * - 7
+     - slice
+     - Event and report output registers at the east edge.
+   * - 8
+     - top
+     - ``stop_req`` at the east edge; the counting trees' sums.
+   * - 9
+     - top
+     - Statistic counters.
+
+An until failure in beat b reaches ``stop_req`` at edge 8. The watchdog compares the fairness
+count that the beat will leave (``F'``) with the oldest watched obligation in the cycle of edge
+6, so an overdue obligation also reaches ``stop_req`` at edge 8. The limit is 10. The pending
+bits are read and written in the one stage of edge 6, which is why stage 5 registers one-hot
+tags: the 128-way lookup and update then need no decoder in the loop.
+
+Property unit
+-------------
+
+Pending bits and retirement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each unit keeps, per tag, a pending bit and a queued bit in flops. Queued means that the tag's
+obligation holds a live slot of the age queue. Per slot it keeps a live bit. Stage 6 computes
+from the one-hot tags:
+
+- retire = discharge and pending[D];
+- satisfied = trigger and discharge and T = D;
+- duplicate = trigger and not satisfied and pending[T];
+- allocate = trigger and not satisfied and not pending[T];
+- until failure = until kind and not hold and (pending after retire and allocate) is not empty.
+
+Every beat, the tag memory is read at D and written at T when allocating, with the start beat,
+the stored fairness count and the slot. The word is read one cycle later, when the retirement
+takes effect in the age queue: if the obligation was queued, its slot's live bit is cleared;
+otherwise any long-lived register holding the tag is cleared. The queued bit itself is cleared
+in stage 6. Because the tag's queued bit decides, a retired obligation that had already left
+the queue can never clear the live bit of a newer obligation that reuses its slot.
+
+The tag memory and the age queue are never read and written at one address in one cycle: a
+same-beat trigger and discharge of one tag allocates nothing, and the watchdog reads only live
+slots behind the tail.
+
+Memory words
+~~~~~~~~~~~~
+
+Both memories are 128 x 64. The 40-bit beat counter of the plan and a 24-bit fairness count
+with a 7-bit slot or tag need 71 bits, so the beat is kept modulo 2^33. The tag memory word is
+``{start beat[32:0], stored fairness[23:0], slot[6:0]}`` and the age-queue word is
+``{tag[6:0], start beat[32:0], stored fairness[23:0]}``. No decision compares beats, so the
+wrap of the beat counter, every 8.6 s at 1 GHz, affects only the beat fields of records.
+
+Watchdog
+~~~~~~~~
+
+The age queue is a ring of 128 slots written at the tail in allocation order. The watchdog
+holds copies of the oldest live slots in a prefetch queue of four entries. A fetch engine
+searches the live bits circularly from the slot after the last one fetched up to the tail
+(a circular find-first over 128 bits), reads that slot from the age queue, and appends the word
+to the prefetch queue, one slot a cycle. A new allocation is appended directly, without a read,
+when every live slot is already fetched, so that an obligation is watched from the cycle after
+its allocation. Prefetch entries are dropped when their tag is retired (matched by tag in stage
+6) or their slot is cleared (matched by slot one cycle later), and a fetched word whose slot is
+no longer live on arrival is discarded.
+
+Each cycle the watchdog compares ``F'`` with the stored fairness of the four long-lived
+registers and of the head of the prefetch queue. Because allocations enter in order and the
+count only rises, the head is the oldest queued obligation, and no younger one can be overdue
+before it. One ``OVERDUE`` record a cycle is issued, long-lived registers first; an issued
+obligation leaves the watchdog and its live bit and queued bit are cleared.
+
+When an allocation reaches a slot that is still live, that slot holds the oldest queued
+obligation, which is the head of the prefetch queue. It moves to a free long-lived register, or,
+with all four in use, leaves the watchdog with an ``AGE_OVERFLOW`` record. If it is already
+overdue by the count before the beat (``F``), it gets its ``OVERDUE`` record instead of moving.
+
+An obligation can be retired while it waits its turn to be reported. The retirement then reads
+its stored fairness from the tag memory; if the obligation was still watched and its age by
+``F`` exceeds the bound, the unit issues its ``OVERDUE`` record in that cycle, ahead of the
+watchdog, whose own record waits a cycle.
+
+Long-lived obligations
+~~~~~~~~~~~~~~~~~~~~~~
+
+Four long-lived registers per unit hold ``{valid, tag, start beat, stored fairness}``. A
+fifth obligation still live at the wrap gets an ``AGE_OVERFLOW`` record; it stays pending
+and is reported by the drain. The limit of four follows from the cost of the compare: each
+register needs a 24-bit subtract and compare every cycle.
+
+Drain
+~~~~~
+
+On ``ctl_drain`` the slice stops taking beats. The units wait until stage 6 is empty and the
+watchdog has issued every due record, then stop the watchdog. Each unit then walks its pending
+bits in tag order with a find-first, reads the tag memory at each pending tag, and puts an
+``UNRESOLVED`` record on its beat lane, waiting while the lane's queue is full. The slice raises
+``ctl_done`` when all four units have finished and its queues and output register are empty.
+
+Slice
+-----
+
+The slice registers every input at its west edge and every output at its east or west edge.
+Its configuration registers sit on the ``cfg_`` bus, which has a fixed latency of four cycles.
+The report path has eight queues of four records (a violation lane and a beat lane per unit),
+per-kind drop counters, and an output register that sends one record a cycle while it holds a
+credit from the top.
+
+Memories
+--------
+
+Each unit has a tag memory and an age queue, each a 128 x 64 macro with one write and one read
+port. The ASAP7 platform provides only single-port abstracts, so the project generates the
+abstract of ``ram_128x64_1r1w`` with its own script: LEF, Liberty with no power, and a
+behavioural model. It follows the platform's ``fakeram7_128x64`` in its figures (218 ps clock to
+output, 50 ps setup and hold, pins on M4 on one edge, power on M4) and gives the second port its
+own pins and area. Figures that depend on this abstract are estimates. Each macro sits behind
+the wrapper ``lvc_sram`` and a BIST collar, which adds one two-input multiplexer on each address,
+data and enable input and nothing on read data.
+
+Memory BIST
+-----------
+
+The BIST controller in the top runs March C- (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1
+w0; up r0``) with a solid and then a checkerboard background on all 64 macros at once, writing
+through the write port and reading through the read port. It broadcasts one operation a cycle
+on the ``bist_`` ports, so an element with a read and a write takes two cycles an address. Each
+collar registers the expected word of a read, compares the read data one cycle later, and keeps
+a fail flag and the first failing address. A full run takes 2,560 operation cycles plus a few
+cycles of entry and exit.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 ns) clocks everything but the register port's front end, which runs on ``reg_clk``
+(4.0 ns), asynchronous to ``clk``. In shift mode both run at 10 ns. Each reset pin goes through
+a two-flop synchronizer in its own domain, whose output is the synchronous reset of that domain;
+no other flop has an asynchronous reset, because no ASAP7 scan flop has one. The slices take the
+``clk`` reset from a register in the top.
+
+The ``clk`` side of the register handshake (request synchronizer, acknowledge, read-data hold) is
+reset by ``reg_rst_n`` brought into ``clk`` through its own synchronizer, not by ``rst_n``, so a
+``clk`` reset in mid-transfer never cuts an acknowledge in half. While ``rst_n`` holds the
+``clk`` domain, that handshake keeps the request and performs it after the reset. A
+``reg_clk`` status bit, set through a synchronizer of the ``clk`` domain's reset state, records
+that the ``clk`` domain was reset, so that software knows to write the configuration again.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for 32 cycles of ``clk``. Its synchronizer takes 2 cycles, the slices'
+registered reset one more, and the reset must then be seen in ``reg_clk`` through a two-flop
+synchronizer (two 4 ns cycles and one of uncertainty, 12 ns) so that ``clk_reset_seen`` is set;
+32 cycles leave more than twice that. ``reg_rst_n`` must stay low for 8 cycles of ``reg_clk``:
+two for its own synchronizer, and 2 cycles of ``clk`` for the copy that resets the ``clk`` side
+of the handshake, with room for the request and acknowledge synchronizers to empty.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``clk``
+     - ``reg_clk``
+     - Held by case analysis
+   * - ``func``
+     - 1.0 ns
+     - 4.0 ns
+     - ``scan_en`` = 0, collar select = functional
+   * - ``bist``
+     - 1.0 ns
+     - 4.0 ns
+     - ``scan_en`` = 0, collar select = BIST
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1
+
+Capture uses the ``func`` timing. The collar select is the output of the slice's input register
+of ``bist_select``, so the case analysis is set on that register's output pin.
+
+Scan
+----
+
+Every flop is a scan flop in a chain of at most 400 flops on one clock, so no lockup latch is
+needed. Each slice has 16 chains, each brought to its own pair of top-level ports on the south
+edge. The top's own flops form thirteen ``clk`` chains and one ``reg_clk`` chain. Clock gates
+are ``ICGx*_ASAP7_75t_R`` cells behind the wrapper ``lvc_clock_gate``, with their test enable on
+``scan_en``. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The slices stand in one column of eight in the same orientation, with 10 um channels. The
+probe enters on the west edge and the results leave on the east edge, so data crosses every
+slice from west to east. The west strip holds the probe registers, the predicate compares and
+their mask and value registers behind the pins, and the broadcast spine on M7 with branches into
+each slice's west edge. The east strip holds the record merge, counters, stop logic and output
+registers. The south strip holds the register port, its synchronizers, the register file, the
+BIST controller and the scan ports.
+
+A slice is landscape, about 2:1. Its west band holds the input registers and tag extraction.
+Four property columns follow to the east, one unit each, with its tag memory flush with the north
+edge and its age queue flush with the south edge. The macros are placed R0 or MY only, because
+their M4 pins and M4 power stripes must stay horizontal, and each unit's logic sits beside its
+macros' pin edges and in the middle band. The report queues and output registers sit at the
+east edge. Slices route on M1 to M5 with their supply pins on M5; the top routes signals on M1
+to M7 and its grid on M8 and M9.
+
+Budgets
+-------
+
+Slice ports
+~~~~~~~~~~~
+
+Each 1,000 ps cycle across the slice boundary is split into 30 ps of uncertainty, 100 ps of
+skew between the levels, 60 ps of on-chip variation (5% of about 600 ps of clock path that the
+two ends do not share), 610 ps for the top and 200 ps for the slice. The slice constraints
+therefore give each input 770 ps of input delay and each output 770 ps of output delay against
+the slice clock: the top's 610 ps plus the 160 ps set aside for skew and variation. The same
+numbers hold in all eight placed contexts, since the slices are identical and the top's
+distance to each is held within its 610 ps by the spine.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay from the ``clk`` pin to any flop or macro clock pin is at most 595 ps at SS
+with late derates. It is planned as 320 ps in the top to the slice clock pins and 220 ps inside
+the slice, 540 ps, leaving 55 ps for the late derate (5% of 540 ps is 27 ps) and for error. The
+top's own flops are balanced to the slices' flops, and skew across both levels is at most 100 ps.
+
+IR drop
+~~~~~~~
+
+The static drop per rail is at most 2% of 0.7 V (14 mV) over both levels, shared as 0.8% in the
+slice and 1.2% in the top. The slice's drop is analysed with its sources at the points where the
+top's grid feeds its M5 straps, so that the two shares add up to what the assembled design sees.
+Each macro is counted at 3 mW.
+
+Sizes
+-----
+
+The plan estimates 26,000 cells for a slice and 16,000 for the top's own logic, 224,000 in all,
+with 64 macros. The first synthesis gives the count that sizes the outline; the slice's core is
+its standard-cell area (taps included, fill excluded) plus macro area, over 54%.
