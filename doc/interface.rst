@@ -324,27 +324,27 @@ Top registers
      - Predicate k (0 to 31): [15:0] ``mask`` (0), [31:16] ``value`` (0)
    * - ``0x0040``
      - ``TRIGGERS_LO``
-     - RO
+     - RW
      - Allocations accepted, bits 31:0; the read latches bits 47:32
    * - ``0x0041``
      - ``TRIGGERS_HI``
-     - RO
+     - RW
      - [15:0] bits 47:32 latched by the last read of ``TRIGGERS_LO``
    * - ``0x0042``, ``0x0043``
      - ``DISCHARGES_LO/HI``
-     - RO
+     - RW
      - Retirements accepted, as above
    * - ``0x0044``, ``0x0045``
      - ``VIOLATIONS_LO/HI``
-     - RO
+     - RW
      - ``UNTIL`` and ``OVERDUE`` records issued, as above
    * - ``0x0046``, ``0x0047``
      - ``BEATS_LO/HI``
-     - RO
+     - RW
      - Beats received outside reset, as above
    * - ``0x0048``, ``0x0049``
      - ``NOT_CHECKED_LO/HI``
-     - RO
+     - RW
      - Beats received while draining, drained or in BIST, as above
    * - ``0x0050`` to ``0x0059``
      - ``SNAP_*``
@@ -361,7 +361,10 @@ Top registers
      - Write of local address ``a`` in all eight slices; reads 0
 
 The statistic counters are 48 bits wide, count from 0 after reset, and wrap. Events are counted
-in the cycle in which the flags reach the top, seven to nine cycles after the beat.
+in the cycle in which the flags reach the top, seven to nine cycles after the beat. A counter can
+be preset, for example to test a read across bit 32: a write to ``_HI`` stores bits 47:32, and
+the following write to ``_LO`` loads the whole counter with them and the written low word. A
+preset in a cycle with events loses that cycle's events.
 
 Slice registers
 ~~~~~~~~~~~~~~~
