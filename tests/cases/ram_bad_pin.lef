@@ -1184,45 +1184,45 @@ MACRO ram_128x64_1r1w
     USE POWER ;
     PORT
       LAYER M4 ;
-        RECT 0.144 0.384 18.960 0.480 ;
-        RECT 0.144 1.152 18.960 1.248 ;
-        RECT 0.144 1.920 18.960 2.016 ;
-        RECT 0.144 2.688 18.960 2.784 ;
-        RECT 0.144 3.456 18.960 3.552 ;
-        RECT 0.144 4.224 18.960 4.320 ;
-        RECT 0.144 4.992 18.960 5.088 ;
-        RECT 0.144 5.760 18.960 5.856 ;
-        RECT 0.144 6.528 18.960 6.624 ;
-        RECT 0.144 7.296 18.960 7.392 ;
-        RECT 0.144 8.064 18.960 8.160 ;
-        RECT 0.144 8.832 18.960 8.928 ;
-        RECT 0.144 9.600 18.960 9.696 ;
-        RECT 0.144 10.368 18.960 10.464 ;
-        RECT 0.144 11.136 18.960 11.232 ;
-        RECT 0.144 11.904 18.960 12.000 ;
-        RECT 0.144 12.672 18.960 12.768 ;
-        RECT 0.144 13.440 18.960 13.536 ;
-        RECT 0.144 14.208 18.960 14.304 ;
-        RECT 0.144 14.976 18.960 15.072 ;
-        RECT 0.144 15.744 18.960 15.840 ;
-        RECT 0.144 16.512 18.960 16.608 ;
-        RECT 0.144 17.280 18.960 17.376 ;
-        RECT 0.144 18.048 18.960 18.144 ;
-        RECT 0.144 18.816 18.960 18.912 ;
-        RECT 0.144 19.584 18.960 19.680 ;
-        RECT 0.144 20.352 18.960 20.448 ;
-        RECT 0.144 21.120 18.960 21.216 ;
-        RECT 0.144 21.888 18.960 21.984 ;
-        RECT 0.144 22.656 18.960 22.752 ;
-        RECT 0.144 23.424 18.960 23.520 ;
-        RECT 0.144 24.192 18.960 24.288 ;
-        RECT 0.144 24.960 18.960 25.056 ;
-        RECT 0.144 25.728 18.960 25.824 ;
-        RECT 0.144 26.496 18.960 26.592 ;
-        RECT 0.144 27.264 18.960 27.360 ;
-        RECT 0.144 28.032 18.960 28.128 ;
-        RECT 0.144 28.800 18.960 28.896 ;
-        RECT 0.144 29.568 18.960 29.664 ;
+        RECT 0.168 0.384 18.960 0.480 ;
+        RECT 0.168 1.152 18.960 1.248 ;
+        RECT 0.168 1.920 18.960 2.016 ;
+        RECT 0.168 2.688 18.960 2.784 ;
+        RECT 0.168 3.456 18.960 3.552 ;
+        RECT 0.168 4.224 18.960 4.320 ;
+        RECT 0.168 4.992 18.960 5.088 ;
+        RECT 0.168 5.760 18.960 5.856 ;
+        RECT 0.168 6.528 18.960 6.624 ;
+        RECT 0.168 7.296 18.960 7.392 ;
+        RECT 0.168 8.064 18.960 8.160 ;
+        RECT 0.168 8.832 18.960 8.928 ;
+        RECT 0.168 9.600 18.960 9.696 ;
+        RECT 0.168 10.368 18.960 10.464 ;
+        RECT 0.168 11.136 18.960 11.232 ;
+        RECT 0.168 11.904 18.960 12.000 ;
+        RECT 0.168 12.672 18.960 12.768 ;
+        RECT 0.168 13.440 18.960 13.536 ;
+        RECT 0.168 14.208 18.960 14.304 ;
+        RECT 0.168 14.976 18.960 15.072 ;
+        RECT 0.168 15.744 18.960 15.840 ;
+        RECT 0.168 16.512 18.960 16.608 ;
+        RECT 0.168 17.280 18.960 17.376 ;
+        RECT 0.168 18.048 18.960 18.144 ;
+        RECT 0.168 18.816 18.960 18.912 ;
+        RECT 0.168 19.584 18.960 19.680 ;
+        RECT 0.168 20.352 18.960 20.448 ;
+        RECT 0.168 21.120 18.960 21.216 ;
+        RECT 0.168 21.888 18.960 21.984 ;
+        RECT 0.168 22.656 18.960 22.752 ;
+        RECT 0.168 23.424 18.960 23.520 ;
+        RECT 0.168 24.192 18.960 24.288 ;
+        RECT 0.168 24.960 18.960 25.056 ;
+        RECT 0.168 25.728 18.960 25.824 ;
+        RECT 0.168 26.496 18.960 26.592 ;
+        RECT 0.168 27.264 18.960 27.360 ;
+        RECT 0.168 28.032 18.960 28.128 ;
+        RECT 0.168 28.800 18.960 28.896 ;
+        RECT 0.168 29.568 18.960 29.664 ;
     END
   END VDD
   PIN VSS
@@ -1230,46 +1230,46 @@ MACRO ram_128x64_1r1w
     USE GROUND ;
     PORT
       LAYER M4 ;
-        RECT 0.144 0.000 18.960 0.096 ;
-        RECT 0.144 0.768 18.960 0.864 ;
-        RECT 0.144 1.536 18.960 1.632 ;
-        RECT 0.144 2.304 18.960 2.400 ;
-        RECT 0.144 3.072 18.960 3.168 ;
-        RECT 0.144 3.840 18.960 3.936 ;
-        RECT 0.144 4.608 18.960 4.704 ;
-        RECT 0.144 5.376 18.960 5.472 ;
-        RECT 0.144 6.144 18.960 6.240 ;
-        RECT 0.144 6.912 18.960 7.008 ;
-        RECT 0.144 7.680 18.960 7.776 ;
-        RECT 0.144 8.448 18.960 8.544 ;
-        RECT 0.144 9.216 18.960 9.312 ;
-        RECT 0.144 9.984 18.960 10.080 ;
-        RECT 0.144 10.752 18.960 10.848 ;
-        RECT 0.144 11.520 18.960 11.616 ;
-        RECT 0.144 12.288 18.960 12.384 ;
-        RECT 0.144 13.056 18.960 13.152 ;
-        RECT 0.144 13.824 18.960 13.920 ;
-        RECT 0.144 14.592 18.960 14.688 ;
-        RECT 0.144 15.360 18.960 15.456 ;
-        RECT 0.144 16.128 18.960 16.224 ;
-        RECT 0.144 16.896 18.960 16.992 ;
-        RECT 0.144 17.664 18.960 17.760 ;
-        RECT 0.144 18.432 18.960 18.528 ;
-        RECT 0.144 19.200 18.960 19.296 ;
-        RECT 0.144 19.968 18.960 20.064 ;
-        RECT 0.144 20.736 18.960 20.832 ;
-        RECT 0.144 21.504 18.960 21.600 ;
-        RECT 0.144 22.272 18.960 22.368 ;
-        RECT 0.144 23.040 18.960 23.136 ;
-        RECT 0.144 23.808 18.960 23.904 ;
-        RECT 0.144 24.576 18.960 24.672 ;
-        RECT 0.144 25.344 18.960 25.440 ;
-        RECT 0.144 26.112 18.960 26.208 ;
-        RECT 0.144 26.880 18.960 26.976 ;
-        RECT 0.144 27.648 18.960 27.744 ;
-        RECT 0.144 28.416 18.960 28.512 ;
-        RECT 0.144 29.184 18.960 29.280 ;
-        RECT 0.144 29.952 18.960 30.048 ;
+        RECT 0.168 0.000 18.960 0.096 ;
+        RECT 0.168 0.768 18.960 0.864 ;
+        RECT 0.168 1.536 18.960 1.632 ;
+        RECT 0.168 2.304 18.960 2.400 ;
+        RECT 0.168 3.072 18.960 3.168 ;
+        RECT 0.168 3.840 18.960 3.936 ;
+        RECT 0.168 4.608 18.960 4.704 ;
+        RECT 0.168 5.376 18.960 5.472 ;
+        RECT 0.168 6.144 18.960 6.240 ;
+        RECT 0.168 6.912 18.960 7.008 ;
+        RECT 0.168 7.680 18.960 7.776 ;
+        RECT 0.168 8.448 18.960 8.544 ;
+        RECT 0.168 9.216 18.960 9.312 ;
+        RECT 0.168 9.984 18.960 10.080 ;
+        RECT 0.168 10.752 18.960 10.848 ;
+        RECT 0.168 11.520 18.960 11.616 ;
+        RECT 0.168 12.288 18.960 12.384 ;
+        RECT 0.168 13.056 18.960 13.152 ;
+        RECT 0.168 13.824 18.960 13.920 ;
+        RECT 0.168 14.592 18.960 14.688 ;
+        RECT 0.168 15.360 18.960 15.456 ;
+        RECT 0.168 16.128 18.960 16.224 ;
+        RECT 0.168 16.896 18.960 16.992 ;
+        RECT 0.168 17.664 18.960 17.760 ;
+        RECT 0.168 18.432 18.960 18.528 ;
+        RECT 0.168 19.200 18.960 19.296 ;
+        RECT 0.168 19.968 18.960 20.064 ;
+        RECT 0.168 20.736 18.960 20.832 ;
+        RECT 0.168 21.504 18.960 21.600 ;
+        RECT 0.168 22.272 18.960 22.368 ;
+        RECT 0.168 23.040 18.960 23.136 ;
+        RECT 0.168 23.808 18.960 23.904 ;
+        RECT 0.168 24.576 18.960 24.672 ;
+        RECT 0.168 25.344 18.960 25.440 ;
+        RECT 0.168 26.112 18.960 26.208 ;
+        RECT 0.168 26.880 18.960 26.976 ;
+        RECT 0.168 27.648 18.960 27.744 ;
+        RECT 0.168 28.416 18.960 28.512 ;
+        RECT 0.168 29.184 18.960 29.280 ;
+        RECT 0.168 29.952 18.960 30.048 ;
     END
   END VSS
   OBS
@@ -1280,232 +1280,160 @@ MACRO ram_128x64_1r1w
     LAYER M3 ;
         RECT 0.000 0.000 19.008 30.240 ;
     LAYER M4 ;
-        RECT 0.000 0.000 0.144 0.120 ;
-        RECT 0.000 0.192 0.144 0.264 ;
-        RECT 0.000 0.336 0.144 0.504 ;
-        RECT 0.000 0.576 0.144 0.648 ;
-        RECT 0.000 0.720 0.144 0.888 ;
-        RECT 0.000 0.960 0.144 1.032 ;
-        RECT 0.000 1.104 0.144 1.272 ;
-        RECT 0.000 1.344 0.144 1.416 ;
-        RECT 0.000 1.488 0.144 1.656 ;
-        RECT 0.000 1.728 0.144 1.800 ;
-        RECT 0.000 1.872 0.144 2.040 ;
-        RECT 0.000 2.112 0.144 2.184 ;
-        RECT 0.000 2.256 0.144 2.424 ;
-        RECT 0.000 2.496 0.144 2.568 ;
-        RECT 0.000 2.640 0.144 2.808 ;
-        RECT 0.000 2.880 0.144 2.952 ;
-        RECT 0.000 3.024 0.144 3.192 ;
-        RECT 0.000 3.264 0.144 3.336 ;
-        RECT 0.000 3.408 0.144 3.576 ;
-        RECT 0.000 3.648 0.144 3.720 ;
-        RECT 0.000 3.792 0.144 3.960 ;
-        RECT 0.000 4.032 0.144 4.104 ;
-        RECT 0.000 4.176 0.144 4.344 ;
-        RECT 0.000 4.416 0.144 4.488 ;
-        RECT 0.000 4.560 0.144 4.728 ;
-        RECT 0.000 4.800 0.144 4.872 ;
-        RECT 0.000 4.944 0.144 5.112 ;
-        RECT 0.000 5.184 0.144 5.256 ;
-        RECT 0.000 5.328 0.144 5.496 ;
-        RECT 0.000 5.568 0.144 5.640 ;
-        RECT 0.000 5.712 0.144 5.880 ;
-        RECT 0.000 5.952 0.144 6.024 ;
-        RECT 0.000 6.096 0.144 6.264 ;
-        RECT 0.000 6.336 0.144 6.408 ;
-        RECT 0.000 6.480 0.144 6.648 ;
-        RECT 0.000 6.720 0.144 6.792 ;
-        RECT 0.000 6.864 0.144 7.032 ;
-        RECT 0.000 7.104 0.144 7.176 ;
-        RECT 0.000 7.248 0.144 7.416 ;
-        RECT 0.000 7.488 0.144 7.560 ;
-        RECT 0.000 7.632 0.144 7.800 ;
-        RECT 0.000 7.872 0.144 7.944 ;
-        RECT 0.000 8.016 0.144 8.184 ;
-        RECT 0.000 8.256 0.144 8.328 ;
-        RECT 0.000 8.400 0.144 8.568 ;
-        RECT 0.000 8.640 0.144 8.712 ;
-        RECT 0.000 8.784 0.144 8.952 ;
-        RECT 0.000 9.024 0.144 9.096 ;
-        RECT 0.000 9.168 0.144 9.336 ;
-        RECT 0.000 9.408 0.144 9.480 ;
-        RECT 0.000 9.552 0.144 9.720 ;
-        RECT 0.000 9.792 0.144 9.864 ;
-        RECT 0.000 9.936 0.144 10.104 ;
-        RECT 0.000 10.176 0.144 10.248 ;
-        RECT 0.000 10.320 0.144 10.488 ;
-        RECT 0.000 10.560 0.144 10.632 ;
-        RECT 0.000 10.704 0.144 10.872 ;
-        RECT 0.000 10.944 0.144 11.016 ;
-        RECT 0.000 11.088 0.144 11.256 ;
-        RECT 0.000 11.328 0.144 11.400 ;
-        RECT 0.000 11.472 0.144 11.640 ;
-        RECT 0.000 11.712 0.144 11.784 ;
-        RECT 0.000 11.856 0.144 12.024 ;
-        RECT 0.000 12.096 0.144 12.168 ;
-        RECT 0.000 12.240 0.144 12.792 ;
-        RECT 0.000 12.864 0.144 12.936 ;
-        RECT 0.000 13.008 0.144 13.176 ;
-        RECT 0.000 13.248 0.144 13.320 ;
-        RECT 0.000 13.392 0.144 13.560 ;
-        RECT 0.000 13.632 0.144 13.704 ;
-        RECT 0.000 13.776 0.144 13.944 ;
-        RECT 0.000 14.016 0.144 14.088 ;
-        RECT 0.000 14.160 0.144 14.328 ;
-        RECT 0.000 14.400 0.144 15.624 ;
-        RECT 0.000 15.696 0.144 15.864 ;
-        RECT 0.000 15.936 0.144 16.008 ;
-        RECT 0.000 16.080 0.144 16.248 ;
-        RECT 0.000 16.320 0.144 16.392 ;
-        RECT 0.000 16.464 0.144 16.632 ;
-        RECT 0.000 16.704 0.144 16.776 ;
-        RECT 0.000 16.848 0.144 17.016 ;
-        RECT 0.000 17.088 0.144 17.160 ;
-        RECT 0.000 17.232 0.144 17.784 ;
-        RECT 0.000 17.856 0.144 17.928 ;
-        RECT 0.000 18.000 0.144 18.168 ;
-        RECT 0.000 18.240 0.144 18.312 ;
-        RECT 0.000 18.384 0.144 18.552 ;
-        RECT 0.000 18.624 0.144 18.696 ;
-        RECT 0.000 18.768 0.144 18.936 ;
-        RECT 0.000 19.008 0.144 19.080 ;
-        RECT 0.000 19.152 0.144 19.320 ;
-        RECT 0.000 19.392 0.144 19.464 ;
-        RECT 0.000 19.536 0.144 19.704 ;
-        RECT 0.000 19.776 0.144 19.848 ;
-        RECT 0.000 19.920 0.144 20.088 ;
-        RECT 0.000 20.160 0.144 20.232 ;
-        RECT 0.000 20.304 0.144 20.472 ;
-        RECT 0.000 20.544 0.144 20.616 ;
-        RECT 0.000 20.688 0.144 20.856 ;
-        RECT 0.000 20.928 0.144 21.000 ;
-        RECT 0.000 21.072 0.144 21.240 ;
-        RECT 0.000 21.312 0.144 21.384 ;
-        RECT 0.000 21.456 0.144 21.624 ;
-        RECT 0.000 21.696 0.144 21.768 ;
-        RECT 0.000 21.840 0.144 22.008 ;
-        RECT 0.000 22.080 0.144 22.152 ;
-        RECT 0.000 22.224 0.144 22.392 ;
-        RECT 0.000 22.464 0.144 22.536 ;
-        RECT 0.000 22.608 0.144 22.776 ;
-        RECT 0.000 22.848 0.144 22.920 ;
-        RECT 0.000 22.992 0.144 23.160 ;
-        RECT 0.000 23.232 0.144 23.304 ;
-        RECT 0.000 23.376 0.144 23.544 ;
-        RECT 0.000 23.616 0.144 23.688 ;
-        RECT 0.000 23.760 0.144 23.928 ;
-        RECT 0.000 24.000 0.144 24.072 ;
-        RECT 0.000 24.144 0.144 24.312 ;
-        RECT 0.000 24.384 0.144 24.456 ;
-        RECT 0.000 24.528 0.144 24.696 ;
-        RECT 0.000 24.768 0.144 24.840 ;
-        RECT 0.000 24.912 0.144 25.080 ;
-        RECT 0.000 25.152 0.144 25.224 ;
-        RECT 0.000 25.296 0.144 25.464 ;
-        RECT 0.000 25.536 0.144 25.608 ;
-        RECT 0.000 25.680 0.144 25.848 ;
-        RECT 0.000 25.920 0.144 25.992 ;
-        RECT 0.000 26.064 0.144 26.232 ;
-        RECT 0.000 26.304 0.144 26.376 ;
-        RECT 0.000 26.448 0.144 26.616 ;
-        RECT 0.000 26.688 0.144 26.760 ;
-        RECT 0.000 26.832 0.144 27.000 ;
-        RECT 0.000 27.072 0.144 27.144 ;
-        RECT 0.000 27.216 0.144 27.384 ;
-        RECT 0.000 27.456 0.144 27.528 ;
-        RECT 0.000 27.600 0.144 27.768 ;
-        RECT 0.000 27.840 0.144 27.912 ;
-        RECT 0.000 27.984 0.144 28.152 ;
-        RECT 0.000 28.224 0.144 28.296 ;
-        RECT 0.000 28.368 0.144 28.536 ;
-        RECT 0.000 28.608 0.144 28.680 ;
-        RECT 0.000 28.752 0.144 28.920 ;
-        RECT 0.000 28.992 0.144 29.064 ;
-        RECT 0.000 29.136 0.144 29.304 ;
-        RECT 0.000 29.376 0.144 29.448 ;
-        RECT 0.000 29.520 0.144 29.688 ;
-        RECT 0.000 29.760 0.144 29.832 ;
-        RECT 0.000 29.904 0.144 30.240 ;
-        RECT 0.144 0.096 19.008 0.384 ;
-        RECT 0.144 0.480 19.008 0.768 ;
-        RECT 0.144 0.864 19.008 1.152 ;
-        RECT 0.144 1.248 19.008 1.536 ;
-        RECT 0.144 1.632 19.008 1.920 ;
-        RECT 0.144 2.016 19.008 2.304 ;
-        RECT 0.144 2.400 19.008 2.688 ;
-        RECT 0.144 2.784 19.008 3.072 ;
-        RECT 0.144 3.168 19.008 3.456 ;
-        RECT 0.144 3.552 19.008 3.840 ;
-        RECT 0.144 3.936 19.008 4.224 ;
-        RECT 0.144 4.320 19.008 4.608 ;
-        RECT 0.144 4.704 19.008 4.992 ;
-        RECT 0.144 5.088 19.008 5.376 ;
-        RECT 0.144 5.472 19.008 5.760 ;
-        RECT 0.144 5.856 19.008 6.144 ;
-        RECT 0.144 6.240 19.008 6.528 ;
-        RECT 0.144 6.624 19.008 6.912 ;
-        RECT 0.144 7.008 19.008 7.296 ;
-        RECT 0.144 7.392 19.008 7.680 ;
-        RECT 0.144 7.776 19.008 8.064 ;
-        RECT 0.144 8.160 19.008 8.448 ;
-        RECT 0.144 8.544 19.008 8.832 ;
-        RECT 0.144 8.928 19.008 9.216 ;
-        RECT 0.144 9.312 19.008 9.600 ;
-        RECT 0.144 9.696 19.008 9.984 ;
-        RECT 0.144 10.080 19.008 10.368 ;
-        RECT 0.144 10.464 19.008 10.752 ;
-        RECT 0.144 10.848 19.008 11.136 ;
-        RECT 0.144 11.232 19.008 11.520 ;
-        RECT 0.144 11.616 19.008 11.904 ;
-        RECT 0.144 12.000 19.008 12.288 ;
-        RECT 0.144 12.384 19.008 12.672 ;
-        RECT 0.144 12.768 19.008 13.056 ;
-        RECT 0.144 13.152 19.008 13.440 ;
-        RECT 0.144 13.536 19.008 13.824 ;
-        RECT 0.144 13.920 19.008 14.208 ;
-        RECT 0.144 14.304 19.008 14.592 ;
-        RECT 0.144 14.688 19.008 14.976 ;
-        RECT 0.144 15.072 19.008 15.360 ;
-        RECT 0.144 15.456 19.008 15.744 ;
-        RECT 0.144 15.840 19.008 16.128 ;
-        RECT 0.144 16.224 19.008 16.512 ;
-        RECT 0.144 16.608 19.008 16.896 ;
-        RECT 0.144 16.992 19.008 17.280 ;
-        RECT 0.144 17.376 19.008 17.664 ;
-        RECT 0.144 17.760 19.008 18.048 ;
-        RECT 0.144 18.144 19.008 18.432 ;
-        RECT 0.144 18.528 19.008 18.816 ;
-        RECT 0.144 18.912 19.008 19.200 ;
-        RECT 0.144 19.296 19.008 19.584 ;
-        RECT 0.144 19.680 19.008 19.968 ;
-        RECT 0.144 20.064 19.008 20.352 ;
-        RECT 0.144 20.448 19.008 20.736 ;
-        RECT 0.144 20.832 19.008 21.120 ;
-        RECT 0.144 21.216 19.008 21.504 ;
-        RECT 0.144 21.600 19.008 21.888 ;
-        RECT 0.144 21.984 19.008 22.272 ;
-        RECT 0.144 22.368 19.008 22.656 ;
-        RECT 0.144 22.752 19.008 23.040 ;
-        RECT 0.144 23.136 19.008 23.424 ;
-        RECT 0.144 23.520 19.008 23.808 ;
-        RECT 0.144 23.904 19.008 24.192 ;
-        RECT 0.144 24.288 19.008 24.576 ;
-        RECT 0.144 24.672 19.008 24.960 ;
-        RECT 0.144 25.056 19.008 25.344 ;
-        RECT 0.144 25.440 19.008 25.728 ;
-        RECT 0.144 25.824 19.008 26.112 ;
-        RECT 0.144 26.208 19.008 26.496 ;
-        RECT 0.144 26.592 19.008 26.880 ;
-        RECT 0.144 26.976 19.008 27.264 ;
-        RECT 0.144 27.360 19.008 27.648 ;
-        RECT 0.144 27.744 19.008 28.032 ;
-        RECT 0.144 28.128 19.008 28.416 ;
-        RECT 0.144 28.512 19.008 28.800 ;
-        RECT 0.144 28.896 19.008 29.184 ;
-        RECT 0.144 29.280 19.008 29.568 ;
-        RECT 0.144 29.664 19.008 29.952 ;
-        RECT 0.144 30.048 19.008 30.240 ;
+        RECT 0.000 0.000 0.168 0.072 ;
+        RECT 0.000 0.384 0.168 0.456 ;
+        RECT 0.000 0.768 0.168 0.840 ;
+        RECT 0.000 1.152 0.168 1.224 ;
+        RECT 0.000 1.536 0.168 1.608 ;
+        RECT 0.000 1.920 0.168 1.992 ;
+        RECT 0.000 2.304 0.168 2.376 ;
+        RECT 0.000 2.688 0.168 2.760 ;
+        RECT 0.000 3.072 0.168 3.144 ;
+        RECT 0.000 3.456 0.168 3.528 ;
+        RECT 0.000 3.840 0.168 3.912 ;
+        RECT 0.000 4.224 0.168 4.296 ;
+        RECT 0.000 4.608 0.168 4.680 ;
+        RECT 0.000 4.992 0.168 5.064 ;
+        RECT 0.000 5.376 0.168 5.448 ;
+        RECT 0.000 5.760 0.168 5.832 ;
+        RECT 0.000 6.144 0.168 6.216 ;
+        RECT 0.000 6.528 0.168 6.600 ;
+        RECT 0.000 6.912 0.168 6.984 ;
+        RECT 0.000 7.296 0.168 7.368 ;
+        RECT 0.000 7.680 0.168 7.752 ;
+        RECT 0.000 8.064 0.168 8.136 ;
+        RECT 0.000 8.448 0.168 8.520 ;
+        RECT 0.000 8.832 0.168 8.904 ;
+        RECT 0.000 9.216 0.168 9.288 ;
+        RECT 0.000 9.600 0.168 9.672 ;
+        RECT 0.000 9.984 0.168 10.056 ;
+        RECT 0.000 10.368 0.168 10.440 ;
+        RECT 0.000 10.752 0.168 10.824 ;
+        RECT 0.000 11.136 0.168 11.208 ;
+        RECT 0.000 11.520 0.168 11.592 ;
+        RECT 0.000 11.904 0.168 11.976 ;
+        RECT 0.000 12.288 0.168 12.744 ;
+        RECT 0.000 13.056 0.168 13.128 ;
+        RECT 0.000 13.440 0.168 13.512 ;
+        RECT 0.000 13.824 0.168 13.896 ;
+        RECT 0.000 14.208 0.168 14.280 ;
+        RECT 0.000 14.448 0.168 15.576 ;
+        RECT 0.000 15.744 0.168 15.816 ;
+        RECT 0.000 16.128 0.168 16.200 ;
+        RECT 0.000 16.512 0.168 16.584 ;
+        RECT 0.000 16.896 0.168 16.968 ;
+        RECT 0.000 17.280 0.168 17.736 ;
+        RECT 0.000 18.048 0.168 18.120 ;
+        RECT 0.000 18.432 0.168 18.504 ;
+        RECT 0.000 18.816 0.168 18.888 ;
+        RECT 0.000 19.200 0.168 19.272 ;
+        RECT 0.000 19.584 0.168 19.656 ;
+        RECT 0.000 19.968 0.168 20.040 ;
+        RECT 0.000 20.352 0.168 20.424 ;
+        RECT 0.000 20.736 0.168 20.808 ;
+        RECT 0.000 21.120 0.168 21.192 ;
+        RECT 0.000 21.504 0.168 21.576 ;
+        RECT 0.000 21.888 0.168 21.960 ;
+        RECT 0.000 22.272 0.168 22.344 ;
+        RECT 0.000 22.656 0.168 22.728 ;
+        RECT 0.000 23.040 0.168 23.112 ;
+        RECT 0.000 23.424 0.168 23.496 ;
+        RECT 0.000 23.808 0.168 23.880 ;
+        RECT 0.000 24.192 0.168 24.264 ;
+        RECT 0.000 24.576 0.168 24.648 ;
+        RECT 0.000 24.960 0.168 25.032 ;
+        RECT 0.000 25.344 0.168 25.416 ;
+        RECT 0.000 25.728 0.168 25.800 ;
+        RECT 0.000 26.112 0.168 26.184 ;
+        RECT 0.000 26.496 0.168 26.568 ;
+        RECT 0.000 26.880 0.168 26.952 ;
+        RECT 0.000 27.264 0.168 27.336 ;
+        RECT 0.000 27.648 0.168 27.720 ;
+        RECT 0.000 28.032 0.168 28.104 ;
+        RECT 0.000 28.416 0.168 28.488 ;
+        RECT 0.000 28.800 0.168 28.872 ;
+        RECT 0.000 29.184 0.168 29.256 ;
+        RECT 0.000 29.568 0.168 29.640 ;
+        RECT 0.000 29.952 0.168 30.240 ;
+        RECT 0.168 0.096 19.008 0.384 ;
+        RECT 0.168 0.480 19.008 0.768 ;
+        RECT 0.168 0.864 19.008 1.152 ;
+        RECT 0.168 1.248 19.008 1.536 ;
+        RECT 0.168 1.632 19.008 1.920 ;
+        RECT 0.168 2.016 19.008 2.304 ;
+        RECT 0.168 2.400 19.008 2.688 ;
+        RECT 0.168 2.784 19.008 3.072 ;
+        RECT 0.168 3.168 19.008 3.456 ;
+        RECT 0.168 3.552 19.008 3.840 ;
+        RECT 0.168 3.936 19.008 4.224 ;
+        RECT 0.168 4.320 19.008 4.608 ;
+        RECT 0.168 4.704 19.008 4.992 ;
+        RECT 0.168 5.088 19.008 5.376 ;
+        RECT 0.168 5.472 19.008 5.760 ;
+        RECT 0.168 5.856 19.008 6.144 ;
+        RECT 0.168 6.240 19.008 6.528 ;
+        RECT 0.168 6.624 19.008 6.912 ;
+        RECT 0.168 7.008 19.008 7.296 ;
+        RECT 0.168 7.392 19.008 7.680 ;
+        RECT 0.168 7.776 19.008 8.064 ;
+        RECT 0.168 8.160 19.008 8.448 ;
+        RECT 0.168 8.544 19.008 8.832 ;
+        RECT 0.168 8.928 19.008 9.216 ;
+        RECT 0.168 9.312 19.008 9.600 ;
+        RECT 0.168 9.696 19.008 9.984 ;
+        RECT 0.168 10.080 19.008 10.368 ;
+        RECT 0.168 10.464 19.008 10.752 ;
+        RECT 0.168 10.848 19.008 11.136 ;
+        RECT 0.168 11.232 19.008 11.520 ;
+        RECT 0.168 11.616 19.008 11.904 ;
+        RECT 0.168 12.000 19.008 12.288 ;
+        RECT 0.168 12.384 19.008 12.672 ;
+        RECT 0.168 12.768 19.008 13.056 ;
+        RECT 0.168 13.152 19.008 13.440 ;
+        RECT 0.168 13.536 19.008 13.824 ;
+        RECT 0.168 13.920 19.008 14.208 ;
+        RECT 0.168 14.304 19.008 14.592 ;
+        RECT 0.168 14.688 19.008 14.976 ;
+        RECT 0.168 15.072 19.008 15.360 ;
+        RECT 0.168 15.456 19.008 15.744 ;
+        RECT 0.168 15.840 19.008 16.128 ;
+        RECT 0.168 16.224 19.008 16.512 ;
+        RECT 0.168 16.608 19.008 16.896 ;
+        RECT 0.168 16.992 19.008 17.280 ;
+        RECT 0.168 17.376 19.008 17.664 ;
+        RECT 0.168 17.760 19.008 18.048 ;
+        RECT 0.168 18.144 19.008 18.432 ;
+        RECT 0.168 18.528 19.008 18.816 ;
+        RECT 0.168 18.912 19.008 19.200 ;
+        RECT 0.168 19.296 19.008 19.584 ;
+        RECT 0.168 19.680 19.008 19.968 ;
+        RECT 0.168 20.064 19.008 20.352 ;
+        RECT 0.168 20.448 19.008 20.736 ;
+        RECT 0.168 20.832 19.008 21.120 ;
+        RECT 0.168 21.216 19.008 21.504 ;
+        RECT 0.168 21.600 19.008 21.888 ;
+        RECT 0.168 21.984 19.008 22.272 ;
+        RECT 0.168 22.368 19.008 22.656 ;
+        RECT 0.168 22.752 19.008 23.040 ;
+        RECT 0.168 23.136 19.008 23.424 ;
+        RECT 0.168 23.520 19.008 23.808 ;
+        RECT 0.168 23.904 19.008 24.192 ;
+        RECT 0.168 24.288 19.008 24.576 ;
+        RECT 0.168 24.672 19.008 24.960 ;
+        RECT 0.168 25.056 19.008 25.344 ;
+        RECT 0.168 25.440 19.008 25.728 ;
+        RECT 0.168 25.824 19.008 26.112 ;
+        RECT 0.168 26.208 19.008 26.496 ;
+        RECT 0.168 26.592 19.008 26.880 ;
+        RECT 0.168 26.976 19.008 27.264 ;
+        RECT 0.168 27.360 19.008 27.648 ;
+        RECT 0.168 27.744 19.008 28.032 ;
+        RECT 0.168 28.128 19.008 28.416 ;
+        RECT 0.168 28.512 19.008 28.800 ;
+        RECT 0.168 28.896 19.008 29.184 ;
+        RECT 0.168 29.280 19.008 29.568 ;
+        RECT 0.168 29.664 19.008 29.952 ;
+        RECT 0.168 30.048 19.008 30.240 ;
         RECT 18.960 0.000 19.008 30.240 ;
   END
 END ram_128x64_1r1w
