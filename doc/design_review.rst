@@ -147,8 +147,8 @@ R5.
      - Reloading the watchdog after a retirement took seven cycles and broke the 10-cycle limit;
        at a wrap every beat, slot 1 was overwritten before the watchdog had read it.
      - serious
-     - A prefetch queue of the four oldest live entries, filled one slot a cycle, with new
-       allocations appended directly; entries dropped by tag and slot.
+     - Eight watchdog entries holding copies of the oldest queued slots, filled one slot a cycle,
+       with new allocations entered directly; each entry keeps its own overdue bit.
      - ``test=watchdog``; case ``second_4_reload_latency``
    * - R5
      - The outcome of a same-beat trigger and discharge of an idle tag, and of a discharge in the

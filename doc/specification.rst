@@ -70,9 +70,9 @@ Cycles are counted from the rising edge of ``clk`` that samples the beat at the 
      - top
      - Statistic counters.
 
-An until failure in beat b reaches ``stop_req`` at edge 8. The watchdog compares the fairness
-count that the beat will leave (``F'``) with the oldest watched obligation in the cycle of edge
-6, so an overdue obligation also reaches ``stop_req`` at edge 8. The limit is 10. The pending
+An until failure in beat b reaches ``stop_req`` at edge 8. The watchdog's overdue bits are set by
+the fairness event of the beat in stage 6, so the oldest overdue obligation also reaches
+``stop_req`` at edge 8. The limit is 10. The pending
 bits are read and written in the one stage of edge 6, which is why stage 5 registers one-hot
 tags: the 128-way lookup and update then need no decoder in the loop.
 
@@ -116,38 +116,43 @@ Watchdog
 ~~~~~~~~
 
 The age queue is a ring of 128 slots written at the tail in allocation order. The watchdog
-holds copies of the oldest live slots in a prefetch queue of four entries. A fetch engine
-searches the live bits circularly from the slot after the last one fetched up to the tail
-(a circular find-first over 128 bits), reads that slot from the age queue, and appends the word
-to the prefetch queue, one slot a cycle. A new allocation is appended directly, without a read,
-when every live slot is already fetched, so that an obligation is watched from the cycle after
-its allocation. Prefetch entries are dropped when their tag is retired (matched by tag in stage
-6) or their slot is cleared (matched by slot one cycle later), and a fetched word whose slot is
-no longer live on arrival is discarded.
+holds eight entries. An entry is either a copy of a queued slot or a long-lived obligation whose
+slot the tail has overwritten; at most four entries are long-lived. Per slot, a live bit means
+"queued and not yet copied into an entry". The live bits are kept relative to the tail (bit 0 is
+the oldest slot) and shift by one on each allocation, so the circular search for the oldest
+queued slot becomes a plain find-first over 128 bits. A fetch reads that slot from the age queue
+and fills a free entry, one slot a cycle. A new allocation fills an entry directly, without a
+read, when no queued slot is waiting to be copied, so that an obligation is watched from the
+cycle after its allocation.
 
-Each cycle the watchdog compares ``F'`` with the stored fairness of the four long-lived
-registers and of the head of the prefetch queue. Because allocations enter in order and the
-count only rises, the head is the oldest queued obligation, and no younger one can be overdue
-before it. One ``OVERDUE`` record a cycle is issued, long-lived registers first; an issued
-obligation leaves the watchdog and its live bit and queued bit are cleared.
+Each entry keeps an overdue bit. It is set when a fairness event moves the count past the
+entry's bound (the stored fairness equals ``F - bound`` and the beat has a fairness event), and
+on arrival of a fetched word by a window compare on the read data. Because allocations enter in
+order and the count only rises, the oldest entry is the oldest watched obligation. One
+``OVERDUE`` record a cycle is issued, oldest first, tracked by an order matrix; an issued
+obligation leaves the watchdog. When ``UNIT_BOUND`` is written, a scrubber compares one entry a
+cycle again, so a new bound applies within about ten cycles.
 
-When an allocation reaches a slot that is still live, that slot holds the oldest queued
-obligation, which is the head of the prefetch queue. It moves to a free long-lived register, or,
-with all four in use, leaves the watchdog with an ``AGE_OVERFLOW`` record. If it is already
-overdue by the count before the beat (``F``), it gets its ``OVERDUE`` record instead of moving.
+When the tail reaches a slot whose obligation is still held in an entry, the entry becomes
+long-lived, or, with four long-lived entries already in use, leaves the watchdog with an
+``AGE_OVERFLOW`` record. Eight entries leave room for four long-lived obligations and four
+copies, which keeps the oldest queued obligation copied before the tail overwrites its slot.
+An entry already overdue by ``F`` gets its ``OVERDUE`` record instead.
 
-An obligation can be retired while it waits its turn to be reported. The retirement then reads
-its stored fairness from the tag memory; if the obligation was still watched and its age by
-``F`` exceeds the bound, the unit issues its ``OVERDUE`` record in that cycle, ahead of the
-watchdog, whose own record waits a cycle.
+A retirement drops a watched entry with the discharged tag in stage 6. Two cycles later the
+tag memory's word frees the obligation's slot, if it is still queued, and cancels a fetch of
+that slot in flight. If the retired obligation was still watched and its age by ``F`` exceeded
+the bound, the unit issues its ``OVERDUE`` record then, ahead of the watchdog, whose own record
+waits a cycle. An until failure or ``clear`` sets a registered flush, so the next cycle sees all
+the unit's state empty; this keeps the until check out of the pending-bit loop.
 
 Long-lived obligations
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Four long-lived registers per unit hold ``{valid, tag, start beat, stored fairness}``. A
-fifth obligation still live at the wrap gets an ``AGE_OVERFLOW`` record; it stays pending
-and is reported by the drain. The limit of four follows from the cost of the compare: each
-register needs a 24-bit subtract and compare every cycle.
+At most four obligations per unit are held after the tail has overwritten their slots. A fifth
+still watched at the wrap gets an ``AGE_OVERFLOW`` record; it stays pending and is reported by
+the drain. The limit of four follows from the cost of an entry: each needs its own fairness
+compare and order bits, about 600 cells.
 
 Drain
 ~~~~~
