@@ -29,3 +29,24 @@ bench:
 	signoff run signoff/lvc_top.toml --only lock,design,bench,mutants --out build/signoff/bench
 
 -include flow/flow.mk
+
+# Continuous integration: design rules and bench, the slice through global placement,
+# the early sign-off of both levels, and the floorplan and scan targets
+ci:
+	@echo "ci: reference model"
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/make_cases.py --check tests/cases
+	@echo "ci: macro views"
+	$(MAKE) --no-print-directory check-views
+	@echo "ci: lock, design, bench and mutants"
+	signoff run signoff/lvc_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_bench
+	@echo "ci: slice through global placement"
+	$(MAKE) --no-print-directory slice-report slice-views FLOW_THREADS=$(THREADS)
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) --no-print-directory slice-check
+	bash tests/cases/floorplan_bad_test.sh
+	@echo "ci: top synthesis"
+	$(MAKE) --no-print-directory top-synth FLOW_THREADS=$(THREADS)
+	@echo "ci: early sign-off of both levels"
+	signoff run signoff/lvc_slice.toml --early build/flow/lvc_slice/results/3_place.odb -j $(THREADS) --out build/signoff/ci_early_slice
+	signoff run signoff/lvc_top.toml --early build/flow/lvc_top/results/1_2_yosys.v -j $(THREADS) --out build/signoff/ci_early_top

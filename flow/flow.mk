@@ -1,0 +1,91 @@
+# Physical design targets
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 4
+FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
+# DFFHQx4 has no scan twin. Scan flops come only from the scan replacement and clock
+# gates only from the RTL.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Run ORFS on a level with its build folders under build/flow. SIGNOFF_MODE is taken out
+# of the environment, because the constraints then give the flow's own mode with scan_en
+# free.
+# orfs LEVEL, TARGETS, ENVIRONMENT
+define orfs
+	mkdir -p $(FLOW_BUILD)/$(1)
+	env -u SIGNOFF_MODE $(3) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+	  WORK_HOME=$(FLOW_BUILD)/$(1) \
+	  LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
+	  OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
+	  REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
+	  RESULTS_DIR=$(FLOW_BUILD)/$(1)/results \
+	  NUM_CORES=$(FLOW_THREADS) \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  $(2)
+endef
+
+# openroad_step LEVEL, SCRIPT, LOG, ENVIRONMENT
+openroad_step = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3),$(4))
+
+.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-report slice-views slice-check
+.PHONY: top-synth top-floorplan top-place top-report top-check
+.PHONY: flow-clean-slice flow-clean-top
+
+# Slice
+slice-synth:
+	$(call orfs,lvc_slice,synth)
+	$(call openroad_step,lvc_slice,scan_replace.tcl,1_3_scan_replace)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/cells_by_module.py \
+	  $(FLOW_BUILD)/lvc_slice/reports/synth_stat.txt | tee $(FLOW_BUILD)/lvc_slice/reports/cells_by_module.txt
+
+slice-outline: slice-synth
+	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/size_outline.py $(FLOW_BUILD)/lvc_slice/reports/synth_stat.txt
+
+slice-floorplan: slice-synth
+	$(call orfs,lvc_slice,floorplan)
+
+slice-place: slice-floorplan
+	$(call orfs,lvc_slice,place)
+
+slice-report: slice-place
+	$(call openroad_step,lvc_slice,report_place.tcl,report_3_3_place_gp,LVC_STAGE=3_3_place_gp)
+	$(call openroad_step,lvc_slice,report_place.tcl,report_3_place,LVC_STAGE=3_place)
+
+# Write each corner's view in a session of its own
+slice-views: slice-place
+	$(call openroad_step,lvc_slice,write_views.tcl,write_views_SS,LVC_VIEW_CORNER=SS)
+	$(call openroad_step,lvc_slice,write_views.tcl,write_views_TT,LVC_VIEW_CORNER=TT)
+	$(call openroad_step,lvc_slice,write_views.tcl,write_views_FF,LVC_VIEW_CORNER=FF)
+
+slice-check: slice-place
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py lvc_slice
+
+flow-clean-slice:
+	rm -rf $(FLOW_BUILD)/lvc_slice
+
+# Top
+top-synth: slice-views
+	$(call orfs,lvc_top,synth)
+	$(call openroad_step,lvc_top,scan_replace.tcl,1_3_scan_replace)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/cells_by_module.py \
+	  $(FLOW_BUILD)/lvc_top/reports/synth_stat.txt | tee $(FLOW_BUILD)/lvc_top/reports/cells_by_module.txt
+
+top-floorplan: top-synth
+	$(call orfs,lvc_top,floorplan)
+
+top-place: top-floorplan
+	$(call orfs,lvc_top,place)
+
+top-report: top-place
+	$(call openroad_step,lvc_top,report_place.tcl,report_3_3_place_gp,LVC_STAGE=3_3_place_gp)
+	$(call openroad_step,lvc_top,report_place.tcl,report_3_place,LVC_STAGE=3_place)
+
+top-check: top-place
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py lvc_top
+
+flow-clean-top:
+	rm -rf $(FLOW_BUILD)/lvc_top

@@ -1,0 +1,44 @@
+# lvc_slice flow settings
+
+export DESIGN_NAME = lvc_slice
+export DESIGN_NICKNAME = lvc_slice
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+LVC_LEVEL := $(LVC_FLOW)/lvc_slice
+
+# SRAM views
+export ADDITIONAL_LEFS = $(LVC_VIEWS)/ram_128x64_1r1w.lef
+export ADDITIONAL_LIBS = $(LVC_VIEWS)/ram_128x64_1r1w_SS.lib
+LVC_SLOW_LIBS = $(LVC_VIEWS)/ram_128x64_1r1w_SS.lib
+LVC_FAST_LIBS = $(LVC_VIEWS)/ram_128x64_1r1w_FF.lib
+
+# Synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(LVC_ROOT)/rtl/*.sv))
+export SDC_FILE ?= $(LVC_ROOT)/constraints/lvc_slice.sdc
+
+# Floorplan
+# flow/scripts/size_outline.py sizes the core from the first synthesis: 8,917 um2 of
+# cells, 797 um2 more for 10,930 scan flops, 99 um2 of taps and 4,598 um2 of macros at
+# 54% give 26,688 um2, rounded to 233.280 x 114.480 um on the row and track grid.
+export DIE_AREA = 0 0 237.600 118.800
+export CORE_AREA = 2.160 2.160 235.440 116.640
+export IO_CONSTRAINTS = $(LVC_LEVEL)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LVC_LEVEL)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(LVC_LEVEL)/pdn.tcl
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(LVC_FLOW)/scripts/post_global_place.tcl
+export SCAN_CHAIN_PORTS = clk:0:15
+export SCAN_CHAIN_LIMIT = 400
+
+# Views for the top
+export LVC_VIEW_SOURCE ?= 3_place
+export LVC_VIEW_DIR = $(WORK_HOME)/views
+export LVC_VIEW_LIBS = $(LVC_VIEWS)/ram_128x64_1r1w_CORNER.lib
+
+# Rerun a stage when its hook changes
+$(RESULTS_DIR)/2_1_floorplan.odb: $(LVC_FLOW)/scripts/edge_pins.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(LVC_FLOW)/scripts/scan_stitch.tcl

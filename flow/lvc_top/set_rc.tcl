@@ -1,0 +1,7 @@
+# lvc_top layer parasitics
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Give the grid layers the resistance of the extraction rules
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

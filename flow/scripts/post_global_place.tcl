@@ -1,0 +1,14 @@
+# After global placement
+
+source $::env(LVC_FLOW)/scripts/scan_stitch.tcl
+
+# Remove the partial blockages, which only steer global placement. The detailed
+# placer takes the taps and end caps inside them for cells outside the rows (DPL-0033).
+set removed 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if { [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100 } {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+puts "post_global_place: removed $removed partial blockages"

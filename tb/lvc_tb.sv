@@ -1,0 +1,88 @@
+`timescale 1ns/1ps
+// Crenelo-LVC top-level testbench
+module lvc_tb;
+  import lvc_tb_pkg::*;
+  import lvc_bench_pkg::*;
+
+  // Clocks: clk from +period_ns, reg_clk at 4.0 ns with its own phase
+  localparam real REG_PERIOD = 4.0;
+  real clk_period = 1.0;
+  lvc_tb_if bus();
+  lvc_bench bench;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.0;
+    forever #(clk_period / 2.0) bus.clk = ~bus.clk;
+  end
+
+  initial begin
+    #1.37;
+    forever #(REG_PERIOD / 2.0) bus.reg_clk = ~bus.reg_clk;
+  end
+
+  lvc_top dut (
+    .clk(bus.clk),
+    .rst_n(bus.rst_n),
+    .probe_valid(bus.probe_valid),
+    .probe_data(bus.probe_data),
+    .viol_valid(bus.viol_valid),
+    .viol_record(bus.viol_record),
+    .stop_req(bus.stop_req),
+    .reg_clk(bus.reg_clk),
+    .reg_rst_n(bus.reg_rst_n),
+    .reg_req(bus.reg_req),
+    .reg_write(bus.reg_write),
+    .reg_addr(bus.reg_addr),
+    .reg_wdata(bus.reg_wdata),
+    .reg_ack(bus.reg_ack),
+    .reg_rdata(bus.reg_rdata),
+    .scan_en(bus.scan_en),
+    .scan_in(bus.scan_in),
+    .scan_out(bus.scan_out)
+  );
+
+  always @(posedge bus.clk)
+    bus.cycle <= bus.cycle + 1;
+
+  // Beats leave the pins one cycle after they are driven, unless driven again
+  always @(posedge bus.clk) begin
+    bus.probe_valid <= 0;
+    bus.probe_data <= random_vector();
+  end
+
+  // Address and data are scrambled whenever no request is up
+  always @(negedge bus.reg_clk) begin
+    if (!bus.reg_req) begin
+      bus.reg_write = random_percent(50);
+      bus.reg_addr = 16'(random64());
+      bus.reg_wdata = 32'(random64());
+    end
+  end
+
+  // Output checks
+  always @(negedge bus.clk) begin
+    if (bench != null)
+      bench.clk_negedge();
+  end
+
+  always @(negedge bus.reg_clk) begin
+    if (bench != null)
+      bench.reg_clk_negedge();
+  end
+
+  always @(posedge bus.clk) begin
+    if (bench != null && bus.cycle == bench.watchdog_cycles) begin
+      bench.fail($sformatf("watchdog: run still busy after %0d cycles", bench.watchdog_cycles));
+      bench.finish_run();
+    end
+  end
+
+  initial begin
+    bench = new(bus);
+    #0.1;
+    bench.clk_period = clk_period;
+    bench.run();
+  end
+
+endmodule
