@@ -124,8 +124,10 @@ A transfer is a four-phase handshake on ``reg_clk``:
 Every request gets exactly one acknowledge. The register ``RSTAT`` lives in the ``reg_clk``
 domain and is answered without crossing into ``clk``; every other register lives in the ``clk``
 domain. An access to an address that holds no register reads 0, ignores the write, and is
-acknowledged normally. A typical access to a ``clk`` register takes 10 to 16 cycles of
-``reg_clk`` from request to acknowledge; a slice register adds about 8 cycles of ``clk``.
+acknowledged normally. From the edge at which ``reg_req`` is first seen high to the edge at
+which ``reg_ack`` rises, an access to ``RSTAT`` takes 1 cycle of ``reg_clk``, an access to a top
+register 5 cycles and an access to a slice register 6 cycles. While the BIST controller reads
+the results at the end of a run, an access waits for up to about 50 cycles of ``clk``.
 
 Report record
 -------------
@@ -361,7 +363,7 @@ Top registers
      - Write of local address ``a`` in all eight slices; reads 0
 
 The statistic counters are 48 bits wide, count from 0 after reset, and wrap. Events are counted
-in the cycle in which the flags reach the top, seven to nine cycles after the beat. A counter can
+four cycles after the flags reach the top, eleven cycles after the beat. A counter can
 be preset, for example to test a read across bit 32: a write to ``_HI`` stores bits 47:32, and
 the following write to ``_LO`` loads the whole counter with them and the written low word. A
 preset in a cycle with events loses that cycle's events.

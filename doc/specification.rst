@@ -65,10 +65,17 @@ Cycles are counted from the rising edge of ``clk`` that samples the beat at the 
      - Event and report output registers at the east edge.
    * - 8
      - top
-     - ``stop_req`` at the east edge; the counting trees' sums.
+     - ``stop_req`` at the east edge; the 128 event flags registered at the east strip.
    * - 9
      - top
-     - Statistic counters.
+     - The counting trees' middle level (N = 32 after four of nine adder levels, N = 64 after
+       five of eleven).
+   * - 10
+     - top
+     - The trees' sums (6, 6 and 7 bits); ``viol_valid`` and ``viol_record``.
+   * - 11
+     - top
+     - The 48-bit statistic counters.
 
 An until failure in beat b reaches ``stop_req`` at edge 8. The watchdog's overdue bits are set by
 the fairness event of the beat in stage 6, so the oldest overdue obligation also reaches
