@@ -624,5 +624,5 @@ register at the slice edge, so the top and the slice each own a whole path segme
      - east
      - One credit returned by the top for each record it has passed on
 
-The report port is credit-based: the slice starts with two credits after reset, spends one for
+The report port is credit-based: the slice starts with four credits after reset, spends one for
 every cycle with ``rpt_valid`` high, and gains one for every cycle with ``rpt_ready`` high.

@@ -18,8 +18,10 @@ module lvc_event_counters (
   // Register access
   input  logic        snapshot,
   input  logic        read_strobe,
-  input  logic [4:0]  read_address,
-  output logic [31:0] read_data
+  input  logic [4:0]  address,
+  output logic [31:0] read_data,
+  input  logic        write_strobe,
+  input  logic [31:0] write_data
 );
 
   localparam int TRIGGERS = 0;
@@ -49,6 +51,10 @@ module lvc_event_counters (
   logic [47:0]      counter_selected;
   logic [47:0]      snap_selected;
   logic [15:0]      high_selected;
+  logic [4:0][15:0] preset_high;
+  logic [15:0]      preset_selected;
+  logic [4:0]       preset_load;
+  logic [47:0]      preset_value;
 
   // Register the flags at the east strip
   always_ff @(posedge clk) begin
@@ -103,46 +109,56 @@ module lvc_event_counters (
   lvc_stat_counter #(
     .STEP_WIDTH (6)
   ) u_triggers (
-    .clk   (clk),
-    .rst   (rst),
-    .step  (trigger_sum),
-    .value (counter[TRIGGERS])
+    .clk        (clk),
+    .rst        (rst),
+    .step       (trigger_sum),
+    .load       (preset_load[TRIGGERS]),
+    .load_value (preset_value),
+    .value      (counter[TRIGGERS])
   );
 
   lvc_stat_counter #(
     .STEP_WIDTH (6)
   ) u_discharges (
-    .clk   (clk),
-    .rst   (rst),
-    .step  (discharge_sum),
-    .value (counter[DISCHARGES])
+    .clk        (clk),
+    .rst        (rst),
+    .step       (discharge_sum),
+    .load       (preset_load[DISCHARGES]),
+    .load_value (preset_value),
+    .value      (counter[DISCHARGES])
   );
 
   lvc_stat_counter #(
     .STEP_WIDTH (7)
   ) u_violations (
-    .clk   (clk),
-    .rst   (rst),
-    .step  (violation_sum),
-    .value (counter[VIOLATIONS])
+    .clk        (clk),
+    .rst        (rst),
+    .step       (violation_sum),
+    .load       (preset_load[VIOLATIONS]),
+    .load_value (preset_value),
+    .value      (counter[VIOLATIONS])
   );
 
   lvc_stat_counter #(
     .STEP_WIDTH (1)
   ) u_beats (
-    .clk   (clk),
-    .rst   (rst),
-    .step  (beat_flag),
-    .value (counter[BEATS])
+    .clk        (clk),
+    .rst        (rst),
+    .step       (beat_flag),
+    .load       (preset_load[BEATS]),
+    .load_value (preset_value),
+    .value      (counter[BEATS])
   );
 
   lvc_stat_counter #(
     .STEP_WIDTH (1)
   ) u_not_checked (
-    .clk   (clk),
-    .rst   (rst),
-    .step  (not_checked_flag),
-    .value (counter[NOT_CHECKED])
+    .clk        (clk),
+    .rst        (rst),
+    .step       (not_checked_flag),
+    .load       (preset_load[NOT_CHECKED]),
+    .load_value (preset_value),
+    .value      (counter[NOT_CHECKED])
   );
 
   // Take a snapshot of all five in one cycle, clocking the copy only then
@@ -162,17 +178,19 @@ module lvc_event_counters (
   end
 
   // Pick the addressed counter
-  assign index = read_address[3:1];
+  assign index = address[3:1];
 
   always_comb begin
     counter_selected = '0;
     snap_selected = '0;
     high_selected = '0;
+    preset_selected = '0;
     for (int which = 0; which < 5; which++) begin
       if (index == 3'(which)) begin
         counter_selected = counter[which];
         snap_selected = snap[which];
         high_selected = high_latch[which];
+        preset_selected = preset_high[which];
       end
     end
   end
@@ -183,16 +201,47 @@ module lvc_event_counters (
       high_latch <= '0;
     end else begin
       for (int which = 0; which < 5; which++) begin
-        if (read_strobe && !read_address[4] && !read_address[0] && index == 3'(which)) begin
+        if (read_strobe && !address[4] && !address[0] && index == 3'(which)) begin
           high_latch[which] <= counter_selected[47:32];
         end
       end
     end
   end
 
+  // Keep the preset bits 47:32 written to _HI until the write of _LO
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      preset_high <= '0;
+    end else begin
+      for (int which = 0; which < 5; which++) begin
+        if (write_strobe && !address[4] && address[0] && index == 3'(which)) begin
+          preset_high[which] <= write_data[15:0];
+        end
+      end
+    end
+  end
+
+  // Register the load of a write to _LO, because the decode and the mux would not fit in
+  // front of the accumulators
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      preset_load <= '0;
+    end else begin
+      for (int which = 0; which < 5; which++) begin
+        preset_load[which] <= write_strobe && !address[4] && !address[0] && index == 3'(which);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_strobe) begin
+      preset_value <= {preset_selected, write_data};
+    end
+  end
+
   // Select the read data: counters at 0x40, snapshots at 0x50
   always_comb begin
-    case ({read_address[4], read_address[0]})
+    case ({address[4], address[0]})
       2'b00: read_data = counter_selected[31:0];
       2'b01: read_data = {16'h0000, high_selected};
       2'b10: read_data = snap_selected[31:0];

@@ -309,7 +309,7 @@ module lvc_property_unit (
       decide_valid <= 1'b0;
     end else begin
       lookup_valid <= need_word;
-      decide_valid <= lookup_valid & ~flush;
+      decide_valid <= lookup_valid;
     end
   end
 
@@ -347,7 +347,11 @@ module lvc_property_unit (
   // that beat or the next, before the word arrives. An allocation in the cycle of the decision
   // wins over the release in the live bits.
   assign decide_release = decide_now & decide_queued & ~decide_reused;
-  assign late = decide_now & decide_owed & ~bound_off & ~hold;
+
+  // Issue a late record even after a flush
+  // The obligation was retired ahead of the until failure or clear of its beat, so the flush
+  // must not take its record, which the interface owes to a discharge while waiting.
+  assign late = decide_valid & decide_owed & ~bound_off & ~hold;
 
   // Drain in tag order
   typedef enum logic [2:0] {

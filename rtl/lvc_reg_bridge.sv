@@ -45,13 +45,15 @@ module lvc_reg_bridge (
     DECODE,
     LOCAL,
     WAIT,
-    ACK
+    ACK,
+    RELEASE
   } state_t;
 
   state_t      state;
   logic        request_sync;
   logic        slice_access;
   logic        issue;
+  logic [1:0]  rst_history;
   logic [7:0]  slice_select;
   logic [31:0] answer_merge;
   logic [31:0] answer_data;
@@ -65,14 +67,23 @@ module lvc_reg_bridge (
   // Decode the slice windows; a read of the broadcast window stays local and returns 0
   assign slice_access = access_addr[15:11] == 5'b00010 || (access_addr[15:8] == 8'h18 && access_write);
   assign slice_select = access_addr[11] ? 8'hFF : 8'h01 << access_addr[10:8];
-  assign issue = state == DECODE && !rst && slice_access && !bist_claim;
+  assign issue = state == DECODE && !rst && rst_history == 2'b00 && slice_access && !bist_claim;
   assign local_strobe = state == DECODE && !rst && !slice_access;
   assign slice_busy = state == WAIT;
 
+  // Hold slice accesses for two cycles after the reset. The slices leave reset two edges
+  // after rst falls (slice_rst_n in the top and their own input register), and an access
+  // issued earlier is lost, so its answer would never come.
+  always_ff @(posedge clk) begin
+    rst_history <= {rst_history[0], rst};
+  end
+
   // Sequence the access; a clk reset holds it until the reset ends. A write is performed
-  // again after a clk reset that comes while its request is still high, so that a write
-  // not yet acknowledged in reg_clk survives the reset. A read is not repeated, because
-  // its data must stay stable while the acknowledge is high.
+  // again after a clk reset that comes while its request is still high, or in the cycle
+  // after the request is seen to fall, so that a write whose reg_ack rose just before
+  // rst_n fell also survives the reset. The acknowledge stays high meanwhile, which keeps
+  // the next request out. A read is not repeated, because its data must stay stable while
+  // the acknowledge is high.
   always_ff @(posedge clk) begin
     if (handshake_rst) begin
       state <= IDLE;
@@ -103,12 +114,19 @@ module lvc_reg_bridge (
             response_ack <= 1'b1;
           end
         end
+        ACK: begin
+          if (rst && access_write) begin
+            state <= DECODE;
+          end else if (!request_sync) begin
+            state <= RELEASE;
+          end
+        end
         default: begin
-          if (!request_sync) begin
+          if (rst && access_write) begin
+            state <= DECODE;
+          end else begin
             state <= IDLE;
             response_ack <= 1'b0;
-          end else if (rst && access_write) begin
-            state <= DECODE;
           end
         end
       endcase

@@ -27,6 +27,7 @@ module lvc_reg_file (
 
   // Statistic counters
   output logic              counter_read,
+  output logic              counter_write,
   output logic [4:0]        counter_address,
   input  logic [31:0]       counter_data,
 
@@ -174,8 +175,9 @@ module lvc_reg_file (
     end
   end
 
-  // Read the counters through their own port
+  // Read and preset the counters through their own port
   assign counter_read = local_strobe && !access_write && top_range && offset[6:5] == 2'b10;
+  assign counter_write = write && offset[6:5] == 2'b10;
   assign counter_address = offset[4:0];
 
   // Select the read data and register it for the bridge

@@ -18,59 +18,65 @@ module lvc_report_merge (
   output logic             empty
 );
 
+  localparam int SLOTS = 4;
+
   logic [7:0]       head_valid;
-  logic [15:0]      slot_select;
-  logic [15:0][68:0] slot_record;
+  logic [8*SLOTS-1:0] slot_select;
+  logic [8*SLOTS-1:0][68:0] slot_record;
 
   logic [7:0]  turn;
   logic [7:0]  turn_request;
   logic [7:0]  grant;
   logic [2:0]  grant_slice;
   logic        output_valid;
-  logic [15:0] output_select;
+  logic [8*SLOTS-1:0] output_select;
   logic [2:0]  output_slice;
   logic [68:0] output_record;
 
-  // Hold two records per slice, one for each credit, in slots taken in turn
+  // Hold four records per slice, one for each credit, in slots taken in turn. Four
+  // credits cover the five-cycle credit loop closely enough that one slice can send
+  // a burst of ten records into its four-record queue without a drop.
   for (genvar slice = 0; slice < 8; slice++) begin : g_buffer
-    logic [1:0] slot_valid;
-    logic       write_slot;
-    logic       read_slot;
-    logic       push;
-    logic       pop;
+    logic [SLOTS-1:0] slot_valid;
+    logic [1:0]       write_slot;
+    logic [1:0]       read_slot;
+    logic             push;
+    logic             pop;
 
     assign push = rpt_valid[slice];
     assign pop = grant[slice];
     assign head_valid[slice] = slot_valid[read_slot];
-    assign slot_select[2*slice] = pop && !read_slot;
-    assign slot_select[2*slice + 1] = pop && read_slot;
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_select
+      assign slot_select[SLOTS*slice + slot] = pop && read_slot == 2'(slot);
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         slot_valid <= '0;
-        write_slot <= 1'b0;
-        read_slot <= 1'b0;
+        write_slot <= '0;
+        read_slot <= '0;
       end else begin
-        for (int slot = 0; slot < 2; slot++) begin
-          if (push && write_slot == 1'(slot)) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (push && write_slot == 2'(slot)) begin
             slot_valid[slot] <= 1'b1;
-          end else if (pop && read_slot == 1'(slot)) begin
+          end else if (pop && read_slot == 2'(slot)) begin
             slot_valid[slot] <= 1'b0;
           end
         end
-        write_slot <= write_slot ^ push;
-        read_slot <= read_slot ^ pop;
+        write_slot <= write_slot + 2'(push);
+        read_slot <= read_slot + 2'(pop);
       end
     end
 
     // Clock each slot only when it takes a record
-    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
       logic        slot_clk;
       logic [68:0] record;
 
       lvc_clock_gate u_slot_gate (
         .clk       (clk),
-        .enable    (push && write_slot == 1'(slot)),
+        .enable    (push && write_slot == 2'(slot)),
         .scan_en   (scan_en),
         .gated_clk (slot_clk)
       );
@@ -79,7 +85,7 @@ module lvc_report_merge (
         record <= rpt_record[slice];
       end
 
-      assign slot_record[2*slice + slot] = record;
+      assign slot_record[SLOTS*slice + slot] = record;
     end
   end
 
@@ -128,7 +134,7 @@ module lvc_report_merge (
   // Select the granted record
   always_comb begin
     output_record = '0;
-    for (int slot = 0; slot < 16; slot++) begin
+    for (int slot = 0; slot < 8*SLOTS; slot++) begin
       output_record = output_record | ({69{output_select[slot]}} & slot_record[slot]);
     end
   end

@@ -16,7 +16,7 @@ module lvc_report_output (
 );
 
   logic             rpt_ready_q;
-  logic [1:0]       credit;
+  logic [2:0]       credit;
   logic             send;
 
   logic [1:0]       violation_first;
@@ -48,7 +48,7 @@ module lvc_report_output (
   assign violation_waiting = |head_valid[3:0];
   assign violation_grant = round_robin(head_valid[3:0], violation_first);
   assign beat_grant = round_robin(head_valid[7:4], beat_first);
-  assign send = (credit != 2'd0) & (|head_valid);
+  assign send = (credit != 3'd0) & (|head_valid);
   assign pop[3:0] = {4{send}} & violation_grant;
   assign pop[7:4] = {4{send & ~violation_waiting}} & beat_grant;
 
@@ -85,14 +85,14 @@ module lvc_report_output (
     end
   end
 
-  // Count credits: two after reset, one spent per record, one returned per ready
+  // Count credits: four after reset, one spent per record, one returned per ready
   always_ff @(posedge clk) begin
     if (rst) begin
       rpt_ready_q <= 1'b0;
-      credit <= 2'd2;
+      credit <= 3'd4;
     end else begin
       rpt_ready_q <= rpt_ready;
-      credit <= credit - 2'(send) + 2'(rpt_ready_q);
+      credit <= credit - 3'(send) + 3'(rpt_ready_q);
     end
   end
 
@@ -112,6 +112,6 @@ module lvc_report_output (
   end
 
   // Check that the top never returns more credits than it was given
-  assert property (@(posedge clk) disable iff (rst) !(credit == 2'd2 && rpt_ready_q && !send));
+  assert property (@(posedge clk) disable iff (rst) !(credit == 3'd4 && rpt_ready_q && !send));
 
 endmodule

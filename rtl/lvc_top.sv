@@ -70,6 +70,7 @@ module lvc_top (
   logic              drain_active;
   logic              merge_empty;
   logic              counter_read;
+  logic              counter_write;
   logic [4:0]        counter_address;
   logic [31:0]       counter_data;
 
@@ -207,8 +208,10 @@ module lvc_top (
     .beat_not_checked (beat_not_checked),
     .snapshot         (snapshot),
     .read_strobe      (counter_read),
-    .read_address     (counter_address),
-    .read_data        (counter_data)
+    .address          (counter_address),
+    .read_data        (counter_data),
+    .write_strobe     (counter_write),
+    .write_data       (access_wdata)
   );
 
   // Stop request
@@ -305,6 +308,7 @@ module lvc_top (
     .bist_start      (bist_start),
     .snapshot        (snapshot),
     .counter_read    (counter_read),
+    .counter_write   (counter_write),
     .counter_address (counter_address),
     .counter_data    (counter_data),
     .drain_active    (drain_active),
