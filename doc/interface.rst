@@ -536,8 +536,11 @@ Collision outcomes
    * - ``clear_stop`` in a cycle with a new violation
      - ``stop_req`` stays high.
    * - ``rst_n`` at any cycle of a transfer
-     - Exactly one acknowledge. A read returns the register's value after the reset; a write not
-       yet acknowledged takes effect after the reset.
+     - Exactly one acknowledge. A write not yet acknowledged takes effect after the reset, and so
+       does a write whose acknowledge rose less than one ``clk`` cycle before ``rst_n`` fell. A
+       read returns the register's value after the reset, except where ``rst_n`` falls in the
+       last 3.5 cycles of ``reg_clk`` before the acknowledge: the read data is then already held
+       for the crossing and is the value from before the reset.
    * - ``reg_rst_n`` at any cycle of a transfer
      - No acknowledge for that transfer; a write may or may not take effect.
    * - Access in the first cycle after a reset ends
