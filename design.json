@@ -31,24 +31,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lvc_tb",
-    "files": ["tb/lvc_tb_pkg.sv", "tb/lvc_tb.sv"],
+    "files": [
+      "tb/lvc_tb_pkg.sv",
+      "tb/lvc_tb_if.sv",
+      "tb/lvc_bench_pkg.sv",
+      "tb/lvc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=records",
+      "+test=watchdog",
+      "+test=drops",
+      "+test=registers",
+      "+test=drain",
+      "+test=bist",
+      "+test=resets",
+      "+test=wrap",
+      "+test=cases",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lvc_model.py",
-  "macros": ["ram_128x64_1r1w"],
+  "macros": [
+    "ram_128x64_1r1w"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/lvc_top/config.mk", "sdc": ["constraints/lvc_top.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Counting Responders in an Associative Memory"]}
+  "flow": {
+    "config": "flow/lvc_top/config.mk",
+    "sdc": [
+      "constraints/lvc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Counting Responders in an Associative Memory"
+    ]
+  }
 }

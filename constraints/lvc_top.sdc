@@ -216,12 +216,12 @@ set_false_path -hold -from [get_clocks clk] -to $reset_state_sync
 # Scan ports
 # The chains leave 30% of the cycle outside the top each way. The budget binds only in
 # shift, and func and bist keep it so that the ends of the stitched chains stay constrained.
-# Bits 0 to 140 are clk chains and bit 141 is the reg_clk chain. The flow also times
+# Bits 0 to 273 are clk chains and bit 274 is the reg_clk chain. The flow also times
 # scan_en, which it leaves free.
 set scan_inputs {}
 set scan_outputs {}
 foreach port [get_ports {scan_in* scan_out*}] {
-  if {[string match {*\[141\]} [get_full_name $port]]} continue
+  if {[string match {*\[274\]} [get_full_name $port]]} continue
   if {[get_property $port direction] eq "input"} {
     lappend scan_inputs $port
   } else {
@@ -238,7 +238,7 @@ set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 set reg_scan_budget [expr {0.3 * $reg_clock_period}]
-set_input_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_in[141]}]
-set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[141]}]
-set_output_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_out[141]}]
-set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[141]}]
+set_input_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_in[274]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[274]}]
+set_output_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_out[274]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[274]}]

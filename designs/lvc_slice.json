@@ -46,6 +46,8 @@
       "rtl/lvc_reg_file.sv",
       "rtl/lvc_top.sv",
       "tb/lvc_tb_pkg.sv",
+      "tb/lvc_tb_if.sv",
+      "tb/lvc_bench_pkg.sv",
       "tb/lvc_tb.sv"
     ],
     "inc": [],
@@ -55,7 +57,18 @@
     "instance": "dut.u_slice0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=records",
+      "+test=watchdog",
+      "+test=drops",
+      "+test=registers",
+      "+test=drain",
+      "+test=bist",
+      "+test=resets",
+      "+test=wrap",
+      "+test=cases",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

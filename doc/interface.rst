@@ -91,12 +91,12 @@ Top-level ports
      - in
      -
      - Scan shift enable; 0 in functional and BIST modes
-   * - ``scan_in[141:0]``
+   * - ``scan_in[274:0]``
      - in
      -
-     - Scan chain inputs: bits ``16s+15:16s`` feed slice s, bits 128 to 140 the top's ``clk``
-       chains, bit 141 the top's ``reg_clk`` chain
-   * - ``scan_out[141:0]``
+     - Scan chain inputs: bits ``32s+31:32s`` feed slice s, bits 256 to 273 the top's ``clk``
+       chains, bit 274 the top's ``reg_clk`` chain
+   * - ``scan_out[274:0]``
      - out
      -
      - Scan chain outputs, numbered as ``scan_in``
@@ -605,11 +605,11 @@ register at the slice edge, so the top and the slice each own a whole path segme
      - out
      - west
      - Drain finished and the slice's report queues are empty
-   * - ``scan_en``, ``scan_in[15:0]``
+   * - ``scan_en``, ``scan_in[31:0]``
      - in
      - west
      - Scan
-   * - ``scan_out[15:0]``
+   * - ``scan_out[31:0]``
      - out
      - west
      - Scan

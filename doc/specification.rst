@@ -259,8 +259,10 @@ Scan
 ----
 
 Every flop is a scan flop in a chain of at most 400 flops on one clock, so no lockup latch is
-needed. Each slice has 16 chains, each brought to its own pair of top-level ports on the south
-edge. The top's own flops form thirteen ``clk`` chains and one ``reg_clk`` chain. Clock gates
+needed. The first synthesis gave 11,140 flops in a slice, so each slice has 32 chains of about
+348 flops, which leaves 13% spare, each brought to its own pair of top-level ports on the south
+edge. The top's own flops (about 6,200 on ``clk`` after the merge took four slots a slice) form
+eighteen ``clk`` chains and one ``reg_clk`` chain. Clock gates
 are ``ICGx*_ASAP7_75t_R`` cells behind the wrapper ``lvc_clock_gate``, with their test enable on
 ``scan_en``. No chain ends on a synchronizer's first stage.
 
@@ -316,6 +318,17 @@ Each macro is counted at 3 mW.
 Sizes
 -----
 
-The plan estimates 26,000 cells for a slice and 16,000 for the top's own logic, 224,000 in all,
-with 64 macros. The first synthesis gives the count that sizes the outline; the slice's core is
-its standard-cell area (taps included, fill excluded) plus macro area, over 54%.
+The plan estimated 26,000 cells for a slice and 16,000 for the top's own logic, 224,000 in all.
+The first synthesis gave 66,378 cells for a slice (68,533 after placement) and about 13,200 for
+the top, so the design holds about 560,000 cells and 64 macros. The slice is 2.6 times its
+estimate for three reasons, all of which serve the function:
+
+- Each property unit takes about 13,400 cells: eight watchdog entries of about 600 cells each
+  (stored fairness, overdue bit, order bits and compare), 384 pending, queued and live flops
+  with their 128-way update, and 267 stage-5 flops of one-hot tags.
+- The eight report queues of four records take about 6,700 cells and 2,200 flops.
+- ASAP7 maps the logic into small cells: a slice has 11,140 flops, about one cell in six.
+
+The locked ceiling of 52,000 cells a slice allows 78,000 at synthesis. The outline follows the
+count: 9,680 um2 of standard cells, 94 um2 of taps and 4,598 um2 of macros at 54% give 26,700
+um2, rounded to a core of 233.28 x 114.48 um (2.04:1) on the row and track grid.

@@ -35,9 +35,9 @@ module lvc_slice (
   // Scan
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0]  scan_in,
+  input  logic [31:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [15:0]  scan_out,
+  output logic [31:0]  scan_out,
 
   // Events
   output logic [3:0]   evt_trigger,

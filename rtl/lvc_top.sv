@@ -24,8 +24,8 @@ module lvc_top (
 
   // South edge, scan
   input  logic         scan_en,
-  input  logic [141:0] scan_in,
-  output logic [141:0] scan_out
+  input  logic [274:0] scan_in,
+  output logic [274:0] scan_out
 );
 
   // Resets
@@ -171,8 +171,8 @@ module lvc_top (
       .ctl_clear     (ctl_clear),
       .ctl_done      (ctl_done[slice]),
       .scan_en       (scan_en),
-      .scan_in       (scan_in[16*slice +: 16]),
-      .scan_out      (scan_out[16*slice +: 16]),
+      .scan_in       (scan_in[32*slice +: 32]),
+      .scan_out      (scan_out[32*slice +: 32]),
       .evt_trigger   (evt_trigger[4*slice +: 4]),
       .evt_discharge (evt_discharge[4*slice +: 4]),
       .evt_violation (evt_violation[4*slice +: 4]),
@@ -186,8 +186,8 @@ module lvc_top (
   // Tie the top's own chains until scan is stitched
   logic unused_scan_in;
 
-  assign unused_scan_in = ^scan_in[141:128];
-  assign scan_out[141:128] = '0;
+  assign unused_scan_in = ^scan_in[274:256];
+  assign scan_out[274:256] = '0;
 
   // Count a beat as not checked where the slices drop it: while draining, drained or
   // in BIST, and in the cycle of a clear, which reaches them together with the beat

@@ -1,5 +1,6 @@
-`timescale 1ns/1ps
 // Crenelo-LVC top-level testbench
+`timescale 1ns/1ps
+
 module lvc_tb;
   import lvc_tb_pkg::*;
   import lvc_bench_pkg::*;

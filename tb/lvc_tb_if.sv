@@ -11,13 +11,13 @@ interface lvc_tb_if;
   logic [15:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
   logic scan_en = 0;
-  logic [141:0] scan_in = '0;
+  logic [274:0] scan_in = '0;
   logic viol_valid;
   logic [71:0] viol_record;
   logic stop_req;
   logic reg_ack;
   logic [31:0] reg_rdata;
-  logic [141:0] scan_out;
+  logic [274:0] scan_out;
 
   // Rising edges of clk so far: after edge e, cycle == e
   int cycle = 0;

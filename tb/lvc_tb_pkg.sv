@@ -232,7 +232,7 @@ package lvc_tb_pkg;
     int optional[bit [71:0]];
     int received[bit [71:0]];
     overdue_note_t recent_overdue[$];
-    int made_count[8];
+    int made_count[8] = '{default: 0};
 
     // Statistic counters since rst_n
     longint triggers;

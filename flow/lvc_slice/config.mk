@@ -31,7 +31,7 @@ export MAX_ROUTING_LAYER = M5
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(LVC_FLOW)/scripts/post_global_place.tcl
-export SCAN_CHAIN_PORTS = clk:0:15
+export SCAN_CHAIN_PORTS = clk:0:31
 export SCAN_CHAIN_LIMIT = 400
 
 # Views for the top

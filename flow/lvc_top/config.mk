@@ -30,10 +30,11 @@ export LVC_SOUTH_STRIP = 32.400
 export LVC_CHANNEL = 10.800
 export IO_CONSTRAINTS = $(LVC_LEVEL)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LVC_LEVEL)/floorplan.tcl
-# Cut the rows 5.4 um above and below each slice, so that the 10.8 um channels hold
-# no rows and the top's logic goes to its strips
+# Keep rows in the 10.8 um channels. The slices have no pins on their north and south
+# edges, and the register file and event counters, which serve all eight slices, sit
+# best at mid-height: with the channel rows cut, register writes ran 1 ns over.
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 5.4
+export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(LVC_LEVEL)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
@@ -43,7 +44,7 @@ export LAYER_PARASITICS_FILE = $(LVC_LEVEL)/set_rc.tcl
 # Placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(LVC_FLOW)/scripts/post_global_place.tcl
-export SCAN_CHAIN_PORTS = clk:128:140 reg_clk:141:141
+export SCAN_CHAIN_PORTS = clk:256:273 reg_clk:274:274
 export SCAN_CHAIN_LIMIT = 400
 
 # Rerun a stage when its hook changes

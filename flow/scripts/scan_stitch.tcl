@@ -49,6 +49,7 @@ proc net_driver { net } {
   return NULL
 }
 
+# Return the centre of an instance
 proc centre { inst } {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -128,10 +129,23 @@ foreach entry $::env(SCAN_CHAIN_PORTS) {
     set end [expr {($chain + 1) * $count / $chains - 1}]
     set strip [lrange $located $start $end]
 
-    # Run east along the lower half of the strip and back west along the upper half
-    set half [expr {[llength $strip] / 2}]
-    set outward [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-    set back [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+    # Run east along the lower half of the strip and back west along the upper half.
+    # The halves are split in each 20 um column, so that both reach the east end and the
+    # turn stays short.
+    set columns [dict create]
+    foreach item $strip {
+      dict lappend columns [expr {[lindex $item 1] / (20 * $dbu)}] $item
+    }
+    set outward {}
+    set back {}
+    foreach column [lsort -integer [dict keys $columns]] {
+      set members [lsort -integer -index 2 [dict get $columns $column]]
+      set half [expr {[llength $members] / 2}]
+      lappend outward {*}[lrange $members 0 [expr {$half - 1}]]
+      lappend back {*}[lrange $members $half end]
+    }
+    set outward [lsort -integer -index 1 $outward]
+    set back [lsort -integer -decreasing -index 1 $back]
     set order [lmap item [concat $outward $back] { lindex $item 0 }]
 
     # End the chain on a flop outside every synchronizer
@@ -181,7 +195,17 @@ foreach entry $::env(SCAN_CHAIN_PORTS) {
       incr position
     }
 
-    # Drive scan_out from the last flop in place of the constant, keeping its port buffer
+    # Drive scan_out from the last flop through a buffer beside it, so that the wire
+    # to the port loads no functional net
+    lassign [[lindex $order end] getLocation] x y
+    set tail_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    $tail_buffer setLocation $x $y
+    $tail_buffer setPlacementStatus PLACED
+    [$tail_buffer findITerm A] connect $source
+    set source [odb::dbNet_create $block "scan_out_buffered_$index"]
+    [$tail_buffer findITerm Y] connect $source
+
+    # Replace the constant on scan_out, keeping its port buffer
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set net [$scan_out getNet]
     set driver [net_driver $net]
