@@ -14,7 +14,7 @@ views:
 	$(PYTHON) flow/macros/ram_gen.py views
 
 check-views:
-	$(PYTHON) flow/macros/check_views.py views
+	$(PYTHON) flow/macros/check_views.py --views views
 	bash tests/check_views_bad.sh
 
 # Reference model
