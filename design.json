@@ -85,7 +85,8 @@
   "spec": "doc/specification.rst",
   "model": "model/lvc_model.py",
   "macros": [
-    "ram_128x64_1r1w"
+    "ram_128x64_1r1w",
+    "lvc_slice"
   ],
   "platform": "asap7",
   "flow": {
