@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is setup at SS with 5% derates, 30 ps
+uncertainty and ideal clocks, as the flow reports it after placement; hold, overflow and DRC are
+not judged before the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 10 8 10 8 20
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``2026-12-23-slice-synth``
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 66,378 cells, 13,140 um2 with macros
+   * - ``2026-12-23-slice-place``
+     - placement
+     - -33.4
+     - -33.4
+     - not run
+     - not run
+     - not run
+     - 68,533 cells, core 26,706 um2, 53.8%
+   * - ``2026-12-23-top-place``
+     - placement
+     - -1,117.3
+     - -930,205
+     - not run
+     - not run
+     - not run
+     - 26,386 cells, core 288,835 um2
+   * - ``2026-12-23-bench``
+     - RTL bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 12 runs pass
