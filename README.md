@@ -11,23 +11,26 @@ units with two 128 x 64 two-port SRAM macros each, 64 macros in all.
 ![lvc_slice after global placement](runs/images/lvc_slice_place.png)
 
 **Status: not signed off.** Both levels are taken through placement (the trial netlist). Clock
-tree, routing, GDS and the full sign-off run are the next work; `signoff/pending` and
-`tb/pending` list every open item with its figure.
+tree, routing, GDS and the full sign-off run are the next work. `signoff/pending` lists the open
+items that CI's checks see; every bench run passes. A full run of CI took about 50 minutes on
+six threads.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1.0 ns | slice placed WNS -33 ps (SS, ideal clock) | `runs/2026-12-23-slice-place.rst` |
-| Top, placed | WNS no worse than -50 ps | see run record | `runs/2026-12-23-top-place.rst` |
-| Slice utilization | 54% | 53.8% | `runs/2026-12-23-slice-place.rst` |
-| Slice outline | about 2:1 | 233.28 x 114.48 um (2.04:1) | `runs/2026-12-23-slice-place.rst` |
-| Slice cells | plan 26,000 (limit 52,000, synthesis 1.5 times) | 68,533 placed | `runs/2026-12-23-slice-place.rst` |
-| SLVT share | at most 35% of cells | 21.5% in the slice | `runs/2026-12-23-slice-place.rst` |
-| Scan chain length | at most 400 flops | 32 chains per slice | `runs/2026-12-23-slice-place.rst` |
-| Allocations and retirements | at least 32 per cycle each | see `make bench` | `runs/2026-12-23-bench.rst` |
-| Stop latency | at most 10 cycles | 8 (until and overdue) | `runs/2026-12-23-bench.rst` |
-| Insertion delay, skew, IR drop, flat timing, BIST on the netlist | 595 ps, 100 ps, 2% | not run yet | |
+| Slice setup at placement (SS, 5% derates, 30 ps) | WNS no worse than -50 ps | -33.4 ps | `runs/2026-12-23-slice-place.rst` |
+| Top setup at placement | WNS no worse than -50 ps | -1,117 ps, open (unbuffered scan-out wires) | `runs/2026-12-23-top-place.rst` |
+| Slice utilization | 54% | 53.8% to 54.0% | `runs/2026-12-23-slice-place.rst` |
+| Slice outline | about 2:1 | 233.28 x 114.48 um core (2.04:1) | `runs/2026-12-23-slice-synth.rst` |
+| Slice cells | plan 26,000, ceiling 52,000 | 66,378 synthesised, 68,533 placed | `runs/2026-12-23-slice-synth.rst` |
+| SLVT share | at most 35% of cells | 21.5% (slice), 15.5% (top) | placement runs |
+| Scan chains | at most 400 flops | 32 chains of about 348 per slice | `runs/2026-12-23-slice-synth.rst` |
+| Allocations per cycle | at least 32 | 32.00 | `runs/2026-12-23-bench.rst` |
+| Retirements per cycle | at least 32 | 32.00 | `runs/2026-12-23-bench.rst` |
+| Stop latency | at most 10 cycles | 8 | `runs/2026-12-23-bench.rst` |
+| Mutants caught | 85% of 30, 70% of 20 | 73% of 30 (open), 80% of 20 | `runs/2026-12-23-bench.rst` |
+| Insertion delay, skew, IR drop, flat timing, hold, BIST on the netlist | 595 ps, 100 ps, 2%, ... | not run yet | |
 
 Figures that depend on the SRAM abstract are estimates: the project generates the macro's views
 from the platform's single-port fakeram figures.
