@@ -8,7 +8,7 @@ Testbench and mutants
    PASS  lock         2 of 2 items passed
    PASS  design       14 of 14 items passed
    PASS  bench        16 of 16 items passed, 164 s
-   FAIL  mutants      1 of 2 items passed, 712 s
+   FAIL  mutants      1 of 2 items passed, 712 s (22 of 30; 25 of 30 with the bench of the next commit)
            fail all: 73.333 % (at least 85), 22 of 30 caught
    figures: bench_alloc_per_cycle=32 bench_retire_per_cycle=32 bench_stop_latency_cycles=8
 

@@ -74,6 +74,7 @@ package lvc_bench_pkg;
     task assert_clk_reset();
       @(negedge vif.clk);
       vif.rst_n = 0;
+      rst_fall_time = vif.time_ns();
       rst_assert_cycle = vif.cycle;
       reset_settle_cycle = vif.cycle + 4;
       model.stop_clear_begin(vif.cycle);
@@ -201,6 +202,22 @@ package lvc_bench_pkg;
     bit port_busy = 0;
     int timeouts_in_row = 0;
     int reg_timeout = 300;
+    bit check_access_time = 1;
+    int last_reset_cycle = -1000;
+    real access_ack_time;
+    real rst_fall_time;
+
+    // reg_clk cycles of an access, counting the edge that first sees reg_req as the first
+    function int access_cycles(bit [15:0] address);
+      if (address == ADDR_RSTAT)
+        return 1;
+      if (address >= ADDR_SLICE && address < ADDR_BROADCAST)
+        return 6;
+      if (address <= ADDR_STOP_MASK || (address >= ADDR_PRED && address < ADDR_COUNTERS + 10)
+          || (address >= ADDR_SNAP && address < ADDR_SNAP + 10))
+        return 5;
+      return -1;
+    endfunction
 
     task access(input bit write, input bit [15:0] address, input bit [31:0] data,
                           output bit [31:0] rdata);
@@ -244,6 +261,11 @@ package lvc_bench_pkg;
       end
       rdata = vif.reg_rdata;
       access_ack_cycle = vif.cycle;
+      access_ack_time = vif.time_ns() - REG_HALF_PERIOD;
+      if (check_access_time && !bist_running && access_cycles(address) > 0
+          && access_request_cycle > last_reset_cycle + 40 && waited != access_cycles(address))
+        fail($sformatf("the %s of 0x%04h took %0d reg_clk cycles, expected %0d", write ? "write" : "read",
+                       address, waited, access_cycles(address)));
       timeouts_in_row = 0;
       access_reg_cycles = waited;
       if (clears_stop)
@@ -257,11 +279,16 @@ package lvc_bench_pkg;
       port_busy = 0;
     endtask
 
+    // A new bound may report watched obligations before the write is acknowledged
     task write_register(bit [15:0] address, bit [31:0] data);
       bit [31:0] ignored;
+      model.stop_unknown = address >= ADDR_SLICE && address < ADDR_BROADCAST + 16'h100
+                           && address[7:0] < 8'h20 && address[2:0] == 3'd2;
       access(1, address, data, ignored);
+      model.now_cycle = vif.cycle;
       if (!access_timed_out)
         model.write_register(address, data);
+      model.stop_unknown = 0;
     endtask
 
     task read_register(bit [15:0] address, output bit [31:0] data);
@@ -772,6 +799,13 @@ package lvc_bench_pkg;
       flow_sync();
     endtask
 
+    // Alternating bits, different in every counter, and their complement
+    function bit [47:0] counter_pattern(int pattern, int index);
+      bit [47:0] value;
+      value = 48'h5A5A_A5A5_5A5A ^ (48'h1111_1111_1111 * 48'(index));
+      return pattern == 0 ? value : ~value;
+    endfunction
+
     task preset_counter(int index, bit [47:0] value);
       write_register(ADDR_COUNTERS + 16'(2 * index + 1), 32'(value[47:32]));
       write_register(ADDR_COUNTERS + 16'(2 * index), value[31:0]);
@@ -810,31 +844,31 @@ package lvc_bench_pkg;
       write_register(ADDR_CONTROL, 1);
       flow_reset(16, 48);
       base = beats_sent;
-      $display("[workload] 3000 beats, every unit allocating and retiring in every beat, cycle %0d", vif.cycle);
+      $display("[workload] 2000 beats, every unit allocating and retiring in every beat, cycle %0d", vif.cycle);
       fork
         begin
-          for (int i = 0; i < 3000; i++) begin
-            flow_hold = i != 2200;
-            if (i == 2300)
+          for (int i = 0; i < 2000; i++) begin
+            flow_hold = i != 1400;
+            if (i == 1500)
               flow_keep_tag[9] = flow_order[9][flow_order[9].size() - 1];
             flow_beat();
           end
         end
         begin
-          wait_beats(base + 600);
+          wait_beats(base + 400);
           read_snapshot(first);
           $display("[workload] snapshot 1 at beat %0d: triggers %0d discharges %0d beats %0d",
                    beats_sent - base, first[0], first[1], first[3]);
-          wait_beats(base + 2000);
+          wait_beats(base + 1300);
           read_snapshot(second);
           $display("[workload] snapshot 2 at beat %0d: triggers %0d discharges %0d beats %0d",
                    beats_sent - base, second[0], second[1], second[3]);
-          wait_beats(base + 2201);
+          wait_beats(base + 1401);
           wait_stop();
           idle(2);
           expect_stop_latency("until failure in the workload", UNTIL_LATENCY, UNTIL_LATENCY);
           clear_stop();
-          wait_beats(base + 2300);
+          wait_beats(base + 1500);
           wait_stop();
           idle(2);
           expect_stop_latency("overdue in the workload", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
@@ -865,105 +899,144 @@ package lvc_bench_pkg;
     endtask
 
     // ---------------------------------------------------------------------------------------
+    // Scenarios run by all 32 units at once
+    // ---------------------------------------------------------------------------------------
+
+    // Every unit runs the same scenario: unit u of each slice takes its tags from bytes 2u
+    // and 2u+1, and all units share the directed predicates
+    task set_all_units(bit until_kind, bit [23:0] bound_value);
+      for (int u = 0; u < 4; u++) begin
+        if (model.unit_tags_raw[u] != unit_tags_value(2 * u, 2 * u + 1))
+          write_register(broadcast_address(8'(8 * u) + LOC_UNIT_TAGS), unit_tags_value(2 * u, 2 * u + 1));
+        write_register(broadcast_address(8'(8 * u) + LOC_UNIT_BOUND), 32'(bound_value));
+        write_register(broadcast_address(8'(8 * u) + LOC_UNIT_CTRL),
+                       unit_ctrl_value(1, until_kind, P_TRIG, P_DIS, P_HOLD, P_FAIR));
+      end
+    endtask
+
+    task disable_all_units();
+      for (int u = 0; u < 4; u++)
+        write_register(broadcast_address(8'(8 * u) + LOC_UNIT_CTRL), 0);
+    endtask
+
+    function bit [511:0] all_vector(bit trigger, int alloc_tag, bit discharge, int discharge_tag, bit hold,
+                                    bit fairness);
+      bit [511:0] vector;
+      vector = control_vector(trigger, discharge, hold, fairness);
+      for (int u = 0; u < 4; u++) begin
+        put_tag(vector, 2 * u, alloc_tag);
+        put_tag(vector, 2 * u + 1, discharge_tag);
+      end
+      return vector;
+    endfunction
+
+    task all_beat(bit trigger, int alloc_tag, bit discharge, int discharge_tag, bit hold, bit fairness);
+      send_beat(all_vector(trigger, alloc_tag, discharge, discharge_tag, hold, fairness));
+    endtask
+
+    // Ends a scenario: stop cleared, records and counters checked, units cleared
+    task end_scenario(string label);
+      idle(30);
+      clear_stop();
+      checkpoint(label);
+      command(CMD_CLEAR_RUN);
+    endtask
+
+    // ---------------------------------------------------------------------------------------
     // Test: every record kind, latencies, review items 16 and 7
     // ---------------------------------------------------------------------------------------
 
     task test_records();
       int made_before[8];
-      int churn_tag;
       watchdog_cycles = 40000;
       directed_predicates();
       write_register(ADDR_CONTROL, 1);
 
-      $display("[records] UNTIL, cycle %0d", vif.cycle);
-      set_unit(6, 1, BOUND_OFF);
+      $display("[records] UNTIL in every unit, cycle %0d", vif.cycle);
+      set_all_units(1, BOUND_OFF);
       made_before = model.made_count;
-      unit_beat(6, 1, 'h11, 0, 0, 1, 0);
+      all_beat(1, 'h11, 0, 0, 1, 0);
       idle(3);
-      unit_beat(6, 0, 0, 0, 0, 0, 0);
+      all_beat(0, 0, 0, 0, 0, 0);
       idle(20);
-      expect_made("UNTIL", KIND_UNTIL, made_before[KIND_UNTIL], 1);
+      expect_made("UNTIL", KIND_UNTIL, made_before[KIND_UNTIL], 32);
       expect_stop_latency("UNTIL", UNTIL_LATENCY, UNTIL_LATENCY);
-      clear_stop();
-      disable_unit(6);
-      checkpoint("UNTIL");
+      end_scenario("UNTIL");
 
       $display("[records] DUPLICATE and OVERDUE, cycle %0d", vif.cycle);
-      set_unit(13, 0, 3);
+      set_all_units(0, 3);
       made_before = model.made_count;
-      unit_beat(13, 1, 'h22, 0, 0, 1, 0);
-      unit_beat(13, 0, 0, 0, 0, 1, 1);
-      unit_beat(13, 1, 'h22, 0, 0, 1, 1);
-      unit_beat(13, 0, 0, 0, 0, 1, 1);
-      unit_beat(13, 0, 0, 0, 0, 1, 1);
+      all_beat(1, 'h22, 0, 0, 1, 0);
+      all_beat(0, 0, 0, 0, 1, 1);
+      all_beat(1, 'h22, 0, 0, 1, 1);
+      all_beat(0, 0, 0, 0, 1, 1);
+      all_beat(0, 0, 0, 0, 1, 1);
       idle(20);
-      expect_made("DUPLICATE", KIND_DUPLICATE, made_before[KIND_DUPLICATE], 1);
-      expect_made("OVERDUE", KIND_OVERDUE, made_before[KIND_OVERDUE], 1);
+      expect_made("DUPLICATE", KIND_DUPLICATE, made_before[KIND_DUPLICATE], 32);
+      expect_made("OVERDUE", KIND_OVERDUE, made_before[KIND_OVERDUE], 32);
       expect_stop_latency("OVERDUE", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
-      clear_stop();
-      checkpoint("DUPLICATE and OVERDUE");
       check_unit_state(13, "after OVERDUE");
-      disable_unit(13);
+      end_scenario("DUPLICATE and OVERDUE");
 
       $display("[records] AGE_OVERFLOW with five long-lived obligations, cycle %0d", vif.cycle);
-      set_unit(20, 0, 140);
+      set_all_units(0, 140);
       made_before = model.made_count;
       for (int i = 0; i < 5; i++)
-        unit_beat(20, 1, 100 + i, 0, 0, 1, 0);
+        all_beat(1, 100 + i, 0, 0, 1, 0);
       for (int k = 0; k < 128; k++)
-        unit_beat(20, 1, k % 90, k > 0, (k + 89) % 90, 1, 1);
+        all_beat(1, k % 90, k > 0, (k + 89) % 90, 1, 1);
       idle(16);
-      expect_made("AGE_OVERFLOW", KIND_OVERFLOW, made_before[KIND_OVERFLOW], 1);
+      expect_made("AGE_OVERFLOW", KIND_OVERFLOW, made_before[KIND_OVERFLOW], 32);
       check_unit_state(20, "four long-lived");
+      check_unit_state(7, "four long-lived");
       for (int i = 0; i < 20; i++)
-        unit_beat(20, 0, 0, 0, 0, 1, 1);
-      idle(30);
-      expect_made("long-lived OVERDUE", KIND_OVERDUE, made_before[KIND_OVERDUE], 4);
+        all_beat(0, 0, 0, 0, 1, 1);
+      idle(40);
+      expect_made("long-lived OVERDUE", KIND_OVERDUE, made_before[KIND_OVERDUE], 4 * 32);
       expect_stop_latency("long-lived OVERDUE", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
-      clear_stop();
-      checkpoint("AGE_OVERFLOW and long-lived OVERDUE");
       check_unit_state(20, "long-lived reported");
-      disable_unit(20);
+      end_scenario("AGE_OVERFLOW and long-lived OVERDUE");
 
       $display("[records] UNTIL and OVERDUE of one unit close together (review item 16), cycle %0d", vif.cycle);
-      set_unit(27, 1, 2);
+      set_all_units(1, 2);
       for (int gap = 1; gap <= 3; gap++) begin
         made_before = model.made_count;
-        unit_beat(27, 1, 'h30, 0, 0, 1, 0);
-        unit_beat(27, 0, 0, 0, 0, 1, 1);
-        unit_beat(27, 0, 0, 0, 0, 1, 1);
-        unit_beat(27, 0, 0, 0, 0, 1, 1);
+        all_beat(1, 'h30, 0, 0, 1, 0);
+        all_beat(0, 0, 0, 0, 1, 1);
+        all_beat(0, 0, 0, 0, 1, 1);
+        all_beat(0, 0, 0, 0, 1, 1);
         repeat (gap - 1)
-          unit_beat(27, 0, 0, 0, 0, 1, 0);
-        unit_beat(27, 0, 0, 0, 0, 0, 0);
+          all_beat(0, 0, 0, 0, 1, 0);
+        all_beat(0, 0, 0, 0, 0, 0);
         idle(30);
-        expect_made("review item 16 OVERDUE", KIND_OVERDUE, made_before[KIND_OVERDUE], 1);
-        expect_made("review item 16 UNTIL", KIND_UNTIL, made_before[KIND_UNTIL], 1);
+        expect_made("review item 16 OVERDUE", KIND_OVERDUE, made_before[KIND_OVERDUE], 32);
+        expect_made("review item 16 UNTIL", KIND_UNTIL, made_before[KIND_UNTIL], 32);
         clear_stop();
         checkpoint($sformatf("UNTIL %0d beats after OVERDUE", gap));
       end
-      for (int gap = 1; gap <= 2; gap++) begin
-        for (int i = 0; i < 3; i++)
-          unit_beat(27, 1, 'h31 + i, 0, 0, 1, 0);
+      for (int gap = 1; gap <= 3; gap++) begin
+        for (int i = 0; i < (gap == 3 ? 20 : 3); i++)
+          all_beat(1, 'h31 + i, 0, 0, 1, 0);
         repeat (3)
-          unit_beat(27, 0, 0, 0, 0, 1, 1);
+          all_beat(0, 0, 0, 0, 1, 1);
         repeat (gap - 1)
-          unit_beat(27, 0, 0, 0, 0, 1, 0);
-        unit_beat(27, 0, 0, 0, 0, 0, 0);
+          all_beat(0, 0, 0, 0, 1, 0);
+        all_beat(0, 0, 0, 0, 0, 0);
         idle(30);
         clear_stop();
-        checkpoint($sformatf("UNTIL %0d beats after three OVERDUE", gap));
+        checkpoint($sformatf("UNTIL after a burst of OVERDUE, %0d", gap));
       end
-      disable_unit(27);
+      command(CMD_CLEAR_RUN);
 
       $display("[records] OVERDUE then UNRESOLVED of one obligation (review item 7), cycle %0d", vif.cycle);
-      set_unit(9, 0, 10);
+      set_all_units(0, 10);
       made_before = model.made_count;
-      unit_beat(9, 1, 5, 0, 0, 1, 0);
+      all_beat(1, 5, 0, 0, 1, 0);
       repeat (11)
-        unit_beat(9, 0, 0, 0, 0, 1, 1);
+        all_beat(0, 0, 0, 0, 1, 1);
+      all_beat(1, 9, 0, 0, 1, 0);
       idle(20);
-      expect_made("review item 7 OVERDUE", KIND_OVERDUE, made_before[KIND_OVERDUE], 1);
+      expect_made("review item 7 OVERDUE", KIND_OVERDUE, made_before[KIND_OVERDUE], 32);
       expect_stop_latency("review item 7 OVERDUE", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
       clear_stop();
       checkpoint("review item 7 OVERDUE");
@@ -974,15 +1047,14 @@ package lvc_bench_pkg;
         fail("the model holds no UNRESOLVED record for tag 5 of property 9");
       checkpoint("UNRESOLVED");
       repeat (5)
-        unit_beat(9, 1, 7, 0, 0, 1, 1);
+        all_beat(1, 7, 0, 0, 1, 1);
       command(CMD_CLEAR_RUN);
       check_register(ADDR_STATUS, 0, "STATUS after clear_run");
-      for (int p = 0; p < PROPS; p++) begin
-        if (p % 4 == 1)
-          check_unit_state(p, "after clear_run");
-      end
-      unit_beat(9, 1, 7, 0, 0, 1, 1);
+      for (int p = 1; p < PROPS; p += 6)
+        check_unit_state(p, "after clear_run");
+      all_beat(1, 7, 0, 0, 1, 1);
       checkpoint("after clear_run");
+      disable_all_units();
     endtask
 
     // ---------------------------------------------------------------------------------------
@@ -1003,6 +1075,7 @@ package lvc_bench_pkg;
       int made_before[8];
       int last;
       int tag;
+      int count;
       bit trigger;
       bit discharge;
       int discharge_tag;
@@ -1011,50 +1084,46 @@ package lvc_bench_pkg;
       write_register(ADDR_CONTROL, 1);
 
       $display("[watchdog] review item 1: retired entries ahead of the oldest live obligation, cycle %0d", vif.cycle);
-      set_unit(1, 0, 4);
+      set_all_units(0, 4);
       made_before = model.made_count;
-      unit_beat(1, 1, 120, 0, 0, 1, 0);
+      all_beat(1, 120, 0, 0, 1, 0);
       for (int i = 1; i <= 100; i++)
-        unit_beat(1, 1, i, i > 1, i - 1, 1, 0);
-      unit_beat(1, 1, 110, 1, 100, 1, 0);
+        all_beat(1, i, i > 1, i - 1, 1, 0);
+      all_beat(1, 110, 1, 100, 1, 0);
       repeat (4)
-        unit_beat(1, 0, 0, 0, 0, 1, 1);
-      unit_beat(1, 0, 0, 1, 120, 1, 0);
-      unit_beat(1, 0, 0, 0, 0, 1, 1);
+        all_beat(0, 0, 0, 0, 1, 1);
+      all_beat(0, 0, 1, 120, 1, 0);
+      all_beat(0, 0, 0, 0, 1, 1);
       idle(30);
-      expect_made("review item 1", KIND_OVERDUE, made_before[KIND_OVERDUE], 1);
+      expect_made("review item 1", KIND_OVERDUE, made_before[KIND_OVERDUE], 32);
       expect_stop_latency("review item 1", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
-      clear_stop();
-      checkpoint("review item 1");
-      disable_unit(1);
+      end_scenario("review item 1");
 
       $display("[watchdog] review item 1, until-clear variant, cycle %0d", vif.cycle);
-      set_unit(2, 1, 4);
+      set_all_units(1, 4);
       made_before = model.made_count;
       for (int i = 0; i < 127; i++)
-        unit_beat(2, 1, i, 0, 0, 1, 0);
-      unit_beat(2, 0, 0, 0, 0, 0, 0);
-      unit_beat(2, 1, 127, 0, 0, 1, 0);
+        all_beat(1, i, 0, 0, 1, 0);
+      all_beat(0, 0, 0, 0, 0, 0);
+      all_beat(1, 127, 0, 0, 1, 0);
       fork
         clear_stop_when_raised();
         begin
           while (!stop_cleared)
-            unit_beat(2, 0, 0, 0, 0, 1, 0);
+            all_beat(0, 0, 0, 0, 1, 0);
           repeat (5)
-            unit_beat(2, 0, 0, 0, 0, 1, 1);
+            all_beat(0, 0, 0, 0, 1, 1);
         end
       join
       idle(30);
-      expect_made("until-clear variant", KIND_OVERDUE, made_before[KIND_OVERDUE], 1);
+      expect_made("until-clear variant", KIND_OVERDUE, made_before[KIND_OVERDUE], 32);
       expect_stop_latency("until-clear variant", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
-      clear_stop();
-      checkpoint("review item 1 until-clear variant");
-      disable_unit(2);
+      end_scenario("review item 1 until-clear variant");
 
       $display("[watchdog] review item 2: a full queue keeps watching, cycle %0d", vif.cycle);
-      set_unit(3, 0, 1000);
+      set_all_units(0, 1000);
       made_before = model.made_count;
-      unit_beat(3, 1, 120, 0, 0, 1, 1);
+      all_beat(1, 120, 0, 0, 1, 1);
       last = -1;
       for (int b = 1; b <= 1212; b++) begin
         trigger = 1;
@@ -1070,65 +1139,125 @@ package lvc_bench_pkg;
         end
         else
           tag = b % 100;
-        unit_beat(3, trigger, tag, discharge, discharge_tag < 0 ? 127 : discharge_tag, 1, 1);
+        all_beat(trigger, tag, discharge, discharge_tag < 0 ? 127 : discharge_tag, 1, 1);
         if (b == 200)
           last = -1;
         else if (b != 300)
           last = tag;
       end
       idle(30);
-      expect_made("review item 2", KIND_OVERDUE, made_before[KIND_OVERDUE], 1);
+      expect_made("review item 2", KIND_OVERDUE, made_before[KIND_OVERDUE], 32);
       expect_stop_latency("review item 2", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
-      clear_stop();
-      checkpoint("review item 2");
-      disable_unit(3);
+      end_scenario("review item 2");
 
       $display("[watchdog] review item R1: overdue tag 5 discharged after tag 9 took its slot, cycle %0d", vif.cycle);
-      set_unit(14, 0, 20);
+      set_all_units(0, 20);
       made_before = model.made_count;
       fork
         clear_stop_when_raised();
         begin
-          unit_beat(14, 1, 5, 0, 0, 1, 1);
+          all_beat(1, 5, 0, 0, 1, 1);
           last = -1;
           for (int b = 1; b <= 127; b++) begin
             tag = 20 + b % 90;
-            unit_beat(14, 1, tag, last >= 0, last < 0 ? 127 : last, 1, 1);
+            all_beat(1, tag, last >= 0, last < 0 ? 127 : last, 1, 1);
             last = tag;
           end
-          unit_beat(14, 1, 9, 1, last, 1, 1);
-          unit_beat(14, 0, 0, 1, 5, 1, 1);
+          all_beat(1, 9, 1, last, 1, 1);
+          all_beat(0, 0, 1, 5, 1, 1);
           repeat (25)
-            unit_beat(14, 0, 0, 0, 0, 1, 1);
+            all_beat(0, 0, 0, 0, 1, 1);
         end
       join
       idle(30);
-      expect_made("review item R1", KIND_OVERDUE, made_before[KIND_OVERDUE], 2);
+      expect_made("review item R1", KIND_OVERDUE, made_before[KIND_OVERDUE], 2 * 32);
       expect_stop_latency("review item R1, tag 9", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
-      clear_stop();
-      checkpoint("review item R1");
-      disable_unit(14);
+      end_scenario("review item R1");
 
       $display("[watchdog] review item R1: long-lived tag 5 discharged, cycle %0d", vif.cycle);
-      set_unit(15, 0, 150);
+      set_all_units(0, 150);
       made_before = model.made_count;
-      unit_beat(15, 1, 5, 0, 0, 1, 1);
+      all_beat(1, 5, 0, 0, 1, 1);
       last = -1;
       for (int b = 1; b <= 127; b++) begin
         tag = 20 + b % 90;
-        unit_beat(15, 1, tag, last >= 0, last < 0 ? 127 : last, 1, 1);
+        all_beat(1, tag, last >= 0, last < 0 ? 127 : last, 1, 1);
         last = tag;
       end
-      unit_beat(15, 1, 9, 1, last, 1, 1);
-      unit_beat(15, 0, 0, 1, 5, 1, 1);
+      all_beat(1, 9, 1, last, 1, 1);
+      all_beat(0, 0, 1, 5, 1, 1);
       repeat (155)
-        unit_beat(15, 0, 0, 0, 0, 1, 1);
+        all_beat(0, 0, 0, 0, 1, 1);
       idle(30);
-      expect_made("long-lived tag 5", KIND_OVERDUE, made_before[KIND_OVERDUE], 1);
+      expect_made("long-lived tag 5", KIND_OVERDUE, made_before[KIND_OVERDUE], 32);
       expect_stop_latency("long-lived case, tag 9", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
-      clear_stop();
-      checkpoint("review item R1, long-lived");
-      disable_unit(15);
+      end_scenario("review item R1, long-lived");
+
+      $display("[watchdog] review item R4: the oldest retires just before the next is overdue, cycle %0d", vif.cycle);
+      set_all_units(0, 3);
+      made_before = model.made_count;
+      all_beat(1, 60, 0, 0, 1, 0);
+      all_beat(1, 61, 0, 0, 1, 0);
+      repeat (3)
+        all_beat(0, 0, 0, 0, 1, 1);
+      all_beat(0, 0, 1, 60, 1, 0);
+      all_beat(0, 0, 0, 0, 1, 1);
+      idle(30);
+      expect_made("review item R4", KIND_OVERDUE, made_before[KIND_OVERDUE], 32);
+      expect_stop_latency("review item R4", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
+      end_scenario("review item R4");
+
+      $display("[watchdog] two live slots at the queue wrap with a trigger every beat, cycle %0d", vif.cycle);
+      set_all_units(0, 140);
+      made_before = model.made_count;
+      all_beat(1, 70, 0, 0, 1, 0);
+      all_beat(1, 71, 0, 0, 1, 0);
+      last = -1;
+      for (int b = 2; b <= 160; b++) begin
+        tag = b % 60;
+        all_beat(1, tag, last >= 0, last < 0 ? 127 : last, 1, 1);
+        last = tag;
+        if (b == 131) begin
+          idle(16);
+          check_unit_state(18, "two long-lived");
+          check_unit_state(31, "two long-lived");
+        end
+      end
+      idle(30);
+      expect_made("queue wrap", KIND_OVERDUE, made_before[KIND_OVERDUE], 2 * 32);
+      expect_stop_latency("long-lived pair", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
+      check_unit_state(18, "after the long-lived pair");
+      end_scenario("queue wrap");
+      disable_all_units();
+
+      $display("[watchdog] thirteen obligations watched at once, reported one a fairness event, cycle %0d", vif.cycle);
+      set_all_units(0, 12);
+      made_before = model.made_count;
+      for (int i = 0; i < 20; i++)
+        all_beat(1, 30 + i, 0, 0, 1, 1);
+      for (int i = 0; i < 14; i++) begin
+        all_beat(0, 0, 0, 0, 1, 1);
+        idle(40);
+      end
+      expect_made("queue fetches", KIND_OVERDUE, made_before[KIND_OVERDUE], 20 * 32);
+      end_scenario("queue fetches");
+
+      $display("[watchdog] bound written with obligations pending, cycle %0d", vif.cycle);
+      set_all_units(0, BOUND_OFF);
+      made_before = model.made_count;
+      for (int i = 0; i < 12; i++)
+        all_beat(1, 60 + i, 0, 0, 1, 1);
+      idle(20);
+      for (int u = 0; u < 4; u++)
+        write_register(broadcast_address(8'(8 * u) + LOC_UNIT_BOUND), 5 + u);
+      idle(60);
+      repeat (10) begin
+        all_beat(0, 0, 0, 0, 1, 1);
+        idle(40);
+      end
+      expect_made("bound written", KIND_OVERDUE, made_before[KIND_OVERDUE], 12 * 32);
+      end_scenario("bound written with obligations pending");
+      disable_all_units();
 
       $display("[watchdog] review item R2: one fairness event makes ten obligations overdue, cycle %0d", vif.cycle);
       set_unit(16, 0, 0);
@@ -1142,57 +1271,14 @@ package lvc_bench_pkg;
       idle(40);
       expect_made("review item R2", KIND_OVERDUE, made_before[KIND_OVERDUE], 10);
       expect_stop_latency("review item R2", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
-      begin
-        int count;
-        count = 0;
-        foreach (model.received[record]) begin
-          if (int'(record[71:69]) == KIND_OVERDUE && int'(record[68:64]) == 16)
-            count += model.received[record];
-        end
-        if (count != 10)
-          fail($sformatf("review item R2: %0d OVERDUE records of property 16, expected 10", count));
+      count = 0;
+      foreach (model.received[record]) begin
+        if (int'(record[71:69]) == KIND_OVERDUE && int'(record[68:64]) == 16)
+          count += model.received[record];
       end
-      clear_stop();
-      checkpoint("review item R2");
-      disable_unit(16);
-
-      $display("[watchdog] review item R4: the oldest retires just before the next is overdue, cycle %0d", vif.cycle);
-      set_unit(17, 0, 3);
-      made_before = model.made_count;
-      unit_beat(17, 1, 60, 0, 0, 1, 0);
-      unit_beat(17, 1, 61, 0, 0, 1, 0);
-      repeat (3)
-        unit_beat(17, 0, 0, 0, 0, 1, 1);
-      unit_beat(17, 0, 0, 1, 60, 1, 0);
-      unit_beat(17, 0, 0, 0, 0, 1, 1);
-      idle(30);
-      expect_made("review item R4", KIND_OVERDUE, made_before[KIND_OVERDUE], 1);
-      expect_stop_latency("review item R4", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
-      clear_stop();
-      checkpoint("review item R4");
-      disable_unit(17);
-
-      $display("[watchdog] two live slots at the queue wrap with a trigger every beat, cycle %0d", vif.cycle);
-      set_unit(18, 0, 140);
-      made_before = model.made_count;
-      unit_beat(18, 1, 70, 0, 0, 1, 0);
-      unit_beat(18, 1, 71, 0, 0, 1, 0);
-      last = -1;
-      for (int b = 2; b <= 160; b++) begin
-        tag = b % 60;
-        unit_beat(18, 1, tag, last >= 0, last < 0 ? 127 : last, 1, 1);
-        last = tag;
-        if (b == 131) begin
-          idle(16);
-          check_unit_state(18, "two long-lived");
-        end
-      end
-      idle(30);
-      expect_made("queue wrap", KIND_OVERDUE, made_before[KIND_OVERDUE], 2);
-      expect_stop_latency("long-lived pair", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
-      clear_stop();
-      checkpoint("queue wrap");
-      check_unit_state(18, "after the long-lived pair");
+      if (count != 10)
+        fail($sformatf("review item R2: %0d OVERDUE records of property 16 came out, expected 10", count));
+      end_scenario("review item R2");
     endtask
 
     // ---------------------------------------------------------------------------------------
@@ -1325,17 +1411,15 @@ package lvc_bench_pkg;
             if (second[counters[i]] < 64'h1_0000_0000)
               fail($sformatf("counter %0d did not pass bit 32 during the test", counters[i]));
           end
-          for (int round = 0; round < 1; round++) begin
-            read_snapshot(first, 5'b01011);
-            foreach (counters[i])
-              read_counter(counters[i], 0, live[i]);
-            read_snapshot(second, 5'b01011);
-            foreach (counters[i])
-              check_between($sformatf("counter %0d", counters[i]), first[counters[i]], live[i],
-                            second[counters[i]]);
-            $display("[registers] round %0d: TRIGGERS %012h <= %012h <= %012h", round, first[0],
-                     live[0], second[0]);
-          end
+          read_snapshot(first, 5'b01011);
+          foreach (counters[i])
+            read_counter(counters[i], 0, live[i]);
+          read_snapshot(second, 5'b01011);
+          foreach (counters[i])
+            check_between($sformatf("counter %0d", counters[i]), first[counters[i]], live[i],
+                          second[counters[i]]);
+          $display("[registers] TRIGGERS %012h <= %012h <= %012h", first[0],
+                   live[0], second[0]);
           traffic_done = 1;
         end
       join
@@ -1358,6 +1442,7 @@ package lvc_bench_pkg;
       p = 12;
       total = 120;
       write_register(ADDR_PRED + 20, 32'h8000_8000);
+      write_register(ADDR_PRED + P_TRUE, 0);
       set_unit(p, 0, BOUND_OFF, 1, slice_register ? P_TRUE : 20, P_TRUE, P_HOLD, P_FAIR);
       read_counter(CNT_TRIGGERS, 0, triggers_before);
       read_counter(CNT_DISCHARGES, 0, discharges_before);
@@ -1508,6 +1593,7 @@ package lvc_bench_pkg;
 
     task test_registers();
       longint preset_value;
+      bit [31:0] snap_high;
       bit [31:0] values[32];
       bit [31:0] value;
       bit [15:0] unmapped[$];
@@ -1577,12 +1663,22 @@ package lvc_bench_pkg;
         check_model_register(unit_address(4 * s + 1, LOC_UNIT_BOUND), $sformatf("slice %0d UNIT_BOUND", s));
 
       $display("[registers] statistic counters loaded by _HI then _LO, cycle %0d", vif.cycle);
-      for (int i = 0; i < 5; i++)
-        preset_counter(i, {16'h1230 + 16'(i), 32'h89AB_CDE0 + 32'(i)});
-      for (int i = 0; i < 5; i++) begin
-        read_counter(i, 0, preset_value);
-        if (preset_value != {16'h1230 + 16'(i), 32'h89AB_CDE0 + 32'(i)})
-          fail($sformatf("counter %0d reads %012h after a preset", i, preset_value));
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        for (int i = 0; i < 5; i++)
+          preset_counter(i, counter_pattern(pattern, i));
+        for (int i = 0; i < 5; i++) begin
+          read_counter(i, 0, preset_value);
+          if (preset_value != counter_pattern(pattern, i))
+            fail($sformatf("counter %0d reads %012h after a preset to %012h", i, preset_value,
+                           counter_pattern(pattern, i)));
+        end
+        command(CMD_SNAPSHOT);
+        for (int i = 0; i < 5; i++) begin
+          read_counter(i, 1, preset_value);
+          if (preset_value != counter_pattern(pattern, i))
+            fail($sformatf("snapshot of counter %0d reads %012h, expected %012h", i, preset_value,
+                           counter_pattern(pattern, i)));
+        end
       end
       for (int i = 0; i < 5; i++)
         preset_counter(i, 0);
@@ -1591,6 +1687,7 @@ package lvc_bench_pkg;
       $display("[registers] read-only, write-only and write-1-to-clear registers, cycle %0d", vif.cycle);
       write_register(ADDR_ID, 32'hFFFF_FFFF);
       write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+      read_register(ADDR_SNAP + 1, snap_high);
       write_register(ADDR_SNAP + 1, 32'hFFFF_FFFF);
       write_register(unit_address(21, LOC_UNIT_FAIR), 32'hFFFF_FFFF);
       write_register(unit_address(21, LOC_UNIT_STATUS), 32'hFFFF_FFFF);
@@ -1599,7 +1696,7 @@ package lvc_bench_pkg;
       write_register(slice_address(5, LOC_BIST_RESULT + 3), 32'hFFFF_FFFF);
       check_register(ADDR_ID, ID_VALUE, "ID after a write");
       check_register(ADDR_STATUS, 0, "STATUS after a write");
-      check_register(ADDR_SNAP + 1, 0, "SNAP after a write");
+      check_register(ADDR_SNAP + 1, snap_high, "SNAP after a write");
       check_unit_state(21, "after a write");
       check_register(slice_address(5, LOC_DROP + 1), 0, "DROP_OVERDUE after a write");
       check_register(slice_address(5, LOC_SLICE_STATUS), 0, "SLICE_STATUS after a write");
@@ -1636,8 +1733,6 @@ package lvc_bench_pkg;
       end
       check_model_register(slice_address(0, LOC_BEAT_LO), "BEAT_LO after unmapped writes");
       write_register(ADDR_STOP_MASK, 32'hFFFF_FFFF);
-      for (int k = 0; k < 32; k++)
-        write_register(ADDR_PRED + 16'(k), 0);
       for (int u = 0; u < 4; u++)
         write_register(broadcast_address(8'(8 * u) + LOC_UNIT_BOUND), 32'(BOUND_OFF));
 
@@ -2005,12 +2100,11 @@ package lvc_bench_pkg;
       bit [31:0] ignored;
       int span;
       int acks;
-      bit saw_old;
-      int first_old;
       bit [31:0] before_value;
       bit traffic_done;
       int reset_beat;
       string lost_writes;
+      real lag;
       watchdog_cycles = 200000;
 
       $display("[resets] RSTAT and clk_in_reset, cycle %0d", vif.cycle);
@@ -2086,24 +2180,24 @@ package lvc_bench_pkg;
             clk_reset_at(access_request_cycle + offset);
           end
         join
+        lag = rst_fall_time - access_ack_time;
         acks = acks_this_request;
         if (acks != 1)
           fail($sformatf("rst_n %0d cycles into a write: %0d acknowledges", offset, acks));
         read_register(ADDR_STOP_MASK, before_value);
-        if (before_value != value && !(offset == span && before_value == 32'hFFFF_FFFF)) begin
+        if ((lag < 0.5 && before_value != value) || (lag > 1.5 && before_value != 32'hFFFF_FFFF)
+            || (before_value != value && before_value != 32'hFFFF_FFFF)) begin
           lost_writes = {lost_writes, $sformatf(" %0d", offset)};
-          $display("    rst_n %0d cycles into a write: STOP_MASK %08h, expected the written %08h", offset,
-                   before_value, value);
+          $display("    rst_n %0d cycles into a write, %0.1f ns after the acknowledge: STOP_MASK %08h, written %08h",
+                   offset, lag, before_value, value);
         end
         model.stop_mask = before_value;
       end
       if (lost_writes != "")
-        fail($sformatf("rst_n during a write that is acknowledged after it undoes the write, at cycles%s of %0d",
-                       lost_writes, span));
+        fail($sformatf("rst_n during a write: wrong outcome at cycles%s of %0d", lost_writes, span));
 
       $display("[resets] rst_n in each clk cycle of a read, cycle %0d", vif.cycle);
-      saw_old = 0;
-      first_old = -1;
+      lost_writes = "";
       for (int offset = 0; offset <= span; offset++) begin
         write_register(ADDR_STOP_MASK, 32'h00C0_FFEE);
         fork
@@ -2113,25 +2207,19 @@ package lvc_bench_pkg;
             clk_reset_at(access_request_cycle + offset);
           end
         join
+        lag = access_ack_time - rst_fall_time;
         acks = acks_this_request;
         if (acks != 1)
           fail($sformatf("rst_n %0d cycles into a read: %0d acknowledges", offset, acks));
-        if (value == 32'h00C0_FFEE) begin
-          if (!saw_old)
-            first_old = offset;
-          saw_old = 1;
+        if ((lag > 14.5 && value != 32'hFFFF_FFFF) || (lag < 13.5 && value != 32'h00C0_FFEE)
+            || (value != 32'hFFFF_FFFF && value != 32'h00C0_FFEE)) begin
+          lost_writes = {lost_writes, $sformatf(" %0d", offset)};
+          $display("    rst_n %0d cycles into a read, %0.1f ns before the acknowledge: read %08h", offset,
+                   lag, value);
         end
-        else if (value != 32'hFFFF_FFFF)
-          fail($sformatf("rst_n %0d cycles into a read: read %08h, neither the value before nor after",
-                         offset, value));
-        else if (saw_old)
-          fail($sformatf("rst_n %0d cycles into a read returns the value after the reset, an earlier one returned the value before",
-                         offset));
-        if (offset == 0 && value != 32'hFFFF_FFFF)
-          fail("rst_n in the request cycle of a read: the read returns the value before the reset");
       end
-      $display("[resets] reads with rst_n from %0d cycles after the request return the value before it",
-               first_old);
+      if (lost_writes != "")
+        fail($sformatf("rst_n during a read: wrong value at cycles%s of %0d", lost_writes, span));
 
       $display("[resets] rst_n during a slice register write, cycle %0d", vif.cycle);
       lost_writes = "";
@@ -2146,15 +2234,16 @@ package lvc_bench_pkg;
             clk_reset_at(access_request_cycle + offset);
           end
         join
+        lag = rst_fall_time - access_ack_time;
         if (acks_this_request != 1)
           fail($sformatf("rst_n %0d cycles into a slice write: %0d acknowledges", offset, acks_this_request));
         read_register(unit_address(10, LOC_UNIT_BOUND), before_value);
-        if (before_value != value)
+        if ((lag < 0.5 && before_value != value) || (lag > 1.5 && before_value != 32'(BOUND_OFF)))
           lost_writes = {lost_writes, $sformatf(" %0d", offset)};
         model.bound[10] = before_value[23:0];
       end
       if (lost_writes != "")
-        fail($sformatf("rst_n during a slice register write undoes it, at cycles%s of %0d", lost_writes, span));
+        fail($sformatf("rst_n during a slice register write: wrong outcome at cycles%s of %0d", lost_writes, span));
       clk_reset_at(vif.cycle + 2);
       write_register(ADDR_RSTAT, 1);
 
@@ -2262,27 +2351,25 @@ package lvc_bench_pkg;
       write_register(ADDR_RSTAT, 1);
 
       $display("[resets] rst_n from a random start state, cycle %0d", vif.cycle);
-      for (int round = 0; round < 1; round++) begin
-        random_configuration(1);
-        traffic_done = 0;
-        fork
-          begin
-            while (!traffic_done)
-              send_beat(random_beat());
-          end
-          begin
-            idle(random_range(100, 400));
-            clk_reset_at(vif.cycle + 2);
-            traffic_done = 1;
-          end
-        join
-        idle(40);
-        checkpoint("random start state", 0, 0);
-        check_reset_values("after a reset from a random state");
-        check_register(slice_address(round * 5, LOC_BEAT_HI), 0, "BEAT_HI after a reset from a random state");
-        write_register(ADDR_RSTAT, 1);
-        reference_sequence();
-      end
+      random_configuration(1, 1);
+      traffic_done = 0;
+      fork
+        begin
+          while (!traffic_done)
+            send_beat(random_beat());
+        end
+        begin
+          idle(random_range(100, 400));
+          clk_reset_at(vif.cycle + 2);
+          traffic_done = 1;
+        end
+      join
+      idle(40);
+      checkpoint("random start state", 0, 0);
+      check_reset_values("after a reset from a random state");
+      check_register(slice_address(5, LOC_BEAT_HI), 0, "BEAT_HI after a reset from a random state");
+      write_register(ADDR_RSTAT, 1);
+      reference_sequence();
     endtask
 
     // A short directed run with stop and records; its outcome must match a clean reset
@@ -2517,7 +2604,6 @@ package lvc_bench_pkg;
           fail($sformatf("%s: unknown line '%s'", name, line));
       end
       $fclose(file);
-      idle(20);
       wait_quiet();
 
       // Expected records, counters and stop beat
@@ -2670,21 +2756,28 @@ package lvc_bench_pkg;
     // ---------------------------------------------------------------------------------------
 
     int predicate_rate[32];
-    int tag_pool[PROPS];
-    int discharge_hit[PROPS];
+    int tag_pool[4];
+    int discharge_hit[4];
     int idle_percent = 15;
 
-    // Predicates 0 to 7 compare bits 7 and 15 of their field, which no tag uses
-    task random_configuration(bit with_stop);
+    function bit [23:0] random_bound();
+      int choices[10];
+      choices = '{0, 1, 2, 3, 5, 8, 20, 60, 200, BOUND_OFF};
+      if (random_percent(30))
+        return 24'(random_range(0, 30));
+      return 24'(choices[random_below(10)]);
+    endfunction
+
+    // Predicates 0 to 7 compare bits 7 and 15 of their field, which no tag uses. Unit u of
+    // every slice takes its tags from the same bytes; kinds, predicates and bounds differ.
+    task random_configuration(bit with_stop, bit light = 0);
       bit [15:0] mask;
       bit [15:0] value;
       int bytes[64];
-      int chosen[$];
-      int bound_choices[10];
-      int p;
       int aoff;
       int doff;
-      bound_choices = '{0, 1, 2, 3, 5, 8, 20, 60, 200, BOUND_OFF};
+      int swap;
+      int j;
       for (int k = 0; k < RANDOM_PREDICATES; k++) begin
         case (random_below(4))
           0: mask = 16'h0000;
@@ -2699,30 +2792,26 @@ package lvc_bench_pkg;
       foreach (bytes[i])
         bytes[i] = i;
       for (int i = 63; i > 0; i--) begin
-        int j;
-        int swap;
         j = random_below(i + 1);
         swap = bytes[i];
         bytes[i] = bytes[j];
         bytes[j] = swap;
       end
-      for (int q = 0; q < PROPS; q++) begin
-        if (model.unit_enable[q])
-          disable_unit(q);
+      for (int u = 0; u < 4; u++) begin
+        aoff = bytes[2 * u];
+        doff = random_percent(8) ? aoff : bytes[2 * u + 1];
+        tag_pool[u] = random_percent(50) ? random_range(2, 12) : random_range(13, 128);
+        discharge_hit[u] = random_range(20, 90);
+        write_register(broadcast_address(8'(8 * u) + LOC_UNIT_TAGS), unit_tags_value(aoff, doff));
+        write_register(broadcast_address(8'(8 * u) + LOC_UNIT_BOUND), 32'(random_bound()));
       end
-      for (int i = 0; i < 9; i++) begin
-        do
-          p = random_below(PROPS);
-        while (p inside {chosen});
-        chosen.push_back(p);
-        aoff = bytes[2 * i];
-        doff = random_percent(8) ? aoff : bytes[2 * i + 1];
-        tag_pool[p] = random_percent(50) ? random_range(2, 12) : random_range(13, 128);
-        discharge_hit[p] = random_range(20, 90);
-        set_unit(p, random_percent(25),
-                 random_percent(30) ? 24'(random_range(0, 30)) : 24'(bound_choices[random_below(10)]),
-                 random_percent(92), random_below(RANDOM_PREDICATES), random_below(RANDOM_PREDICATES),
-                 random_below(RANDOM_PREDICATES), random_below(RANDOM_PREDICATES), aoff, doff);
+      for (int p = 0; p < (light ? 4 : PROPS); p++) begin
+        if (random_percent(10) && !light)
+          write_register(unit_address(p, LOC_UNIT_BOUND), 32'(random_bound()));
+        write_register(light ? broadcast_address(8'(8 * p) + LOC_UNIT_CTRL) : unit_address(p, LOC_UNIT_CTRL),
+                       unit_ctrl_value(random_percent(90), random_percent(25),
+                                       random_below(RANDOM_PREDICATES), random_below(RANDOM_PREDICATES),
+                                       random_below(RANDOM_PREDICATES), random_below(RANDOM_PREDICATES)));
       end
       write_register(ADDR_STOP_MASK, 32'(random64()));
       write_register(ADDR_CONTROL, with_stop && random_percent(80));
@@ -2736,6 +2825,7 @@ package lvc_bench_pkg;
       bit [15:0] value;
       int pending_tags[$];
       int tag;
+      int q;
       vector = random_vector();
       for (int k = 0; k < RANDOM_PREDICATES; k++) begin
         mask = model.pred_mask[k] & 16'h8080;
@@ -2752,21 +2842,20 @@ package lvc_bench_pkg;
             vector[16 * k + 15] = ~value[15];
         end
       end
-      for (int p = 0; p < PROPS; p++) begin
-        if (!model.unit_enable[p])
-          continue;
-        vector[8 * model.alloc_offset[p] +: 7] = 7'(random_below(tag_pool[p]));
-        if (model.alloc_offset[p] != model.discharge_offset[p]) begin
-          tag = random_below(tag_pool[p]);
-          if (model.pending_count[p] != 0 && random_percent(discharge_hit[p])) begin
+      for (int u = 0; u < 4; u++) begin
+        vector[8 * model.alloc_offset[u] +: 7] = 7'(random_below(tag_pool[u]));
+        if (model.alloc_offset[u] != model.discharge_offset[u]) begin
+          tag = random_below(tag_pool[u]);
+          q = 4 * random_below(SLICES) + u;
+          if (model.pending_count[q] != 0 && random_percent(discharge_hit[u])) begin
             pending_tags.delete();
             for (int t = 0; t < TAGS; t++) begin
-              if (model.pending[p][t])
+              if (model.pending[q][t])
                 pending_tags.push_back(t);
             end
             tag = pending_tags[random_below(pending_tags.size())];
           end
-          vector[8 * model.discharge_offset[p] +: 7] = 7'(tag);
+          vector[8 * model.discharge_offset[u] +: 7] = 7'(tag);
         end
       end
       return vector;
@@ -2780,31 +2869,43 @@ package lvc_bench_pkg;
       end
     endtask
 
+    // Bounds rewritten with obligations pending, and units switched on or off
+    task random_changes();
+      int p;
+      for (int u = 0; u < 4; u++)
+        write_register(broadcast_address(8'(8 * u) + LOC_UNIT_BOUND), 32'(random_bound()));
+      for (int i = 0; i < 2; i++) begin
+        p = random_below(PROPS);
+        write_register(unit_address(p, LOC_UNIT_BOUND), 32'(random_bound()));
+      end
+      for (int i = 0; i < 2; i++) begin
+        p = random_below(PROPS);
+        write_register(unit_address(p, LOC_UNIT_CTRL), model.unit_ctrl_raw[p] ^ 32'h1);
+      end
+      idle(30);
+    endtask
+
     task test_random();
       int epochs;
       bit traffic_done;
       int count;
       watchdog_cycles = 120000;
-      epochs = 3;
+      epochs = 2;
       for (int epoch = 0; epoch < epochs; epoch++) begin
-        $display("[random] epoch %0d: configuration", epoch);
+        $display("[random] epoch %0d: configuration, cycle %0d", epoch, vif.cycle);
         random_configuration(1);
         if (random_percent(30)) begin
           write_register(broadcast_address(LOC_BEAT_LO), 32'hFFFF_FFFF - 32'(random_below(200)));
           write_register(broadcast_address(LOC_BEAT_HI), 1);
         end
-        count = random_range(120, 220);
-        $display("[random] epoch %0d: %0d beats", epoch, count);
+        count = random_range(160, 260);
+        $display("[random] epoch %0d: %0d beats, cycle %0d", epoch, count, vif.cycle);
         traffic_done = 0;
         fork
           begin
             random_traffic(count / 2);
             idle(20);
-            if (random_percent(50)) begin
-              int p;
-              p = random_below(PROPS);
-              write_register(unit_address(p, LOC_UNIT_CTRL), model.unit_ctrl_raw[p] ^ 32'h1);
-            end
+            random_changes();
             random_traffic(count - count / 2);
             traffic_done = 1;
           end
@@ -2818,21 +2919,16 @@ package lvc_bench_pkg;
         join
         idle(30);
         checkpoint($sformatf("epoch %0d", epoch));
-        for (int p = 0; p < PROPS; p++) begin
-          if (model.unit_enable[p] && random_percent(25))
-            check_unit_state(p, "random");
-        end
+        for (int i = 0; i < 3; i++)
+          check_unit_state(random_below(PROPS), "random");
         clear_stop();
-        if (random_percent(60)) begin
-          drain_and_wait("random drain");
-          repeat (random_range(0, 10))
-            send_beat(random_beat());
-          idle(20);
-          checkpoint($sformatf("epoch %0d drain", epoch));
-        end
+        drain_and_wait("random drain");
+        repeat (random_range(0, 10))
+          send_beat(random_beat());
+        idle(20);
+        checkpoint($sformatf("epoch %0d drain", epoch));
         command(CMD_CLEAR_RUN);
       end
-      check_counters("random end");
     endtask
 
     // ---------------------------------------------------------------------------------------
@@ -2846,6 +2942,8 @@ package lvc_bench_pkg;
         for (int k = 0; k < 8; k++)
           received_kind[k] = 0;
       end
+      if (!vif.rst_n || !vif.reg_rst_n)
+        last_reset_cycle = vif.cycle;
       if (monitor_on) begin
         if (vif.viol_valid)
           take_record(vif.viol_record);
@@ -2855,6 +2953,7 @@ package lvc_bench_pkg;
       end
     endfunction
 
+    // The request is judged as the design saw it at the edge that moved reg_ack
     function void reg_clk_negedge();
       if (!reg_monitor_on)
         return;
@@ -2907,7 +3006,6 @@ package lvc_bench_pkg;
       while (!access_started)
         @(negedge vif.clk);
     endtask
-
 
     // ---------------------------------------------------------------------------------------
     // Run

@@ -1,5 +1,8 @@
 // Crenelo-LVC testbench signals
 interface lvc_tb_if;
+  timeunit 1ns;
+  timeprecision 1ps;
+
   logic clk = 0;
   logic reg_clk = 0;
   logic rst_n = 0;
@@ -30,4 +33,8 @@ interface lvc_tb_if;
     reg_req_seen <= reg_req;
     reg_write_seen <= reg_write;
   end
+
+  function real time_ns();
+    return $realtime;
+  endfunction
 endinterface

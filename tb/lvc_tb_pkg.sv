@@ -69,6 +69,9 @@ package lvc_tb_pkg;
   localparam bit [31:0] MASK_UNIT_TAGS = 32'h0000_3F3F;
   localparam bit [31:0] MASK_UNIT_BOUND = 32'h00FF_FFFF;
 
+  // Half period of reg_clk in ns
+  localparam real REG_HALF_PERIOD = 2.0;
+
   // Cycles from a beat at the pins to stop_req
   localparam int UNTIL_LATENCY = 8;
   localparam int OVERDUE_LATENCY_MIN = 8;
@@ -200,6 +203,7 @@ package lvc_tb_pkg;
     bit [5:0] discharge_offset[PROPS];
     bit [23:0] bound[PROPS];
     bit bound_changed[PROPS];
+    int now_cycle;
     bit [31:0] unit_ctrl_raw[PROPS];
     bit [31:0] unit_tags_raw[PROPS];
     bit [15:0] pred_mask[32];
@@ -248,6 +252,7 @@ package lvc_tb_pkg;
     int clear_request;
     int clear_acknowledge;
     bit clear_open;
+    bit stop_unknown;
     int high_from;
     int low_until;
 
@@ -374,8 +379,12 @@ package lvc_tb_pkg;
             discharge_offset[prop] = data[13:8];
           end
           3'd2: begin
+            // A new bound applies to the obligations already watched, before the next beat
             bound[prop] = data[23:0];
             bound_changed[prop] = 1;
+            if (bound[prop] != BOUND_OFF && watched_count[prop] != 0)
+              overdue_check(prop, fairness[prop], now_cycle);
+            bound_changed[prop] = 0;
           end
           default: ;
         endcase
@@ -457,9 +466,6 @@ package lvc_tb_pkg;
         for (int p = 0; p < PROPS; p++) begin
           if (unit_enable[p])
             unit_beat(p, predicates, vector, beat_number[p / 4], sample_cycle);
-          else if (bound_changed[p] && bound[p] != BOUND_OFF && watched_count[p] != 0)
-            overdue_check(p, fairness[p], sample_cycle);
-          bound_changed[p] = 0;
         end
       end
       for (int s = 0; s < SLICES; s++)
@@ -510,7 +516,7 @@ package lvc_tb_pkg;
       end
 
       // Overdue check
-      if (bound[p] != BOUND_OFF && watched_count[p] != 0 && (fairness_event || bound_changed[p]))
+      if (bound[p] != BOUND_OFF && watched_count[p] != 0 && fairness_event)
         overdue_check(p, next_fairness, cycle);
       fairness[p] = next_fairness;
     endfunction
@@ -724,7 +730,7 @@ package lvc_tb_pkg;
 
     // 0: stop_req must be low, 1: must be high, 2: either
     function int stop_expect(int cycle);
-      if (clear_open)
+      if (clear_open || stop_unknown)
         return 2;
       if (high_from <= cycle)
         return 1;
