@@ -43,6 +43,7 @@ module lvc_reg_bridge (
   typedef enum logic [2:0] {
     IDLE,
     DECODE,
+    SELECT,
     LOCAL,
     WAIT,
     ACK,
@@ -97,10 +98,13 @@ module lvc_reg_bridge (
         end
         DECODE: begin
           if (local_strobe) begin
-            state <= LOCAL;
+            state <= SELECT;
           end else if (issue) begin
             state <= WAIT;
           end
+        end
+        SELECT: begin
+          state <= LOCAL;
         end
         LOCAL: begin
           state <= ACK;

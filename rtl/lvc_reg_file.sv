@@ -44,6 +44,14 @@ module lvc_reg_file (
   localparam logic [31:0] ID_VALUE = 32'h4C564301;
 
   logic [31:0] local_rdata;
+  logic [31:0] group_rdata;
+  logic [31:0] top_rdata;
+  logic [3:0][31:0] pred_rdata;
+  logic [31:0] counter_rdata;
+  logic        read_range;
+  logic [1:0]  read_bank;
+  logic [1:0]  read_quarter;
+  logic        read_strobe;
   logic [31:0] pred_load;
   logic [31:0] pred_data;
   logic        slices_done;
@@ -180,31 +188,58 @@ module lvc_reg_file (
   assign counter_write = write && offset[6:5] == 2'b10;
   assign counter_address = offset[4:0];
 
-  // Select the read data and register it for the bridge
+  // Select the read data in two registered stages, because the predicate registers are
+  // spread along the probe edge. The bridge waits one cycle more for a local read.
   assign status = {bist_refused, bist_pass, bist_done, bist_active, drain_done, drain_active, stop_req};
 
   always_comb begin
+    group_rdata = '0;
+    case (offset[4:0])
+      5'h00: group_rdata = ID_VALUE;
+      5'h01: group_rdata = {31'h0, stop_enable};
+      5'h03: group_rdata = {25'h0, status};
+      5'h04: group_rdata = stop_mask;
+      default: group_rdata = '0;
+    endcase
+  end
+
+  // Take each group of eight predicates, the counter and the top group
+  always_ff @(posedge clk) begin
+    if (local_strobe) begin
+      read_range <= top_range;
+      read_bank <= offset[6:5];
+      read_quarter <= offset[4:3];
+      top_rdata <= group_rdata;
+      counter_rdata <= counter_data;
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        pred_rdata[quarter] <= {pred_value[{2'(quarter), offset[2:0]}], pred_mask[{2'(quarter), offset[2:0]}]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_strobe <= 1'b0;
+    end else begin
+      read_strobe <= local_strobe;
+    end
+  end
+
+  // Pick one of them for the bridge
+  always_comb begin
     local_rdata = '0;
-    if (top_range) begin
-      case (offset[6:5])
-        2'b00: begin
-          case (offset[4:0])
-            5'h00: local_rdata = ID_VALUE;
-            5'h01: local_rdata = {31'h0, stop_enable};
-            5'h03: local_rdata = {25'h0, status};
-            5'h04: local_rdata = stop_mask;
-            default: local_rdata = '0;
-          endcase
-        end
-        2'b01: local_rdata = {pred_value[offset[4:0]], pred_mask[offset[4:0]]};
-        2'b10: local_rdata = counter_data;
+    if (read_range) begin
+      case (read_bank)
+        2'b00: local_rdata = top_rdata;
+        2'b01: local_rdata = pred_rdata[read_quarter];
+        2'b10: local_rdata = counter_rdata;
         default: local_rdata = '0;
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (local_strobe) begin
+    if (read_strobe) begin
       read_data <= local_rdata;
     end
   end
