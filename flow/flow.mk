@@ -54,6 +54,7 @@ slice-place: slice-floorplan
 slice-report: slice-place
 	$(call openroad_step,lvc_slice,report_place.tcl,report_3_3_place_gp,LVC_STAGE=3_3_place_gp)
 	$(call openroad_step,lvc_slice,report_place.tcl,report_3_place,LVC_STAGE=3_place)
+	$(call openroad_step,lvc_slice,report_place.tcl,report_3_place_func,LVC_STAGE=3_place LVC_MODE=func)
 
 # Write each corner's view in a session of its own
 slice-views: slice-place
@@ -67,8 +68,14 @@ slice-check: slice-place
 flow-clean-slice:
 	rm -rf $(FLOW_BUILD)/lvc_slice
 
-# Top
-top-synth: slice-views
+# Top, on the slice views that slice-views last wrote
+SLICE_VIEW_FILES = $(addprefix $(FLOW_BUILD)/lvc_slice/views/lvc_slice,.lef _SS.lib _TT.lib _FF.lib)
+
+$(SLICE_VIEW_FILES):
+	@echo "flow: slice view $@ is missing; run make slice-views first" >&2
+	@false
+
+top-synth: $(SLICE_VIEW_FILES)
 	$(call orfs,lvc_top,synth)
 	$(call openroad_step,lvc_top,scan_replace.tcl,1_3_scan_replace)
 	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/cells_by_module.py \
@@ -83,6 +90,7 @@ top-place: top-floorplan
 top-report: top-place
 	$(call openroad_step,lvc_top,report_place.tcl,report_3_3_place_gp,LVC_STAGE=3_3_place_gp)
 	$(call openroad_step,lvc_top,report_place.tcl,report_3_place,LVC_STAGE=3_place)
+	$(call openroad_step,lvc_top,report_place.tcl,report_3_place_func,LVC_STAGE=3_place LVC_MODE=func)
 
 top-check: top-place
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py lvc_top

@@ -1,12 +1,23 @@
 # Placement report
 
-source $::env(SCRIPTS_DIR)/load.tcl
+# Read the design in the flow's mode, or in a sign-off mode named by LVC_MODE
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage [expr {[info exists ::env(LVC_STAGE)] ? $::env(LVC_STAGE) : "3_place"}]
-load_design $stage.odb 2_floorplan.sdc
+read_db $::env(RESULTS_DIR)/$stage.odb
+if { [info exists ::env(LVC_MODE)] } {
+  set ::env(SIGNOFF_MODE) $::env(LVC_MODE)
+  read_sdc $::env(SDC_FILE)
+  set title ${stage}_$::env(LVC_MODE)
+} else {
+  read_sdc $::env(RESULTS_DIR)/2_floorplan.sdc
+  set title $stage
+}
+source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : "$::env(PLATFORM_DIR)/setRC.tcl"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report $::env(REPORTS_DIR)/${stage}_summary.rpt
-set paths $::env(REPORTS_DIR)/${stage}_paths.rpt
+set report $::env(REPORTS_DIR)/${title}_summary.rpt
+set paths $::env(REPORTS_DIR)/${title}_paths.rpt
 
 # Estimate wires from the placement
 estimate_parasitics -placement
@@ -41,7 +52,7 @@ set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_ar
 
 # Write the summary
 set out [open $report w]
-puts $out "$::env(DESIGN_NAME) at $stage"
+puts $out "$::env(DESIGN_NAME) at $title"
 puts $out [format "core %.3f x %.3f um, %.1f um2" [expr {[$core dx] / double($dbu)}] \
   [expr {[$core dy] / double($dbu)}] $core_area]
 puts $out [format "cells %d, %.1f um2; taps %.1f um2; macros %.1f um2" $cells $cell_area $tap_area $macro_area]
@@ -63,7 +74,7 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end >> $paths
 
 # Draw the layout: cells coloured by their top-level module, macros, M5 straps and pins
-set shapes $::env(OBJECTS_DIR)/${stage}_shapes.txt
+set shapes $::env(OBJECTS_DIR)/${title}_shapes.txt
 set out [open $shapes w]
 proc box_line { kind group box dbu } {
   return [format "%s %s %.3f %.3f %.3f %.3f" $kind $group [expr {[$box xMin] / double($dbu)}] \
@@ -101,6 +112,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 close $out
-exec $::env(PYTHON_EXE) $::env(LVC_FLOW)/scripts/layout_image.py $shapes $::env(REPORTS_DIR)/${stage}.png >@ stdout
+exec $::env(PYTHON_EXE) $::env(LVC_FLOW)/scripts/layout_image.py $shapes $::env(REPORTS_DIR)/${title}.png >@ stdout
 
 puts [exec cat $report]

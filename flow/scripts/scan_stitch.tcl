@@ -109,43 +109,58 @@ foreach entry $::env(SCAN_CHAIN_PORTS) {
     utl::error FLW 933 "scan_stitch: $count flops on $clock need chains of $length, over $limit"
   }
 
-  # Order the ports from south to north by their scan_in pins
+  # Run the chains along the edge that has the scan ports: horizontal strips for ports on
+  # the west or east edge, vertical strips for ports on the south or north edge. Index 1
+  # of a located flop is x and index 2 is y.
+  set die [$block getDieArea]
+  lassign [[$block findBTerm "scan_in\[$first\]"] getFirstPinLocation] status port_x port_y
+  if { $port_y < [$die yMin] + $dbu || $port_y > [$die yMax] - $dbu } {
+    set across 1
+    set along 2
+  } else {
+    set across 2
+    set along 1
+  }
+
+  # Order the ports along that edge by their scan_in pins
   set ports {}
   for { set index $first } { $index <= $last } { incr index } {
     set bterm [$block findBTerm "scan_in\[$index\]"]
     if { $bterm == "NULL" || [$block findBTerm "scan_out\[$index\]"] == "NULL" } {
       utl::error FLW 934 "scan_stitch: no scan_in/scan_out pair $index"
     }
-    lassign [$bterm getFirstPinLocation] status x y
-    lappend ports [list $index $y]
+    lappend ports [concat $index [lrange [$bterm getFirstPinLocation] 1 2]]
   }
-  set ports [lsort -integer -index 1 $ports]
+  set ports [lsort -integer -index $across $ports]
 
-  # Cut the flops into horizontal strips of equal count, one strip a chain
+  # Cut the flops into strips of equal count, one strip a chain
   set located [lmap inst $flops { concat $inst [centre $inst] }]
-  set located [lsort -integer -index 2 $located]
+  set located [lsort -integer -index $across $located]
   for { set chain 0 } { $chain < $chains } { incr chain } {
     set start [expr {$chain * $count / $chains}]
     set end [expr {($chain + 1) * $count / $chains - 1}]
     set strip [lrange $located $start $end]
 
-    # Run east along the lower half of the strip and back west along the upper half.
-    # The halves are split in each 20 um column, so that both reach the east end and the
-    # turn stays short.
-    set columns [dict create]
+    # Run away from the ports along one half of the strip and back along the other. The
+    # halves are split in each 20 um section, so that both reach the far end and the turn
+    # stays short.
+    set sections [dict create]
     foreach item $strip {
-      dict lappend columns [expr {[lindex $item 1] / (20 * $dbu)}] $item
+      dict lappend sections [expr {[lindex $item $along] / (20 * $dbu)}] $item
     }
     set outward {}
     set back {}
-    foreach column [lsort -integer [dict keys $columns]] {
-      set members [lsort -integer -index 2 [dict get $columns $column]]
+    foreach section [lsort -integer [dict keys $sections]] {
+      set members [lsort -integer -index $across [dict get $sections $section]]
       set half [expr {[llength $members] / 2}]
       lappend outward {*}[lrange $members 0 [expr {$half - 1}]]
       lappend back {*}[lrange $members $half end]
     }
-    set outward [lsort -integer -index 1 $outward]
-    set back [lsort -integer -decreasing -index 1 $back]
+    set outward [lsort -integer -index $along $outward]
+    set back [lsort -integer -decreasing -index $along $back]
+    if { ($along == 2 && $port_y > [$die yMax] - $dbu) || ($along == 1 && $port_x > [$die xMax] - $dbu) } {
+      lassign [list $back $outward] outward back
+    }
     set order [lmap item [concat $outward $back] { lindex $item 0 }]
 
     # End the chain on a flop outside every synchronizer
@@ -172,8 +187,10 @@ foreach entry $::env(SCAN_CHAIN_PORTS) {
       set source [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     } else {
       lassign [$scan_in getFirstPinLocation] status x y
+      set core [$block getCoreArea]
       set port_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
-      $port_buffer setLocation [expr {$x + 2 * $dbu}] $y
+      $port_buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - $dbu)}] \
+        [expr {min(max($y, [$core yMin]), [$core yMax] - $dbu)}]
       $port_buffer setPlacementStatus PLACED
       set source [odb::dbNet_create $block "scan_in_buffered_$index"]
       [$port_buffer findITerm A] connect $net
