@@ -2,6 +2,7 @@
 
 import json
 import os
+import re
 import subprocess
 import sys
 import time
@@ -81,3 +82,31 @@ def environment_threads():
     environment = dict(os.environ)
     environment["OMP_NUM_THREADS"] = str(THREADS)
     return environment
+
+
+def netlist(level, stage):
+    """The Verilog of a level at a flow stage, written from its database where needed"""
+    results = FLOW / level / "results"
+    written = results / f"{stage}.v"
+    if written.exists():
+        return written
+    database = require(results / f"{stage}.odb", f"the {level} flow has not reached {stage}")
+    output = BUILD / level / f"{stage}.v"
+    if output.exists() and output.stat().st_mtime > database.stat().st_mtime:
+        return output
+    output.parent.mkdir(parents=True, exist_ok=True)
+    script = BUILD / level / f"write_{stage}.tcl"
+    script.write_text(f"read_db {database}\nwrite_verilog {output}.partial\n")
+    say("netlist", f"writing {output.relative_to(ROOT)} from {database.relative_to(ROOT)}")
+    run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", script],
+        BUILD / level / f"write_{stage}.log", 900)
+    Path(f"{output}.partial").rename(output)
+    return output
+
+
+def verilog_name(odb_name):
+    """An escaped Verilog identifier for an instance name as the database gives it"""
+    plain = re.sub(r"\\(.)", r"\1", odb_name)
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", plain):
+        return plain
+    return "\\" + plain + " "
