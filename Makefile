@@ -5,7 +5,7 @@ PYTHON ?= python3
 THREADS ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all views check-views model-test bench ci early signoff handoff clean
+.PHONY: all views check-views model-test bench ci ci-function ci-flow early signoff handoff clean
 
 all: bench
 
@@ -30,16 +30,25 @@ bench:
 
 -include flow/flow.mk
 
-# Continuous integration: design rules and bench, the slice through global placement,
-# the early sign-off of both levels, and the floorplan and scan targets
+# Continuous integration: the model, views, design rules, bench and mutants beside the
+# slice through global placement, the floorplan and scan targets, the top's synthesis and
+# the early sign-off of both levels. The two halves run side by side, with their output
+# kept together.
+CI_SIGNOFF_THREADS ?= 6
+
 ci:
+	$(MAKE) --no-print-directory --output-sync=target -j 2 ci-function ci-flow
+
+ci-function:
 	@echo "ci: reference model"
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/make_cases.py --check tests/cases
 	@echo "ci: macro views"
 	$(MAKE) --no-print-directory check-views
 	@echo "ci: lock, design, bench and mutants"
-	signoff run signoff/lvc_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_bench
+	signoff run signoff/lvc_top.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_THREADS) --out build/signoff/ci_bench
+
+ci-flow:
 	@echo "ci: slice through global placement"
 	$(MAKE) --no-print-directory slice-report slice-views FLOW_THREADS=$(THREADS)
 	@echo "ci: floorplan and scan targets"
