@@ -110,3 +110,11 @@ def verilog_name(odb_name):
     if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", plain):
         return plain
     return "\\" + plain + " "
+
+
+def shown(path):
+    """A path as the repository names it"""
+    try:
+        return str(Path(path).resolve().relative_to(ROOT))
+    except ValueError:
+        return str(path)
