@@ -607,6 +607,18 @@ package lvc_bench_pkg;
     longint counter_value[5];
     bit low_words_only = 0;
 
+    // VIOLATIONS less the records counted since reset, set by a preset of the counter
+    longint violation_offset = 0;
+
+    function longint violation_records();
+      return received_kind[KIND_UNTIL] + received_kind[KIND_OVERDUE];
+    endfunction
+
+    // A 48-bit counter lies from low to low + spread, modulo 2^48
+    function bit counter_within(longint value, longint low, longint spread);
+      return ((value - low) & 64'hFFFF_FFFF_FFFF) <= spread;
+    endfunction
+
     // Reads a counter for a check; intermediate checks read the low word alone while the
     // expected value is far from bit 32
     task read_counter_checked(int index, longint expected, output longint value);
@@ -633,7 +645,7 @@ package lvc_bench_pkg;
         fail($sformatf("%s: DISCHARGES %0d, expected %0d", label, value, model.discharges));
       read_counter_checked(CNT_VIOLATIONS, model.violations, value);
       counter_value[2] = value;
-      if (value < model.violations || value > model.violations + model.violations_optional)
+      if (!counter_within(value, model.violations, model.violations_optional))
         fail($sformatf("%s: VIOLATIONS %0d, expected %0d to %0d", label, value, model.violations,
                        model.violations + model.violations_optional));
       exact = 1;
@@ -645,14 +657,14 @@ package lvc_bench_pkg;
           drops += drop_base[s][k];
         end
       end
-      if (exact && value != received_kind[KIND_UNTIL] + received_kind[KIND_OVERDUE] + drops)
+      if (exact && !counter_within(value, violation_records() + drops + violation_offset, 0))
         fail($sformatf("%s: VIOLATIONS %0d, but %0d UNTIL and OVERDUE records came out and %0d were dropped",
-                       label, value, received_kind[KIND_UNTIL] + received_kind[KIND_OVERDUE], drops));
+                       label, value, violation_records(), drops));
       if (!all_counters)
         return;
       read_counter_checked(CNT_BEATS, model.beats, value);
       counter_value[3] = value;
-      if (value < model.beats || value > model.beats + model.beats_uncertain)
+      if (!counter_within(value, model.beats, model.beats_uncertain))
         fail($sformatf("%s: BEATS %0d, expected %0d to %0d", label, value, model.beats,
                        model.beats + model.beats_uncertain));
       read_counter_checked(CNT_NOT_CHECKED, model.not_checked, value);
@@ -806,9 +818,19 @@ package lvc_bench_pkg;
       return pattern == 0 ? value : ~value;
     endfunction
 
+    // A preset of VIOLATIONS is made while no record is in flight and the drops are read
     task preset_counter(int index, bit [47:0] value);
+      longint drops;
       write_register(ADDR_COUNTERS + 16'(2 * index + 1), 32'(value[47:32]));
       write_register(ADDR_COUNTERS + 16'(2 * index), value[31:0]);
+      if (index == CNT_VIOLATIONS) begin
+        drops = 0;
+        for (int s = 0; s < SLICES; s++) begin
+          for (int k = KIND_UNTIL; k <= KIND_OVERDUE; k++)
+            drops += drop_base[s][k];
+        end
+        violation_offset = longint'(value) - violation_records() - drops;
+      end
     endtask
 
     task read_snapshot(output longint values[5], input bit [4:0] which = 5'b11111);
@@ -1193,6 +1215,51 @@ package lvc_bench_pkg;
       expect_stop_latency("long-lived case, tag 9", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
       end_scenario("review item R1, long-lived");
 
+      $display("[watchdog] a free tag discharged just before a retirement that frees an entry, cycle %0d", vif.cycle);
+      set_all_units(0, 10);
+      made_before = model.made_count;
+      all_beat(1, 120, 0, 0, 1, 0);
+      last = 120;
+      for (int b = 1; b < 120; b++) begin
+        all_beat(1, b % 100, 1, last, 1, 0);
+        last = b % 100;
+      end
+      all_beat(0, 0, 1, last, 1, 0);
+      // Tags 100 to 107 fill the watchdog; 108 takes the slot of tag 120, 128 allocations later
+      for (int i = 0; i < 10; i++)
+        all_beat(1, 100 + i, 0, 0, 1, 0);
+      all_beat(0, 0, 1, 120, 1, 0);
+      all_beat(0, 0, 1, 100, 1, 0);
+      repeat (12)
+        all_beat(0, 0, 0, 0, 1, 1);
+      idle(30);
+      expect_made("free tag discharged", KIND_OVERDUE, made_before[KIND_OVERDUE], 9 * 32);
+      expect_stop_latency("free tag discharged", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
+      end_scenario("free tag discharged before a fetch");
+
+      $display("[watchdog] long-lived obligation discharged while the next in its slot is queued, cycle %0d", vif.cycle);
+      set_all_units(0, 20);
+      made_before = model.made_count;
+      all_beat(1, 5, 0, 0, 1, 0);
+      for (int i = 0; i < 7; i++)
+        all_beat(1, 10 + i, 0, 0, 1, 0);
+      last = -1;
+      for (int b = 8; b < 128; b++) begin
+        tag = 20 + b % 90;
+        all_beat(1, tag, last >= 0, last < 0 ? 127 : last, 1, 0);
+        last = tag;
+      end
+      all_beat(0, 0, 1, last, 1, 0);
+      // Tag 9 wraps onto the slot of tag 5, which becomes long-lived, and waits in the queue
+      all_beat(1, 9, 0, 0, 1, 0);
+      all_beat(0, 0, 1, 5, 1, 0);
+      repeat (22)
+        all_beat(0, 0, 0, 0, 1, 1);
+      idle(30);
+      expect_made("long-lived discharged", KIND_OVERDUE, made_before[KIND_OVERDUE], 8 * 32);
+      expect_stop_latency("long-lived discharged", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
+      end_scenario("long-lived discharged, queued successor");
+
       $display("[watchdog] review item R4: the oldest retires just before the next is overdue, cycle %0d", vif.cycle);
       set_all_units(0, 3);
       made_before = model.made_count;
@@ -1427,6 +1494,50 @@ package lvc_bench_pkg;
         write_register(broadcast_address(8'(8 * u) + LOC_UNIT_CTRL), 0);
       checkpoint("full-rate counters");
       command(CMD_CLEAR_RUN);
+    endtask
+
+    // Every counter is preset below a carry into its top byte, or below its wrap, and counted
+    // across it by the flow's allocations and retirements, until failures and beats while drained
+    task counters_across(bit [47:0] boundary, string label);
+      bit [47:0] start[5];
+      start = '{boundary - 48'(32 * 24), boundary - 48'(32 * 12), boundary - 48'd24, boundary - 48'd40,
+                boundary - 48'd16};
+      flow_predicates();
+      for (int u = 0; u < 4; u++) begin
+        write_register(broadcast_address(8'(8 * u) + LOC_UNIT_TAGS), unit_tags_value(2 * u, 2 * u + 1));
+        write_register(broadcast_address(8'(8 * u) + LOC_UNIT_BOUND), 32'(BOUND_OFF));
+        write_register(broadcast_address(8'(8 * u) + LOC_UNIT_CTRL), unit_ctrl_value(1, u == 0, 0, 0, 1, 2));
+      end
+      checkpoint({label, ", before the presets"});
+      for (int i = 0; i < 5; i++)
+        preset_counter(i, start[i]);
+
+      // Drop hold in every sixteenth beat, so that the until units fail
+      flow_reset(4, 12);
+      for (int i = 0; i < 80; i++) begin
+        flow_hold = i % 16 != 8;
+        flow_beat();
+      end
+      flow_hold = 1;
+      idle(30);
+      checkpoint(label);
+
+      // Count beats while drained
+      drain_and_wait({label, ", drain"});
+      repeat (40)
+        send_beat(random_vector());
+      idle(30);
+      checkpoint({label, ", drained"});
+      for (int i = 0; i < 5; i++) begin
+        if (((counter_value[i] - longint'(boundary)) & 64'hFFFF_FFFF_FFFF) > 64'hFFFF)
+          fail($sformatf("%s: counter %0d reads %012h, it did not pass %012h", label, i, counter_value[i],
+                         boundary));
+      end
+      $display("[registers] %s: TRIGGERS %012h, VIOLATIONS %012h, NOT_CHECKED %012h", label, counter_value[0],
+               counter_value[2], counter_value[4]);
+      command(CMD_CLEAR_RUN);
+      for (int u = 0; u < 4; u++)
+        write_register(broadcast_address(8'(8 * u) + LOC_UNIT_CTRL), 0);
     endtask
 
     // A write while beats flow applies from a beat between request and acknowledge
@@ -1715,8 +1826,8 @@ package lvc_bench_pkg;
         check_model_register(unit_address(4 * s + 2, LOC_UNIT_BOUND), $sformatf("slice %0d broadcast UNIT_BOUND", s));
 
       $display("[registers] unmapped addresses, cycle %0d", vif.cycle);
-      unmapped = '{16'h0006, 16'h0009, 16'h004A, 16'h005A, 16'h0800, 16'h1005, 16'h1024, 16'h1029,
-                   16'h102C, 16'h1038, 16'h1780, 16'h1900, 16'hC002};
+      unmapped = '{16'h0006, 16'h0009, 16'h004A, 16'h005A, 16'h0067, 16'h007F, 16'h0800, 16'h1005,
+                   16'h1024, 16'h1029, 16'h102C, 16'h1038, 16'h1780, 16'h1900, 16'hC002};
       foreach (unmapped[i])
         write_register(unmapped[i], 32'hFFFF_FFFF);
       foreach (unmapped[i])
@@ -1738,6 +1849,10 @@ package lvc_bench_pkg;
 
       $display("[registers] counter reads at full counting rate, cycle %0d", vif.cycle);
       counter_reads_at_full_rate();
+
+      $display("[registers] counters across bit 40 and across their wrap, cycle %0d", vif.cycle);
+      counters_across(48'h0100_0000_0000, "counters across bit 40");
+      counters_across(48'h0, "counters across the wrap");
 
       $display("[registers] configuration written while beats flow, cycle %0d", vif.cycle);
       configuration_while_beats_flow(0);
@@ -1932,6 +2047,31 @@ package lvc_bench_pkg;
         fail($sformatf("%s: bist_done with bist_active (%08h)", label, status));
     endtask
 
+    // Reads slice registers back to back until bist_done, so that reads meet the controller's
+    // own reads of the results at the end of the run; such a read waits for them
+    task read_slices_through_bist(string label, output bit [31:0] status);
+      int start;
+      int index;
+      int longest;
+      start = vif.cycle;
+      index = 0;
+      longest = 0;
+      status = 0;
+      while (!status[ST_BIST_DONE] && vif.cycle - start < 12000) begin
+        check_model_register(unit_address(index % PROPS, index % 3 == 0 ? LOC_UNIT_CTRL : LOC_UNIT_BOUND),
+                             $sformatf("%s, read %0d", label, index));
+        if (access_reg_cycles > longest)
+          longest = access_reg_cycles;
+        index++;
+        if (index % 4 == 0)
+          read_status(status);
+      end
+      $display("[bist] %s: %0d slice reads during the run, the longest took %0d reg_clk cycles", label, index,
+               longest);
+      if (longest > access_cycles(slice_address(0, LOC_UNIT_BOUND)) + 16)
+        fail($sformatf("%s: a slice read took %0d reg_clk cycles during BIST", label, longest));
+    endtask
+
     // Returns the number of failing memories; every failing one must name the address
     task check_bist_results(int slices, int fail_address, output int failing);
       bit [31:0] value;
@@ -1990,6 +2130,7 @@ package lvc_bench_pkg;
       read_status(status);
       if (!status[ST_BIST_REFUSED] || !status[ST_BIST_ACTIVE])
         fail($sformatf("bist_start during BIST: STATUS %08h, expected refused and active", status));
+      read_slices_through_bist("first BIST", status);
       finish_bist("first BIST", status);
       if (status[6:0] != 7'b111_0000)
         fail($sformatf("STATUS %08h after the first BIST, expected done, pass and refused", status));
@@ -2049,6 +2190,7 @@ package lvc_bench_pkg;
       lvc_sram_fault_pkg::fault_enable = 1;
       $display("[bist] fault in memory instance %0d at address %0d", instance_index, address);
       start_bist("faulty BIST");
+      read_slices_through_bist("faulty BIST", status);
       finish_bist("faulty BIST", status);
       if (status[6:0] != 7'b001_0000)
         fail($sformatf("STATUS %08h after the faulty BIST, expected done without pass", status));
@@ -2941,6 +3083,7 @@ package lvc_bench_pkg;
         model.stop_clear_end(vif.cycle);
         for (int k = 0; k < 8; k++)
           received_kind[k] = 0;
+        violation_offset = 0;
       end
       if (!vif.rst_n || !vif.reg_rst_n)
         last_reset_cycle = vif.cycle;
