@@ -34,6 +34,20 @@ export POST_GLOBAL_PLACE_TCL = $(LVC_FLOW)/scripts/post_global_place.tcl
 export SCAN_CHAIN_PORTS = clk:0:31
 export SCAN_CHAIN_LIMIT = 400
 
+# Clock tree
+export LAYER_PARASITICS_FILE = $(LVC_LEVEL)/set_rc.tcl
+export LVC_CTS_MACROS = ram_128x64_1r1w
+export PRE_CTS_TCL = $(LVC_FLOW)/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(LVC_FLOW)/scripts/post_cts.tcl
+export LVC_SDC_FILE := $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 80
+export CTS_CLUSTER_DIAMETER = 40
+export LVC_CTS_GATE = ICGx4_ASAP7_75t_SL
+export LVC_CTS_PORT_BUFFER = BUFx16f_ASAP7_75t_SL
+export HOLD_SLACK_MARGIN = 10
+
 # Views for the top
 export LVC_VIEW_SOURCE ?= 3_place
 export LVC_VIEW_DIR = $(WORK_HOME)/views
