@@ -32,6 +32,7 @@ endef
 openroad_step = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3),$(4))
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-report slice-views slice-check
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds
 .PHONY: top-synth top-floorplan top-place top-report top-check
 .PHONY: flow-clean-slice flow-clean-top
 
@@ -64,6 +65,32 @@ slice-views: slice-place
 
 slice-check: slice-place
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py lvc_slice
+
+# Slice back end. Each stage starts from the database that the stage before it saved,
+# and builds that one first only when it is missing, so a changed stage is rerun alone.
+SLICE_RESULTS = $(FLOW_BUILD)/lvc_slice/results
+slice_report = $(call openroad_step,lvc_slice,report_stage.tcl,report_$(1),LVC_STAGE=$(1))
+
+$(SLICE_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory slice-place
+
+slice-cts: | $(SLICE_RESULTS)/3_place.odb
+	$(call orfs,lvc_slice,do-cts)
+	$(call slice_report,4_cts)
+
+$(SLICE_RESULTS)/4_cts.odb:
+	$(MAKE) --no-print-directory slice-cts
+
+slice-grt: | $(SLICE_RESULTS)/4_cts.odb
+	$(call orfs,lvc_slice,do-5_1_grt)
+	$(call slice_report,5_1_grt)
+
+$(SLICE_RESULTS)/5_1_grt.odb:
+	$(MAKE) --no-print-directory slice-grt
+
+slice-route: | $(SLICE_RESULTS)/5_1_grt.odb
+	$(call orfs,lvc_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call slice_report,5_route)
 
 flow-clean-slice:
 	rm -rf $(FLOW_BUILD)/lvc_slice
