@@ -49,3 +49,11 @@ not judged before the clock tree and routing.
      - --
      - --
      - 12 runs pass
+   * - ``2026-12-24-bench``
+     - RTL bench, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 12 runs pass; 100% lines and branches; mutants 26 of 30, 18 of 20
