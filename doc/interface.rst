@@ -127,7 +127,9 @@ domain. An access to an address that holds no register reads 0, ignores the writ
 acknowledged normally. From the edge at which ``reg_req`` is first seen high to the edge at
 which ``reg_ack`` rises, an access to ``RSTAT`` takes 1 cycle of ``reg_clk``, an access to a top
 register 5 cycles and an access to a slice register 6 cycles. While the BIST controller reads
-the results at the end of a run, an access waits for up to about 50 cycles of ``clk``.
+the results at the end of a run, an access waits for up to about 50 cycles of ``clk``. A slice
+register access that meets that reading returns its normal data and leaves the results
+unchanged.
 
 Report record
 -------------
