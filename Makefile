@@ -26,7 +26,7 @@ cases:
 
 # Testbench and design rules, as CI runs them
 bench:
-	signoff run signoff/lvc_top.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/lvc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 -include flow/flow.mk
 
@@ -45,8 +45,8 @@ ci-function:
 	$(PYTHON) model/make_cases.py --check tests/cases
 	@echo "ci: macro views"
 	$(MAKE) --no-print-directory check-views
-	@echo "ci: lock, design, bench and mutants"
-	signoff run signoff/lvc_top.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_THREADS) --out build/signoff/ci_bench
+	@echo "ci: lock, design, bench, coverage and mutants"
+	signoff run signoff/lvc_top.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) --out build/signoff/ci_bench
 
 ci-flow:
 	@echo "ci: slice through global placement"
@@ -59,3 +59,25 @@ ci-flow:
 	@echo "ci: early sign-off of both levels"
 	signoff run signoff/lvc_slice.toml --early build/flow/lvc_slice/results/3_place.odb -j $(THREADS) --out build/signoff/ci_early_slice
 	signoff run signoff/lvc_top.toml --early build/flow/lvc_top/results/1_2_yosys.v -j $(THREADS) --out build/signoff/ci_early_top
+
+# Netlist simulations: scan shift at both levels, four-state reset check, BIST on the
+# netlist. SIM_STAGE names the flow stage of the netlists (3_place before routing).
+SIM_STAGE ?= 6_final
+
+.PHONY: sim-scan sim-xcheck sim-bist sim-bad
+
+sim-scan:
+	$(PYTHON) scripts/sim/scan_shift.py --level lvc_slice --stage $(SIM_STAGE)
+	$(PYTHON) scripts/sim/scan_shift.py --level lvc_top --stage $(SIM_STAGE)
+
+sim-xcheck:
+	$(PYTHON) scripts/sim/xcheck.py
+
+sim-bist:
+	$(PYTHON) scripts/sim/bist.py --stage $(SIM_STAGE)
+
+# Each simulation on its bad input
+sim-bad:
+	bash tests/cases/sim_xcheck_bad_test.sh
+	SIM_STAGE=$(SIM_STAGE) bash tests/cases/sim_scan_bad_test.sh
+	SIM_STAGE=$(SIM_STAGE) bash tests/cases/sim_bist_bad_test.sh
