@@ -118,13 +118,16 @@ set outside [at_mean_arrival clk]
 # Port budgets on clk
 # Setup: the top takes 610 ps of each cycle and the skew and OCV between the levels
 # another 160 ps, which leaves the slice 200 ps after 30 ps of uncertainty.
-# Hold binds at the fast corner, where clock paths are about half as long as at SS, and
-# 100 ps then covers skew and OCV together. An input comes from a top flop with at least
-# 25 ps of clock to Q there, so its -min is 25 - 100 = -75 ps. An output goes to a top
-# flop that needs up to 10 ps of hold, so its -min is -(100 + 10) = -110 ps.
+# Hold at the ports is closed in the top. A hold delay of d ps at FF costs about 2.3d at
+# SS, and the slice's 200 ps of setup budget can't carry it: with the registers' late and
+# early clock paths 5% apart, even 25 ps of the skew between the levels left 540 port
+# paths 20 ps short of hold at FF while their setup slack at SS was gone. The top has
+# 610 ps, so its path from register to slice pin must cover the skew between the levels
+# and the top register's own hold. The slice only holds its data past its own mean clock
+# arrival at FF.
 set max_budget 770
-set input_min -75
-set output_min -110
+set input_min 0
+set output_min 0
 
 # West edge: reset, broadcast, configuration, BIST and drain control
 set west_inputs [get_ports {rst_n bcast_* cfg_valid cfg_write cfg_addr* cfg_wdata* bist_* ctl_drain ctl_clear}]

@@ -57,8 +57,14 @@ slice-report: slice-place
 	$(call openroad_step,lvc_slice,report_place.tcl,report_3_place,LVC_STAGE=3_place)
 	$(call openroad_step,lvc_slice,report_place.tcl,report_3_place_func,LVC_STAGE=3_place LVC_MODE=func)
 
-# Write each corner's view in a session of its own
-slice-views: slice-place
+# Write each corner's view in a session of its own, from the stage named by
+# LVC_VIEW_SOURCE: the final database for the release, the placed one in CI, which stops
+# at placement
+LVC_VIEW_SOURCE ?= 6_final
+export LVC_VIEW_SOURCE
+ci: export LVC_VIEW_SOURCE = 3_place
+
+slice-views: | $(FLOW_BUILD)/lvc_slice/results/$(LVC_VIEW_SOURCE).odb
 	$(call openroad_step,lvc_slice,write_views.tcl,write_views_SS,LVC_VIEW_CORNER=SS)
 	$(call openroad_step,lvc_slice,write_views.tcl,write_views_TT,LVC_VIEW_CORNER=TT)
 	$(call openroad_step,lvc_slice,write_views.tcl,write_views_FF,LVC_VIEW_CORNER=FF)
@@ -91,6 +97,30 @@ $(SLICE_RESULTS)/5_1_grt.odb:
 slice-route: | $(SLICE_RESULTS)/5_1_grt.odb
 	$(call orfs,lvc_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call slice_report,5_route)
+
+$(SLICE_RESULTS)/5_route.odb:
+	$(MAKE) --no-print-directory slice-route
+
+# Repair what routing left, by a script on the routed database
+slice-eco: | $(SLICE_RESULTS)/5_route.odb
+	$(call openroad_step,lvc_slice,eco.tcl,5_4_eco)
+	$(call slice_report,5_4_eco)
+
+$(SLICE_RESULTS)/5_4_eco.odb:
+	$(MAKE) --no-print-directory slice-eco
+
+# Finish from the ECO's database, which the flow's final report and GDS merge read as
+# 6_1_fill
+slice-final: | $(SLICE_RESULTS)/5_4_eco.odb
+	cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/6_1_fill.odb
+	cp $(SLICE_RESULTS)/5_4_eco.sdc $(SLICE_RESULTS)/6_1_fill.sdc
+	$(call orfs,lvc_slice,do-6_final.sdc do-6_report do-gds)
+	$(call slice_report,6_final)
+
+slice-gds: slice-final
+
+$(SLICE_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory slice-final
 
 flow-clean-slice:
 	rm -rf $(FLOW_BUILD)/lvc_slice

@@ -39,10 +39,10 @@ input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
 # Every other port: 610 ps for the top plus 160 ps of skew and variation between the levels,
-# and the hold margins derived in the slice constraints
+# and hold held past the mean clock arrival, since the top covers the skew for hold
 [[timing.port]]
 name = "*"
-input_ns = [-0.075, 0.77]
-output_ns = [-0.11, 0.77]
+input_ns = [0.0, 0.77]
+output_ns = [0.0, 0.77]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0

@@ -42,14 +42,18 @@ export POST_CTS_TCL = $(LVC_FLOW)/scripts/post_cts.tcl
 export LVC_SDC_FILE := $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 80
-export CTS_CLUSTER_DIAMETER = 40
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 20
 export LVC_CTS_GATE = ICGx4_ASAP7_75t_SL
 export LVC_CTS_PORT_BUFFER = BUFx16f_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 10
 
+# Finishing
+# The SRAM abstract has no layout of its own
+export GDS_ALLOW_EMPTY = ram_128x64_1r1w
+
 # Views for the top
-export LVC_VIEW_SOURCE ?= 3_place
+export LVC_VIEW_SOURCE ?= 6_final
 export LVC_VIEW_DIR = $(WORK_HOME)/views
 export LVC_VIEW_LIBS = $(LVC_VIEWS)/ram_128x64_1r1w_CORNER.lib
 

@@ -21,7 +21,7 @@ if { [string match 4_* $stage] } {
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$stage.spef
+  set spef $::env(OBJECTS_DIR)/$stage.spef
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
@@ -52,26 +52,33 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $other_area) / $core_area}]
 
-# Measure insertion at the register and macro clock pins, late at SS
+# Measure insertion, late at SS, at the register and macro clock pins
 set sinks [concat [all_registers -clock_pins] \
   [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "is_macro == 1"] -filter "is_clock == 1"]]
 set latest 0.0
-set earliest 1e9
 set latest_pin ""
 foreach pin $sinks {
   set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  if { $late == "" || $early == "" } {
-    continue
-  }
-  if { $late > $latest } {
+  if { $late != "" && $late > $latest } {
     set latest $late
     set latest_pin [get_full_name $pin]
   }
-  set earliest [expr {min($earliest, $early)}]
 }
 if { $latest_pin == "" } {
   utl::error FLW 951 "report_stage: no clock arrival at any register"
+}
+
+# Measure the spread of register arrivals at each corner, midway between early and late
+source /opt/signoff/sdc.tcl
+set spread {}
+foreach corner {slow fast} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend times [expr {[dict get $corners $corner] * 1e12}]
+  }
+  set times [lsort -real $times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  lappend spread [format "%s %.1f to %.1f ps, mean %.1f ps" $corner [lindex $times 0] [lindex $times end] $mean]
 }
 
 # Count hold misses at FF
@@ -91,11 +98,12 @@ puts $out [format "cells %d, %.1f um2; macros and taps %.1f um2; utilization %.1
 dict for {flavour count} $flavours {
   puts $out [format "threshold voltage %-2s %6d cells %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
 }
-puts $out [format "setup WNS %.1f ps, TNS %.1f ps (SS)" [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max]]
-puts $out [format "hold WNS %.1f ps, TNS %.1f ps, %d register endpoints below zero" \
-  [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min] $hold_misses]
-puts $out [format "insertion %.1f ps late at %s, earliest arrival %.1f ps, spread %.1f ps" \
-  $latest $latest_pin $earliest [expr {$latest - $earliest}]]
+puts $out "setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+  TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps (SS)"
+puts $out "hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps,\
+  TNS [sta::format_time [sta::total_negative_slack_cmd min] 1] ps, $hold_misses register endpoints below zero (FF)"
+puts $out [format "insertion %.1f ps late at SS, at %s" $latest $latest_pin]
+puts $out "register clock arrivals: [join $spread {; }]"
 close $out
 
 # Write the worst paths and the skew

@@ -11,15 +11,24 @@ foreach library $::env(LVC_VIEW_LIBS) {
   read_liberty [string map [list CORNER $corner] $library]
 }
 
-# Read the placed block
-read_db $::env(RESULTS_DIR)/$::env(LVC_VIEW_SOURCE).odb
+# Read the block, routed or placed
+set source $::env(LVC_VIEW_SOURCE)
+read_db $::env(RESULTS_DIR)/$source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+set spef $::env(RESULTS_DIR)/$source.spef
+set routed [file exists $spef]
 
 # Read the constraints without a driver on the clock port, which write_timing_model
-# would otherwise count into every arc
+# would otherwise count into every arc. A routed block has its tree, so its clock is
+# propagated and its own insertion goes into the arcs.
+if { $routed } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set ::env(LVC_CLOCK_DRIVER) 0
+set ::clock_tree_built $routed
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
 # Write the views
@@ -29,4 +38,4 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIG
 if { $corner == "SS" } {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
-puts "write_views: $::env(DESIGN_NAME) $corner views from $::env(LVC_VIEW_SOURCE) in $views"
+puts "write_views: $::env(DESIGN_NAME) $corner views from $source in $views, [expr {$routed ? {extracted} : {placement}}] parasitics"
