@@ -119,12 +119,14 @@ def main():
         sources = ([require(path) for path in SRAM_MODEL] + [CLOCK_GATE_MODEL]
                    + [require(path) for path in sources] + [SIM_DIR / "bist_tb.sv"])
 
-        # Build with Verilator on two threads
+        # Build with Verilator on two threads. The C++ is compiled with little optimization,
+        # because the March run is short and a full-size netlist takes long to compile.
         say(PREFIX, f"building {len(sources)} files with verilator")
         _, compile_seconds = run(
             ["verilator", "--binary", "--timing", "-j", THREADS, "--top-module", "lvc_bist_tb",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
              "--x-assign", "unique", "--x-initial", "unique", "-I" + str(SIM_DIR),
+             "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
              "-Mdir", out / "obj", "-o", "bist_sim"] + sources,
             out / "build.log", arguments.timeout)
         say(PREFIX, f"built in {compile_seconds:.0f} s; running the March test")

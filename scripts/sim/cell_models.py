@@ -56,6 +56,24 @@ def split_modules(text):
     return modules
 
 
+def buffer_clock(module):
+    """One process per clock edge, clocked through a buffer of the cell's own"""
+    process = re.compile(r"^  always @\((posedge|negedge) (\w+)\)\n    (\S+) <= (\S+);\n", re.M)
+    groups = {}
+    for match in process.finditer(module):
+        groups.setdefault(match.group(1, 2), []).append(match.group(3, 4))
+    if not groups:
+        return module
+    clocks = sorted({clock for _, clock in groups})
+    blocks = "".join(f"  wire {clock}_buffered;\n  buf ({clock}_buffered, {clock});\n"
+                     for clock in clocks)
+    blocks += "".join(f"  always @({edge} {clock}_buffered) begin\n"
+                      + "".join(f"    {target} <= {source};\n" for target, source in assignments)
+                      + "  end\n"
+                      for (edge, clock), assignments in groups.items())
+    return process.sub("", module).replace("endmodule\n", blocks + "endmodule\n")
+
+
 def write_models(netlists, output, extra_models):
     """Write the models of every cell the netlists use; fail on one with no model"""
     output.parent.mkdir(parents=True, exist_ok=True)
@@ -76,12 +94,15 @@ def write_models(netlists, output, extra_models):
     run(["yosys", "-q", "-s", script], output.with_suffix(".log"), 600)
     modules = split_modules(derived.read_text())
 
-    # Keep the used cells; physical-only cells have no pins and get empty modules
+    # Keep the used cells; physical-only cells have no pins and get empty modules. Each
+    # flop takes its clock through a buffer of its own, because Icarus needs time quadratic
+    # in the fanout to compile a net that clocks many processes, and before the clock tree
+    # one net clocks every flop of the top and its slices.
     kept = []
     missing = []
     for cell in sorted(used):
         if cell in modules:
-            kept.append(modules[cell])
+            kept.append(buffer_clock(modules[cell]))
         elif PHYSICAL_ONLY.match(cell):
             kept.append(f"module {cell}();\nendmodule\n")
         else:

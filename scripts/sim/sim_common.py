@@ -115,6 +115,6 @@ def verilog_name(odb_name):
 def shown(path):
     """A path as the repository names it"""
     try:
-        return str(Path(path).resolve().relative_to(ROOT))
+        return str(Path(os.path.abspath(path)).relative_to(ROOT))
     except ValueError:
         return str(path)
