@@ -81,3 +81,33 @@ sim-bad:
 	bash tests/cases/sim_xcheck_bad_test.sh
 	SIM_STAGE=$(SIM_STAGE) bash tests/cases/sim_scan_bad_test.sh
 	SIM_STAGE=$(SIM_STAGE) bash tests/cases/sim_bist_bad_test.sh
+
+# Flat timing, clock insertion and the targets that sign-off does not measure
+# The scripts read both levels' sign-off runs. Before those exist, make flat-views writes
+# view folders from the flow's databases (FLAT_STAGE) into build/scripts/views, and
+# FLAT_SLICE, FLAT_TOP and FLAT_OPTIONS=--ideal-clocks point the scripts at them.
+FLAT_SLICE ?= build/signoff/lvc_slice
+FLAT_TOP ?= build/signoff/lvc_top
+FLAT_STAGE ?= 6_final
+FLAT_OPTIONS ?=
+TARGETS_OPTIONS ?=
+
+.PHONY: flat-views flat-timing clock-insertion targets-report scripts-bad
+
+flat-views:
+	$(PYTHON) scripts/flat.py views --stage $(FLAT_STAGE)
+
+flat-timing:
+	$(PYTHON) scripts/flat.py timing --slice $(FLAT_SLICE) --top $(FLAT_TOP) $(FLAT_OPTIONS)
+
+clock-insertion:
+	$(PYTHON) scripts/flat.py insertion --slice $(FLAT_SLICE) --top $(FLAT_TOP)
+
+targets-report:
+	$(PYTHON) scripts/targets_report.py $(TARGETS_OPTIONS)
+
+# Each of these scripts on its bad input
+scripts-bad:
+	FLAT_SLICE=$(FLAT_SLICE) FLAT_TOP=$(FLAT_TOP) FLAT_OPTIONS=$(FLAT_OPTIONS) bash tests/cases/flat_bad_test.sh
+	FLAT_SLICE=$(FLAT_SLICE) FLAT_TOP=$(FLAT_TOP) bash tests/cases/insertion_bad_test.sh
+	bash tests/cases/targets_bad_test.sh

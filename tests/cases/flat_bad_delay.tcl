@@ -1,0 +1,26 @@
+# Flat timing bad input: two slow boundary paths
+
+# Find the leaf pin that drives or loads a slice port on one side
+proc boundary_leaf {port side} {
+  set nets [expr {$side eq "inner" ? [[$port term] net] : [get_nets -of_objects $port]}]
+  set direction [get_property $port direction]
+  if {$side eq "outer"} {
+    set direction [expr {$direction eq "input" ? "output" : "input"}]
+  }
+  foreach pin [get_pins -of_objects $nets] {
+    if {![$pin is_hierarchical] && [get_property $pin direction] eq $direction} {
+      return $pin
+    }
+  }
+  error "flat_bad_delay: no $side leaf pin at [get_full_name $port]"
+}
+
+# Slow the broadcast valid wire into slice 0 by 700 ps, past the top's 610 ps
+set port [get_pins {g_slice[0].u_slice/bcast_valid}]
+set_annotated_delay -net -from [boundary_leaf $port outer] -to [boundary_leaf $port inner] 700
+
+# Slow the output buffer of evt_trigger[0] in slice 5 by 300 ps, past the slice's 200 ps
+set driver [boundary_leaf [get_pins {g_slice[5].u_slice/evt_trigger[0]}] inner]
+foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+  set_annotated_delay -cell -from $input -to $driver 300
+}
