@@ -17,10 +17,10 @@ proc boundary_leaf {port side} {
 
 # Slow the broadcast valid wire into slice 0 by 700 ps, past the top's 610 ps
 set port [get_pins {g_slice[0].u_slice/bcast_valid}]
-set_annotated_delay -net -from [boundary_leaf $port outer] -to [boundary_leaf $port inner] 700
+set_assigned_delay -net -from [boundary_leaf $port outer] -to [boundary_leaf $port inner] 700
 
 # Slow the output buffer of evt_trigger[0] in slice 5 by 300 ps, past the slice's 200 ps
 set driver [boundary_leaf [get_pins {g_slice[5].u_slice/evt_trigger[0]}] inner]
 foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
-  set_annotated_delay -cell -from $input -to $driver 300
+  set_assigned_delay -cell -from $input -to $driver 300
 }

@@ -8,5 +8,5 @@ foreach pin [get_pins -of_objects [get_nets -of_objects $flop]] {
     set driver $pin
   }
 }
-set_annotated_delay -net -from $driver -to $flop 1000
+set_assigned_delay -net -from $driver -to $flop 1000
 puts "insertion_bad_delay: 1000 ps from [get_full_name $driver] to [get_full_name $flop]"
