@@ -33,7 +33,8 @@ def sources_for(arguments, out):
     return [models, top, slice_netlist], f"``{shown(top)}`` with {slice_text}"
 
 
-def write_record(path, netlist_text, text, results, verdict, compile_seconds, run_seconds, fault):
+def write_record(path, netlist_text, text, results, verdict, compile_seconds, run_seconds, fault,
+                 seed, fault_check):
     """The run record, with one row per macro"""
     status = re.search(r"bist: STATUS (\S+) at cycle (\d+), (\d+) cycles after bist_start", text)
     title = "Memory BIST on the RTL" if netlist_text == "RTL" else "Memory BIST on the netlist"
@@ -46,9 +47,12 @@ def write_record(path, netlist_text, text, results, verdict, compile_seconds, ru
         "``BIST_RESULT`` of every macro over the register port. It passes when ``bist_pass`` is",
         "set, every macro reads done without fail, and no record or stop request is made.",
         "",
-        f"Design: {netlist_text}. Cells are Liberty-derived models of the TT corner without delay,",
-        "the clock gate has its own model, and the memories use the project's model from",
-        "``views/``. Verilator starts every flop and memory word of a netlist at a random value.",
+        f"Design: {netlist_text}.",
+        "",
+        "Cells are Liberty-derived models of the TT corner without delay, the clock gate has",
+        "its own model, and the memories use the behavioural model from ``views/``, so the",
+        "result shows the controller, the collars and their wiring, not the memory arrays.",
+        f"Verilator starts every flop and memory word of a netlist at random values (seed {seed}).",
         "",
     ]
     if fault:
@@ -58,14 +62,23 @@ def write_record(path, netlist_text, text, results, verdict, compile_seconds, ru
         if line.startswith(("bist: ID", "bist: bist_start", "bist: STATUS", "bist: bist_pass",
                             "bist: stuck", "bist: 64", "FAIL", "BIST ")):
             lines.append("   " + line)
-    lines += [
-        "",
-        f"Verdict: **{verdict}**. Verilator build {compile_seconds:.0f} s, simulation "
-        f"{run_seconds:.0f} s.",
-    ]
+    build = f"{compile_seconds:.0f} s" if compile_seconds > 5 else "up to date"
+    lines += ["", f"Verilator build {build}, simulation {run_seconds:.0f} s."]
     if status:
         lines += ["", f"The March run took {status.group(3)} cycles of ``clk`` from the acknowledge",
-                  "of ``bist_start`` to the ``STATUS`` read that showed ``bist_done``."]
+                  "of ``bist_start`` to the ``STATUS`` read that showed ``bist_done``, which",
+                  "includes the controller's reads of the results and the polling interval."]
+    if fault_check:
+        fault_text, fault_output, fault_failing, detected = fault_check
+        lines += ["", "The run was repeated with the stuck-at fault of",
+                  f"``tests/cases/sim_bist_fault.txt`` ({fault_text}). Exactly one macro must",
+                  "then report a fail at that address, and "
+                  + ("it did." if detected else "this was **not** seen."),
+                  "", ".. code-block:: text", ""]
+        lines += ["   " + line for line in fault_output.splitlines()
+                  if line.startswith(("bist: STATUS", "bist: bist_pass", "BIST "))
+                  or (line.startswith("bist: result") and " fail 1 " in line)]
+    lines += ["", f"Verdict: **{verdict}**."]
     lines += [
         "",
         "Results by macro (memory 2u is unit u's tag memory, 2u + 1 its age queue):",
@@ -92,6 +105,23 @@ def write_record(path, netlist_text, text, results, verdict, compile_seconds, ru
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text("\n".join(lines) + "\n")
     say(PREFIX, f"run record {path}")
+
+
+def parse_fault(text):
+    instance, address, bit, value = [field.strip() for field in text.split(",")]
+    return {"address": address,
+            "plusargs": [f"+fault_instance={instance}", f"+fault_address={address}",
+                         f"+fault_bit={bit}", f"+fault_value={value}"],
+            "text": f"memory model {instance}, address {address}, bit {bit}, stuck at {value}"}
+
+
+def march(out, plusargs, log, timeout):
+    """One run of the bench; its output lines and time"""
+    text, seconds = run([out / "obj" / "bist_sim"] + plusargs, log, timeout, echo="bist: ")
+    for line in text.splitlines():
+        if line.startswith("FAIL"):
+            print(line)
+    return text, seconds
 
 
 def main():
@@ -135,30 +165,43 @@ def main():
         # because its assertions would judge the cycles before reset has acted.
         start = "0" if arguments.rtl else "2"
         plusargs = [f"+verilator+seed+{arguments.seed}", f"+verilator+rand+reset+{start}"]
-        fault = None
-        if arguments.fault:
-            instance, address, bit, value = arguments.fault.split(",")
-            plusargs += [f"+fault_instance={instance}", f"+fault_address={address}",
-                         f"+fault_bit={bit}", f"+fault_value={value}"]
-            fault = f"memory model {instance}, address {address}, bit {bit}, stuck at {value}"
-        log = out / ("bist_fault.log" if fault else "bist.log")
-        text, run_seconds = run([out / "obj" / "bist_sim"] + plusargs, log,
-                                arguments.timeout, echo="bist: ")
-        for line in text.splitlines():
-            if line.startswith("FAIL"):
-                print(line)
-
-        # Judge by the verdict and by all 64 results
+        fault = parse_fault(arguments.fault) if arguments.fault else None
+        text, run_seconds = march(out, plusargs + (fault["plusargs"] if fault else []),
+                                  out / ("bist_fault.log" if fault else "bist.log"),
+                                  arguments.timeout)
         results = [match.groups() for match in RESULT.finditer(text)]
         failing = [result for result in results if result[2] != "00000001"]
         passed = "BIST PASS" in text and "BIST FAIL" not in text and len(results) == 64 \
             and not failing
+
+        # Repeat with the stuck-at fault of the test case, which exactly one macro must
+        # report at the fault's address, so that every run also shows the check failing
+        fault_check = None
+        if not fault:
+            case = require(ROOT / "tests" / "cases" / "sim_bist_fault.txt")
+            lines = [line for line in case.read_text().splitlines() if not line.startswith("#")]
+            case_fault = parse_fault(lines[0])
+            say(PREFIX, f"repeating with the fault of {shown(case)}: {case_fault['text']}")
+            fault_text, _ = march(out, plusargs + case_fault["plusargs"], out / "bist_fault.log",
+                                  arguments.timeout)
+            fault_failing = [match.groups() for match in RESULT.finditer(fault_text)
+                             if match.group(3) != "00000001"]
+            detected = ("BIST FAIL" in fault_text and len(fault_failing) == 1
+                        and fault_failing[0][4] == "1"
+                        and fault_failing[0][5] == case_fault["address"])
+            fault_check = (case_fault["text"], fault_text, fault_failing, detected)
+            say(PREFIX, f"fault {'detected' if detected else 'MISSED'}: "
+                        + ", ".join(f"slice {f[0]} memory {f[1]} {f[2]}" for f in fault_failing))
+            passed = passed and detected
+
         verdict = "PASS" if passed else "FAIL"
         write_record(arguments.record, netlist_text, text, results, verdict, compile_seconds,
-                     run_seconds, fault)
+                     run_seconds, fault["text"] if fault else None, arguments.seed, fault_check)
         summary = (f"{len(results)} macros read, {len(failing)} failing"
                    + "".join(f"; slice {s} memory {m} first fails at {a}"
                              for s, m, _, _, f, a in failing[:4] if f == "1")
+                   + (f"; fault case {'detected' if fault_check[3] else 'missed'}"
+                      if fault_check else "")
                    + f", {run_seconds:.0f} s of simulation")
         finish(PREFIX, passed, summary)
 
