@@ -14,6 +14,7 @@ PREFIX = "cell_models"
 LIBRARY_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
 FAMILIES = ["SIMPLE", "AO", "OA", "INVBUF", "SEQ"]
 THRESHOLDS = ["LVT", "RVT", "SLVT"]
+CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(L|R|SL)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(L|R|SL)$")
 NOT_CELLS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign",
              "supply0", "supply1", "tri"}
@@ -103,6 +104,11 @@ def write_models(netlists, output, extra_models):
     for cell in sorted(used):
         if cell in modules:
             kept.append(buffer_clock(modules[cell]))
+        elif CLOCK_GATE.match(cell):
+            # Other drives and threshold voltages of the clock gate share its function
+            kept.append(f"module {cell}(GCLK, ENA, SE, CLK);\n  output GCLK;\n  input ENA, SE, CLK;\n"
+                        f"  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\n"
+                        f"endmodule\n")
         elif PHYSICAL_ONLY.match(cell):
             kept.append(f"module {cell}();\nendmodule\n")
         else:
