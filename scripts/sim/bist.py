@@ -30,7 +30,8 @@ def sources_for(arguments, out):
         return [models] + top_files + [slice_netlist], f"the top's RTL with {slice_text}"
     top = arguments.top_netlist or netlist("lvc_top", arguments.stage)
     models = write_models([top, slice_netlist], out / "cells.v", [CLOCK_GATE_MODEL] + SRAM_MODEL)
-    return [models, top, slice_netlist], f"``{shown(top)}`` with {slice_text}"
+    return [models, top, slice_netlist], (f"``lvc_top`` at ``{arguments.stage}`` ({shown(top)}) with "
+                                          f"eight ``lvc_slice`` at ``{arguments.stage}`` ({shown(slice_netlist)})")
 
 
 def write_record(path, netlist_text, text, results, verdict, compile_seconds, run_seconds, fault,
