@@ -15,11 +15,11 @@ proc boundary_leaf {port side} {
   error "flat_bad_delay: no $side leaf pin at [get_full_name $port]"
 }
 
-# Slow the broadcast valid wire into slice 0 by 700 ps, past the top's 610 ps
+# Set the broadcast valid wire into slice 0 to 700 ps, past the top's 610 ps
 set port [get_pins {g_slice[0].u_slice/bcast_valid}]
 set_assigned_delay -net -from [boundary_leaf $port outer] -to [boundary_leaf $port inner] 700
 
-# Slow the output buffer of evt_trigger[0] in slice 5 by 300 ps, past the slice's 200 ps
+# Set the output buffer of evt_trigger[0] in slice 5 to 300 ps, past the slice's 200 ps
 set driver [boundary_leaf [get_pins {g_slice[5].u_slice/evt_trigger[0]}] inner]
 foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
   set_assigned_delay -cell -from $input -to $driver 300

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Flat timing on a bad input
 #
-# flat_bad_delay.tcl slows two boundary paths after the constraints are read. The check
+# flat_bad_delay.tcl sets two boundary delays after the constraints are read. The check
 # must fail and must report each path over its budget. Without a sign-off run of both
 # levels, FLAT_SLICE and FLAT_TOP name view folders (make flat-views), and FLAT_OPTIONS
 # gives --ideal-clocks for a layout before its clock tree.

@@ -1,6 +1,6 @@
 # Clock insertion bad input: one late flop
 
-# Delay the clock into one flop of slice 3 by 1 ns, as an open or misrouted branch would
+# Set the clock wire into one flop of slice 3 to 1 ns, as an open or misrouted branch would
 set flop [get_pins {g_slice[3].u_slice/rst$_DFF_P_/CLK}]
 set driver ""
 foreach pin [get_pins -of_objects [get_nets -of_objects $flop]] {

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Clock insertion on a bad input
 #
-# insertion_bad_delay.tcl delays the clock into one flop of slice 3 by 1 ns. The check
+# insertion_bad_delay.tcl sets the clock wire into one flop of slice 3 to 1 ns. The check
 # must fail on both the insertion delay and the skew, and name that flop. FLAT_SLICE and
 # FLAT_TOP name view folders of layouts with a clock tree when no sign-off run exists.
 

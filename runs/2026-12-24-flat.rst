@@ -1,0 +1,154 @@
+Flat timing across both levels, placed databases
+================================================
+
+The project's own scripts for the targets that sign-off does not judge were first run on the
+placed databases of both levels (``3_place.odb``), because neither level has a routed database
+or a sign-off run yet. ``make flat-views FLAT_STAGE=3_place`` wrote each level's netlist and its
+parasitics, estimated from the placement, into ``build/scripts/views``. Clocks are kept ideal,
+since neither database has a clock tree, so every figure here leaves out insertion delay, skew
+and on-chip variation on the clock paths. The slice constraints count from the mean clock
+arrival, which is 0 with ideal clocks.
+
+.. code-block:: text
+
+   make flat-views FLAT_STAGE=3_place
+   make flat-timing FLAT_SLICE=build/scripts/views/lvc_slice FLAT_TOP=build/scripts/views/lvc_top \
+     FLAT_OPTIONS=--ideal-clocks
+   make clock-insertion FLAT_SLICE=build/scripts/views/lvc_slice FLAT_TOP=build/scripts/views/lvc_top
+   make targets-report TARGETS_OPTIONS="--slice-odb build/flow/lvc_slice/results/3_place.odb \
+     --top-odb build/flow/lvc_top/results/3_place.odb --bench-report build/signoff/rtl_bench/report.json"
+
+Flat timing
+-----------
+
+Each mode and corner is one sta session of about five minutes with two threads (587,595 cells
+and 64 macros). Every driver was annotated. Each boundary path is split at the slice port: the
+top's part runs from the launching register to the port, and the slice's part from the port to
+the capturing register plus its setup time, counted from the slice's mean clock arrival. For an
+output the parts are taken the other way round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Top part, worst (ps)
+     - Slice part, worst (ps)
+     - Boundary slack, worst (ps)
+   * - func
+     - SS
+     - -495.5
+     - 12.5
+     - 990.4
+     - 198.3
+     - -94.9
+   * - func
+     - FF
+     - -119.6
+     - -0.5
+     - 686.2
+     - 110.4
+     - 240.1
+   * - bist
+     - SS
+     - -545.5
+     - 12.5
+     - 990.4
+     - 198.3
+     - -94.9
+   * - bist
+     - FF
+     - -169.6
+     - -9.6
+     - 686.2
+     - 110.4
+     - 240.1
+   * - shift
+     - SS
+     - 427.8
+     - 12.5
+     - 990.4
+     - 198.3
+     - 8,905.1
+   * - shift
+     - FF
+     - 637.6
+     - -9.6
+     - 686.2
+     - 110.4
+     - 9,240.1
+
+At SS in func, 264 of the 5,256 boundary paths exceed the top's 610 ps and none exceeds the
+slice's 200 ps:
+
+.. code-block:: text
+
+   bcast_   3848 pins, top at most  703.2 ps (g_slice[7].u_slice/bcast_vector[11]), slice at most 187.2 ps
+   bist_     112 pins, top at most  727.8 ps (g_slice[7].u_slice/bist_value),      slice at most 136.9 ps
+   cfg_      600 pins, top at most  990.4 ps (g_slice[7].u_slice/cfg_wdata[16]),   slice at most 143.8 ps
+   evt_      128 pins, top at most  784.3 ps (g_slice[7].u_slice/evt_violation[1]), slice at most 176.5 ps
+   rpt_      568 pins, top at most  865.0 ps (g_slice[0].u_slice/rpt_valid),       slice at most 198.3 ps
+   FAIL 264 boundary paths over the top's 610 ps, worst 990.4 ps from
+        u_reg_bridge/cfg_wdata[16]$_DFFE_PP_/QN through g_slice[7].u_slice/cfg_wdata[16]
+
+The worst top parts all run the height of the die: the configuration bus from the register
+bridge in the south strip to slice 7 at the north end, the BIST operation from the controller,
+and the events and reports from the far slices to the counters and the merge. The placed top
+has not been repaired for these wires yet, so they are the top's work at the clock tree and
+after routing, where the spine and the optional repeater stage of the specification apply. The
+slice's part is within its 200 ps on every interface with little room on the reports (198.3 ps on
+``rpt_record[59]``). The setup misses outside the boundary are the top's scan outputs in func and
+bist, which the constraints still give 30% of the cycle. In every slice 64 ``bcast_vector`` bits
+(bit 7 of each byte) have no load, because tags are 7 bits wide, and they are not judged.
+
+Clock insertion
+---------------
+
+The check could not run, because neither placed database has a clock tree. The session refuses
+propagated clocks without one:
+
+.. code-block:: text
+
+   flat_session: clk reaches 95776 sinks through 0 buffers and 1227 gates
+   clock_insertion: FAIL (cannot run: ... clk has no tree; time a layout before its clock tree with ideal clocks)
+
+Targets report
+--------------
+
+.. code-block:: text
+
+   ok   slice utilization 54.0% (14413 of 26706 um2; target 54 +/- 2)
+   ok   channel g_slice[0].u_slice to g_slice[1].u_slice 10.800 um (at most 12), and the six others alike
+   ok   lvc_slice SLVT 14367 of 69545 cells, 20.7% (at most 35%)
+   ok   lvc_top SLVT 3912 of 31235 cells, 12.5% (at most 35%)
+   ok   whole design SLVT 118848 of 587595 cells, 20.2% (at most 35%)
+   ok   top feeds VDD at 270 points on each slice's M5 (1 pattern over the slices)
+   FAIL lvc_slice.toml power.sources.VDD gives 0 points
+   FAIL lvc_top.toml power.sources.VDD gives 0 points on no layer (bumps on M9)
+   FAIL cannot run: slice sign-off: build/signoff/lvc_slice/report.json is missing
+   ok   bench_alloc_per_cycle 32 (at least 32)
+   ok   bench_retire_per_cycle 32 (at least 32)
+   ok   bench_max_stop_latency_cycles 8 (at most 10)
+
+VSS gives the same lines as VDD. The slice's IR analysis has no sources yet, so it would be fed
+over its whole M5 straps, which the design review showed to hide the drop between the top's
+feeds. The top has no bump sources on M9. Neither level has a static drop figure yet.
+
+Bad inputs
+----------
+
+``tests/cases/flat_bad_test.sh`` failed flat timing as intended on the placed views: a missing
+top view stopped it, and ``flat_bad_delay.tcl``, which sets the broadcast wire to 700 ps and the
+output buffer to 300 ps, raised the top part of slice 0's ``bcast_valid`` from 459.7 to
+1,145.5 ps and the slice part of slice 5's ``evt_trigger[0]`` from 170.6 to 434.3 ps, both
+reported over budget. ``tests/cases/targets_bad_test.sh`` failed the report on
+stray slice sources, top sources on M8, a slice drop of 0.9% and the bench figures 31.5 and 12.
+``tests/cases/insertion_bad_test.sh`` needs a clock tree and was not run.
+
+Not checked
+-----------
+
+Clock insertion and skew, hold with propagated clocks, the IR split and every figure with
+extracted parasitics wait for the routed databases and the sign-off runs of both levels.
