@@ -2,7 +2,6 @@
 # Flat timing and clock insertion across both levels
 
 import argparse
-import gzip
 import os
 import pathlib
 import re
@@ -142,11 +141,15 @@ def prepare(arguments, work):
     for corner in CORNERS:
         spefs = {}
         for level in LEVELS:
+            # Escape again whenever the source file is another or has changed
             target = work / "parasitics" / f"{level}_{corner}.spef"
             source = levels[level][corner]
-            if not target.exists() or target.stat().st_mtime < source.stat().st_mtime:
+            stamp = target.with_suffix(".source")
+            origin = f"{source.resolve()} {source.stat().st_size} {source.stat().st_mtime_ns}"
+            if not target.exists() or not stamp.exists() or stamp.read_text() != origin:
                 say(f"escaping the names of {source}")
                 escape_names(source, target)
+                stamp.write_text(origin)
             spefs[level] = target
         corners[corner] = {"libs": libraries(work, corner, vts), "spef": spefs}
     return netlists, corners
@@ -239,81 +242,94 @@ def interface(port):
     return port.split("/")[-1].split("_")[0] + "_"
 
 
+def time_session(arguments, work, netlists, corners, mode, corner, failures):
+    """Time one mode at one corner, add its findings to failures and return its summary row."""
+    name = f"timing_{mode}_{corner}"
+    report = work / f"{name}.txt"
+    report.unlink(missing_ok=True)
+    text = run_session(SCRIPTS / "flat_timing.tcl", work, name, netlists, corners[corner], mode,
+                       corner, arguments, {"LVC_REPORT": str(report),
+                                           "LVC_PATHS": str(work / f"{name}_paths.rpt")})
+    counts = annotation(text, name)
+    found = read_report(report, TIMING_LINES, name)
+    if len(found["session"]) != 1 or found["session"][0]["mode"] != mode:
+        raise CannotRun(f"{name}: {report} is not of {mode} at {corner}")
+    slack = {entry["check"]: entry for entry in found["slack"]}
+    if set(slack) != {"setup", "hold"}:
+        raise CannotRun(f"{name}: {report} lacks the setup or hold slack")
+    if len(found["mean"]) != 8:
+        raise CannotRun(f"{name}: {report} gives the mean clock arrival of {len(found['mean'])} slices")
+    boundary = found["boundary"]
+    if not boundary:
+        raise CannotRun(f"{name}: {report} holds no boundary path")
+
+    # Judge the session
+    def fail(message):
+        failures.append(f"{mode} {corner}: {message}")
+        say(f"{name}: FAIL {message}")
+
+    if counts["unannotated"] or counts["partially unannotated"]:
+        fail(f"{counts['unannotated']} drivers have no parasitics and "
+             f"{counts['partially unannotated']} have them for only part of their net")
+    for check in ("setup", "hold"):
+        entry = slack[check]
+        worst = float(entry["worst"])
+        say(f"{name}: {check} worst {worst:.1f} ps, total {float(entry['total']):.1f} ps, "
+            f"{entry['failing']} failing endpoints")
+        if worst < 0:
+            fail(f"{check} worst slack {worst:.1f} ps")
+
+    # A port with no load is a vector bit that the slice does not use (bit 7 of
+    # each byte, since tags are 7 bits), so it has no path to judge.
+    unused = sorted({entry["port"].split("/")[-1] for entry in found["unconnected"]})
+    if unused:
+        say(f"{name}: {len(found['unconnected'])} boundary pins have no load inside "
+            f"their slice: {', '.join(unused[:4])}{' ...' if len(unused) > 4 else ''}")
+    stray = [port for port in unused if not port.startswith("bcast_vector[")]
+    if stray:
+        fail(f"{', '.join(stray)} reach no leaf pin inside the slice")
+    for entry in found["unconstrained"]:
+        fail(f"{entry['port']} ({entry['direction']}) has no constrained path")
+
+    # Compare each boundary path with both budgets
+    by_interface = {}
+    for entry in boundary:
+        group = by_interface.setdefault(interface(entry["port"]), {"top": None, "slice": None, "count": 0})
+        group["count"] += 1
+        for part in ("top", "slice"):
+            if group[part] is None or float(entry[part]) > float(group[part][part]):
+                group[part] = entry
+    over_top = [entry for entry in boundary if float(entry["top"]) > TOP_BUDGET]
+    over_slice = [entry for entry in boundary if float(entry["slice"]) > SLICE_BUDGET]
+    for group, worst in sorted(by_interface.items()):
+        top, inner = worst["top"], worst["slice"]
+        say(f"{name}: {group:7s} {worst['count']:5d} pins, top at most {float(top['top']):6.1f} ps "
+            f"({top['port']}), slice at most {float(inner['slice']):6.1f} ps ({inner['port']})")
+    if over_top:
+        worst = max(over_top, key=lambda entry: float(entry["top"]))
+        fail(f"{len(over_top)} boundary paths over the top's {TOP_BUDGET:.0f} ps, worst "
+             f"{float(worst['top']):.1f} ps from {worst['start']} through {worst['port']}")
+    if over_slice:
+        worst = max(over_slice, key=lambda entry: float(entry["slice"]))
+        fail(f"{len(over_slice)} boundary paths over the slice's {SLICE_BUDGET:.0f} ps, worst "
+             f"{float(worst['slice']):.1f} ps through {worst['port']} to {worst['end']}")
+    return (mode, corner, float(slack["setup"]["worst"]), float(slack["hold"]["worst"]),
+            max(float(entry["top"]) for entry in boundary),
+            max(float(entry["slice"]) for entry in boundary),
+            min(float(entry["slack"]) for entry in boundary), len(boundary))
+
+
 def timing(arguments, work):
     netlists, corners = prepare(arguments, work)
     failures = []
     rows = []
     for mode in arguments.modes:
         for corner in arguments.corners:
-            name = f"timing_{mode}_{corner}"
-            report = work / f"{name}.txt"
-            report.unlink(missing_ok=True)
-            text = run_session(SCRIPTS / "flat_timing.tcl", work, name, netlists, corners[corner], mode,
-                               corner, arguments, {"LVC_REPORT": str(report),
-                                                   "LVC_PATHS": str(work / f"{name}_paths.rpt")})
-            counts = annotation(text, name)
-            found = read_report(report, TIMING_LINES, name)
-            if len(found["session"]) != 1 or found["session"][0]["mode"] != mode:
-                raise CannotRun(f"{name}: {report} is not of {mode} at {corner}")
-            slack = {entry["check"]: entry for entry in found["slack"]}
-            if set(slack) != {"setup", "hold"}:
-                raise CannotRun(f"{name}: {report} lacks the setup or hold slack")
-            if len(found["mean"]) != 8:
-                raise CannotRun(f"{name}: {report} gives the mean clock arrival of {len(found['mean'])} slices")
-            boundary = found["boundary"]
-            if not boundary:
-                raise CannotRun(f"{name}: {report} holds no boundary path")
-
-            # Judge the session
-            def fail(message):
-                failures.append(f"{mode} {corner}: {message}")
-                say(f"{name}: FAIL {message}")
-
-            if counts["unannotated"]:
-                fail(f"{counts['unannotated']} drivers have no parasitics")
-            for check in ("setup", "hold"):
-                entry = slack[check]
-                worst = float(entry["worst"])
-                say(f"{name}: {check} worst {worst:.1f} ps, total {float(entry['total']):.1f} ps, "
-                    f"{entry['failing']} failing endpoints")
-                if worst < 0:
-                    fail(f"{check} worst slack {worst:.1f} ps")
-            # A port with no load is a vector bit that the slice does not use (bit 7 of
-            # each byte, since tags are 7 bits), so it has no path to judge.
-            unused = sorted({entry["port"].split("/")[-1] for entry in found["unconnected"]})
-            if unused:
-                say(f"{name}: {len(found['unconnected'])} boundary pins have no load inside "
-                    f"their slice: {', '.join(unused[:4])}{' ...' if len(unused) > 4 else ''}")
-            stray = [port for port in unused if not port.startswith("bcast_vector[")]
-            if stray:
-                fail(f"{', '.join(stray)} reach no leaf pin inside the slice")
-            for entry in found["unconstrained"]:
-                fail(f"{entry['port']} ({entry['direction']}) has no constrained path")
-            by_interface = {}
-            for entry in boundary:
-                group = by_interface.setdefault(interface(entry["port"]), {"top": None, "slice": None, "count": 0})
-                group["count"] += 1
-                for part in ("top", "slice"):
-                    if group[part] is None or float(entry[part]) > float(group[part][part]):
-                        group[part] = entry
-            over_top = [entry for entry in boundary if float(entry["top"]) > TOP_BUDGET]
-            over_slice = [entry for entry in boundary if float(entry["slice"]) > SLICE_BUDGET]
-            for group, worst in sorted(by_interface.items()):
-                top, inner = worst["top"], worst["slice"]
-                say(f"{name}: {group:7s} {worst['count']:5d} pins, top at most {float(top['top']):6.1f} ps "
-                    f"({top['port']}), slice at most {float(inner['slice']):6.1f} ps ({inner['port']})")
-            if over_top:
-                worst = max(over_top, key=lambda entry: float(entry["top"]))
-                fail(f"{len(over_top)} boundary paths over the top's {TOP_BUDGET:.0f} ps, worst "
-                     f"{float(worst['top']):.1f} ps from {worst['start']} through {worst['port']}")
-            if over_slice:
-                worst = max(over_slice, key=lambda entry: float(entry["slice"]))
-                fail(f"{len(over_slice)} boundary paths over the slice's {SLICE_BUDGET:.0f} ps, worst "
-                     f"{float(worst['slice']):.1f} ps through {worst['port']} to {worst['end']}")
-            rows.append((mode, corner, float(slack["setup"]["worst"]), float(slack["hold"]["worst"]),
-                         max(float(entry["top"]) for entry in boundary),
-                         max(float(entry["slice"]) for entry in boundary),
-                         min(float(entry["slack"]) for entry in boundary), len(boundary)))
+            try:
+                rows.append(time_session(arguments, work, netlists, corners, mode, corner, failures))
+            except CannotRun as error:
+                failures.append(f"{mode} {corner}: cannot run: {error}")
+                say(f"FAIL (cannot run: {error})")
 
     # Summarize every session
     say("mode  corner  setup(ps)  hold(ps)  top max(ps)  slice max(ps)  boundary slack(ps)  pins")
