@@ -232,6 +232,7 @@ TIMING_LINES = {
     "boundary": rf"boundary (?P<port>\S+) (?P<direction>input|output) top (?P<top>{NUMBER}) slice (?P<slice>{NUMBER})"
                 rf" clock (?P<clock>{NUMBER}) rest (?P<rest>{NUMBER}) slack (?P<slack>{NUMBER})"
                 rf" from (?P<start>\S+) to (?P<end>\S+)",
+    "boundary_hold": rf"boundary_hold (?P<port>\S+) (?P<direction>input|output) slack (?P<slack>{NUMBER})",
     "unconstrained": r"unconstrained (?P<port>\S+) (?P<direction>input|output)",
     "unconnected": r"unconnected (?P<port>\S+)",
 }
@@ -305,6 +306,11 @@ def time_session(arguments, work, netlists, corners, mode, corner, failures):
         top, inner = worst["top"], worst["slice"]
         say(f"{name}: {group:7s} {worst['count']:5d} pins, top at most {float(top['top']):6.1f} ps "
             f"({top['port']}), slice at most {float(inner['slice']):6.1f} ps ({inner['port']})")
+    for group in sorted({interface(entry["port"]) for entry in found["boundary_hold"]}):
+        holds = [entry for entry in found["boundary_hold"] if interface(entry["port"]) == group]
+        worst = min(holds, key=lambda entry: float(entry["slack"]))
+        say(f"{name}: {group:7s} {len(holds):5d} pins, hold slack at least {float(worst['slack']):6.1f} ps "
+            f"({worst['port']})")
     if over_top:
         worst = max(over_top, key=lambda entry: float(entry["top"]))
         fail(f"{len(over_top)} boundary paths over the top's {TOP_BUDGET:.0f} ps, worst "

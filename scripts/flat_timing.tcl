@@ -156,6 +156,25 @@ foreach slice $slices {
       }
     }
 
+    # Take the worst hold path to each endpoint through them
+    set holds [dict create]
+    set ends [find_timing_paths -path_delay min -through $leaves -group_path_count 1000000 \
+      -endpoint_path_count 1]
+    foreach end $ends {
+      set slack [ps [$end slack]]
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {![dict exists $ports $pin]} continue
+        set port [dict get $ports $pin]
+        if {![dict exists $holds $port] || $slack < [dict get $holds $port]} {
+          dict set holds $port $slack
+        }
+      }
+    }
+    dict for {port slack} $holds {
+      puts $out [format "boundary_hold %s %s slack %.1f" [get_full_name $port] $direction $slack]
+    }
+
     # Write each port's split
     foreach port [lsort -unique [dict values $ports]] {
       if {[dict exists $best $port]} {
