@@ -147,28 +147,24 @@ foreach slice $slices {
       }
     }
 
-    # Look again one pin at a time where another pin of the same endpoint was worse
+    # Look again one pin at a time where the pin's own slack is worse than its path's
+    # That happens where another pin of the same endpoint was worse.
     dict for {pin port} $ports {
-      if {[dict exists $best $port]} continue
+      set worst [get_property $pin slack_max]
+      if {[dict exists $best $port] && (![string is double -strict $worst]
+          || [lindex [dict get $best $port] 0] <= $worst + 0.05)} continue
       set ends [find_timing_paths -path_delay max -through $pin -group_path_count 1]
       if {[llength $ends]} {
         dict set best $port [measure [lindex $ends 0] $pin $port $direction $mean $period]
       }
     }
 
-    # Take the worst hold path to each endpoint through them
+    # Take the hold slack of each port's leaf pin
     set holds [dict create]
-    set ends [find_timing_paths -path_delay min -through $leaves -group_path_count 1000000 \
-      -endpoint_path_count 1]
-    foreach end $ends {
-      set slack [ps [$end slack]]
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if {![dict exists $ports $pin]} continue
-        set port [dict get $ports $pin]
-        if {![dict exists $holds $port] || $slack < [dict get $holds $port]} {
-          dict set holds $port $slack
-        }
+    dict for {pin port} $ports {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && (![dict exists $holds $port] || $slack < [dict get $holds $port])} {
+        dict set holds $port $slack
       }
     }
     dict for {port slack} $holds {
