@@ -89,13 +89,14 @@ sim-bad:
 FLAT_SLICE ?= build/signoff/lvc_slice
 FLAT_TOP ?= build/signoff/lvc_top
 FLAT_STAGE ?= 6_final
+FLAT_TOP_STAGE ?= $(FLAT_STAGE)
 FLAT_OPTIONS ?=
 TARGETS_OPTIONS ?=
 
 .PHONY: flat-views flat-timing clock-insertion targets-report scripts-bad
 
 flat-views:
-	$(PYTHON) scripts/flat.py views --stage $(FLAT_STAGE)
+	$(PYTHON) scripts/flat.py views --stage $(FLAT_STAGE) --top-stage $(FLAT_TOP_STAGE)
 
 flat-timing:
 	$(PYTHON) scripts/flat.py timing --slice $(FLAT_SLICE) --top $(FLAT_TOP) $(FLAT_OPTIONS)

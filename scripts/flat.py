@@ -405,7 +405,8 @@ def views(arguments, work):
     platform = kit_folder().parent.parent
     rc = {"lvc_slice": platform / "setRC.tcl", "lvc_top": ROOT / "flow" / "lvc_top" / "set_rc.tcl"}
     for level in LEVELS:
-        odb = need(ROOT / "build" / "flow" / level / "results" / f"{arguments.stage}.odb")
+        stage = arguments.top_stage if level == "lvc_top" and arguments.top_stage else arguments.stage
+        odb = need(ROOT / "build" / "flow" / level / "results" / f"{stage}.odb")
         libs = libraries(work, "SS", ("RVT", "LVT", "SLVT"))
         if level == "lvc_top":
             libs.append(need(ROOT / "build" / "flow" / "lvc_slice" / "views" / "lvc_slice_SS.lib"))
@@ -444,6 +445,7 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--stage", default="3_place", help="views: the flow's database to read")
+    parser.add_argument("--top-stage", help="views: the top's database, where it is at another stage")
     parser.add_argument("--views", type=pathlib.Path, default=ROOT / "build" / "scripts" / "views",
                         help="views: where to write each level's folder")
     parser.add_argument("--after-sdc", type=pathlib.Path,
