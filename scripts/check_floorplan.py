@@ -153,10 +153,25 @@ def check_macros(check, block, level, config):
         lefts = {inst.getBBox().xMin() for inst in macros}
         check.expect(len(lefts) == 1, "slices in one column")
         boxes = sorted((inst.getBBox() for inst in macros), key=lambda b: b.yMin())
+        cells = [inst for inst in block.getInsts() if inst.getMaster().getType() != "BLOCK"]
         for lower, upper in zip(boxes, boxes[1:]):
             channel = microns(block, upper.yMin() - lower.yMax())
             check.expect(0 <= channel <= CHANNEL_LIMIT,
                          f"channel {channel:.2f} um (at most {CHANNEL_LIMIT:.0f})")
+
+            # Hold the channel free of rows and cells
+            left = min(lower.xMin(), upper.xMin())
+            right = max(lower.xMax(), upper.xMax())
+            bottom, top = lower.yMax(), upper.yMin()
+            intruders = [c.getName() for c in cells
+                         if c.getBBox().xMax() > left and c.getBBox().xMin() < right
+                         and c.getBBox().yMax() > bottom and c.getBBox().yMin() < top]
+            rows = [r for r in block.getRows()
+                    if r.getBBox().xMax() > left and r.getBBox().xMin() < right
+                    and r.getBBox().yMax() > bottom and r.getBBox().yMin() < top]
+            check.expect(not intruders and not rows,
+                         f"channel at {microns(block, bottom):.2f} um holds {len(intruders)} "
+                         f"cells and {len(rows)} rows")
 
 
 def check_pins(check, block, level):
