@@ -39,7 +39,7 @@ output the parts are taken the other way round.
      - Boundary slack, worst (ps)
    * - func
      - SS
-     - -495.5
+     - -545.5
      - 12.5
      - 990.4
      - 198.3
@@ -80,8 +80,9 @@ output the parts are taken the other way round.
      - 110.4
      - 9,240.1
 
-At SS in func, 264 of the 5,256 boundary paths exceed the top's 610 ps and none exceeds the
-slice's 200 ps:
+At SS in func, 278 of the 5,256 boundary paths exceed the top's 610 ps and none exceeds the
+slice's 200 ps. The least hold slack through any interface is 101.9 ps at SS and 46.6 ps at FF,
+with ideal clocks:
 
 .. code-block:: text
 
@@ -90,7 +91,7 @@ slice's 200 ps:
    cfg_      600 pins, top at most  990.4 ps (g_slice[7].u_slice/cfg_wdata[16]),   slice at most 143.8 ps
    evt_      128 pins, top at most  784.3 ps (g_slice[7].u_slice/evt_violation[1]), slice at most 176.5 ps
    rpt_      568 pins, top at most  865.0 ps (g_slice[0].u_slice/rpt_valid),       slice at most 198.3 ps
-   FAIL 264 boundary paths over the top's 610 ps, worst 990.4 ps from
+   FAIL 278 boundary paths over the top's 610 ps, worst 990.4 ps from
         u_reg_bridge/cfg_wdata[16]$_DFFE_PP_/QN through g_slice[7].u_slice/cfg_wdata[16]
 
 The worst top parts all run the height of the die: the configuration bus from the register
