@@ -214,10 +214,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $reset_state
 set_false_path -hold -from [get_clocks clk] -to $reset_state_sync
 
 # Scan ports
-# The chains leave 30% of the cycle outside the top each way. The budget binds only in
-# shift, and func and bist keep it so that the ends of the stitched chains stay constrained.
-# Bits 0 to 273 are clk chains and bit 274 is the reg_clk chain. The flow also times
-# scan_en, which it leaves free.
+# In shift the chains leave 30% of the 10 ns cycle outside the top each way. In func and
+# bist the ports carry no data: scan_en is low, so no flop takes scan_in, and scan_out is
+# sampled only by the next shift. They keep their setup and hold checks there with 5% of
+# the cycle outside, the clock to output of a register at the pin. Bits 0 to 273 are clk
+# chains and bit 274 is the reg_clk chain.
 set scan_inputs {}
 set scan_outputs {}
 foreach port [get_ports {scan_in* scan_out*}] {
@@ -228,17 +229,26 @@ foreach port [get_ports {scan_in* scan_out*}] {
     lappend scan_outputs $port
   }
 }
-if {$mode eq "flow"} {
-  lappend scan_inputs [get_ports scan_en]
-}
-set scan_budget [expr {0.3 * $clock_period}]
+set scan_share [expr {$mode eq "shift" ? 0.3 : 0.05}]
+set scan_budget [expr {$scan_share * $clock_period}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
-set reg_scan_budget [expr {0.3 * $reg_clock_period}]
+set reg_scan_budget [expr {$scan_share * $reg_clock_period}]
 set_input_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_in[274]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[274]}]
 set_output_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_out[274]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[274]}]
+
+# Scan enable in the flow
+# The flow leaves scan_en free so that repair sees the shift paths, and every sign-off mode
+# holds it constant.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  # Bound scan_en to half a 10 ns shift cycle, because it changes only between the last
+  # shift and the capture pulses, and the test program holds it for a shift cycle there.
+  set_max_delay 5000 -from [get_ports scan_en]
+}

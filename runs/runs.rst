@@ -57,3 +57,11 @@ not judged before the clock tree and routing.
      - --
      - --
      - 12 runs pass; 100% lines and branches; mutants 26 of 30, 18 of 20
+   * - ``2026-12-24-top-place``
+     - placement
+     - +5.1
+     - 0
+     - not run
+     - 53 (trial, 10 iterations)
+     - not run
+     - 31,231 cells, core 304,806 um2

@@ -36,11 +36,20 @@ sdc = ["constraints/lvc_top.sdc"]
 [timing]
 max_delay_ns = 1.0
 
-# Scan ports keep 30% of their clock's cycle outside the top in every mode
+# Scan ports keep 30% of the shift cycle outside the top in shift. In func and bist they
+# carry no data (scan_en is low, and scan_out is sampled only by the next shift), so they
+# keep their checks with 5% of the cycle outside, a register's clock to output at the pin.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_pct = [0.0, 5.0]
+output_pct = [0.0, 5.0]
 
 # Shift keeps the functional port budgets of func and bist
 [[timing.port]]

@@ -19,34 +19,58 @@ export VERILOG_FILES ?= $(filter-out %/lvc_slice.sv,$(sort $(wildcard $(LVC_ROOT
 export SDC_FILE ?= $(LVC_ROOT)/constraints/lvc_top.sdc
 
 # Floorplan
-# The slice die is 237.600 x 118.800 um. West strip 25.056 um, slice, east strip
-# 15.120 um give 277.776 um. A south strip of 32.400 um, eight slices with seven
+# The slice die is 237.600 x 118.800 um. West strip 40.176 um, slice, east strip
+# 15.120 um give 292.896 um. A south strip of 32.400 um, eight slices with seven
 # channels of 10.800 um and a north margin of 2.160 um give 1060.560 um. Every size is
 # a multiple of the 0.432 um site and track grid across and of 2.160 um up.
-export DIE_AREA = 0 0 277.776 1060.560
-export CORE_AREA = 2.160 2.160 275.616 1058.400
-export LVC_WEST_STRIP = 25.056
+# The west strip carries about 1,450 vertical wires south of the probe pins (the 545 bit
+# spine, 384 scan wires, the configuration bus and the predicate registers). At 25 um
+# it overflowed global routing by half, so it is 15 um wider than planned.
+export DIE_AREA = 0 0 292.896 1060.560
+export CORE_AREA = 2.160 2.160 290.736 1058.400
+export LVC_WEST_STRIP = 40.176
 export LVC_SOUTH_STRIP = 32.400
 export LVC_CHANNEL = 10.800
 export IO_CONSTRAINTS = $(LVC_LEVEL)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LVC_LEVEL)/floorplan.tcl
-# Keep rows in the 10.8 um channels. The slices have no pins on their north and south
-# edges, and the register file and event counters, which serve all eight slices, sit
-# best at mid-height: with the channel rows cut, register writes ran 1 ns over.
+# Cut every row in the 10.8 um channels with a vertical halo of half a channel, so that
+# no logic lands between the slices. The slices have no pins on their north and south
+# edges, and wires between the strips cross the slices on M6 and M7.
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_ROWS_HALO_Y = 5.40
 export PDN_TCL = $(LVC_LEVEL)/pdn.tcl
+export LVC_SLICE_GRID_HALO = 1.08
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(LVC_LEVEL)/fastroute.tcl
 
 # M8 and M9 carry no resistance in the platform, which stops the drop analysis
 export LAYER_PARASITICS_FILE = $(LVC_LEVEL)/set_rc.tcl
 
 # Placement
 export PLACE_DENSITY = 0.50
+# Place for timing alone. The routability mode could not bring the strips' wire demand,
+# which no cell spreading removes, to its target, and returned an earlier, looser
+# placement whose register write paths zigzagged over 400 um.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(LVC_FLOW)/scripts/post_global_place.tcl
+export POST_RESIZE_TCL = $(LVC_LEVEL)/post_resize.tcl
+# Let the detailed placer move a cell up to 130 um, because buffers on wires across a
+# slice land up to 120 um from the nearest row
+export DETAIL_PLACEMENT_ARGS = -max_displacement {130 130}
 export SCAN_CHAIN_PORTS = clk:256:273 reg_clk:274:274
 export SCAN_CHAIN_LIMIT = 400
 
+# Clock tree
+# The tree builder balances the slices' clock pins against the top's registers by the
+# insertion delay in the slice views. Timing repair waits for the constraints to be read
+# again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LVC_LEVEL)/post_cts.tcl
+export LVC_SDC_FILE := $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
 # Rerun a stage when its hook changes
-$(RESULTS_DIR)/2_1_floorplan.odb: $(LVC_FLOW)/scripts/edge_pins.tcl
+$(RESULTS_DIR)/2_1_floorplan.odb: $(LVC_FLOW)/scripts/edge_pins.tcl $(FASTROUTE_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(LVC_FLOW)/scripts/scan_stitch.tcl
+$(RESULTS_DIR)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
+$(RESULTS_DIR)/4_1_cts.odb: $(POST_CTS_TCL)

@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {M5 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the slices' M5 supply pins from the M8 straps
+set halo $::env(LVC_SLICE_GRID_HALO)
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells lvc_slice \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
-              $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid slices -layers {M5 M8}

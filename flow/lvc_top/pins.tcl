@@ -23,10 +23,17 @@ place_edge $south west [expr {$centre - 0.6}] [expr {$centre - 130.0}]
 set east [concat [ports {stop_req}] [ports {viol_valid}] [ports {viol_record.*}]]
 place_edge $east east [expr {$centre + 50.0}] [expr {$centre - 50.0}]
 
-# Put the scan ports under the west strip, one chain's pair beside the other, and the
-# register port to the east of them
+# Put the scan ports along the south edge from the west corner, one chain's pair beside
+# the other and the register port to the east of them. The pairs of slice 7, whose scan
+# pins are furthest north, come first and the top's own chains last, so that no wire to a
+# slice runs both the whole height and the width of the die.
 set scan [list scan_en]
-foreach scan_in [lreverse [ports {scan_in.*}]] {
+for { set slice 7 } { $slice >= 0 } { incr slice -1 } {
+  for { set bit [expr {32 * $slice}] } { $bit < 32 * ($slice + 1) } { incr bit } {
+    lappend scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+}
+foreach scan_in [lreverse [ports {scan_in\[(25[6-9]|26\d|27[0-4])\]}]] {
   lappend scan $scan_in [string map {scan_in scan_out} $scan_in]
 }
 set register [concat [ports {reg_clk}] [ports {reg_rst_n}] [ports {reg_req}] [ports {reg_write}] \

@@ -1,0 +1,7 @@
+# lvc_top global routing layers
+
+# Derate the pin layers M2 and M3 by half and M4 to M7 by 0.3. Above M3 the top has few
+# pins, and M6 and M7 over the slices carry only the top's own wires.
+set_global_routing_layer_adjustment M2-M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.3
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
