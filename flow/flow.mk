@@ -33,7 +33,7 @@ openroad_step = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2) R
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-report slice-views slice-check
 .PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds
-.PHONY: top-synth top-floorplan top-place top-report top-check
+.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-final
 .PHONY: flow-clean-slice flow-clean-top
 
 # Slice
@@ -115,7 +115,7 @@ slice-final: | $(SLICE_RESULTS)/5_4_eco.odb
 	cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/6_1_fill.odb
 	cp $(SLICE_RESULTS)/5_4_eco.sdc $(SLICE_RESULTS)/6_1_fill.sdc
 	$(call orfs,lvc_slice,do-6_final.sdc do-6_report do-gds)
-	$(call slice_report,6_final)
+	$(call openroad_step,lvc_slice,report_stage.tcl,report_6_final,LVC_STAGE=6_final LVC_IMAGE=600)
 
 slice-gds: slice-final
 
@@ -151,6 +151,39 @@ top-report: top-place
 
 top-check: top-place
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py lvc_top
+
+# Top back end, stage by stage like the slice's
+TOP_RESULTS = $(FLOW_BUILD)/lvc_top/results
+top_report = $(call openroad_step,lvc_top,report_stage.tcl,report_$(1),LVC_STAGE=$(1) $(2))
+
+$(TOP_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory top-place
+
+top-cts: | $(TOP_RESULTS)/3_place.odb
+	$(call orfs,lvc_top,do-cts)
+	$(call top_report,4_cts)
+
+$(TOP_RESULTS)/4_cts.odb:
+	$(MAKE) --no-print-directory top-cts
+
+top-grt: | $(TOP_RESULTS)/4_cts.odb
+	$(call orfs,lvc_top,do-5_1_grt)
+	$(call top_report,5_1_grt)
+
+$(TOP_RESULTS)/5_1_grt.odb:
+	$(MAKE) --no-print-directory top-grt
+
+top-route: | $(TOP_RESULTS)/5_1_grt.odb
+	$(call orfs,lvc_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call top_report,5_route)
+
+$(TOP_RESULTS)/5_route.odb:
+	$(MAKE) --no-print-directory top-route
+
+# Fill, the final report and the GDS, with the routed slice's GDS merged in
+top-final: | $(TOP_RESULTS)/5_route.odb
+	$(call orfs,lvc_top,do-finish do-gds)
+	$(call top_report,6_final,LVC_IMAGE=600)
 
 flow-clean-top:
 	rm -rf $(FLOW_BUILD)/lvc_top

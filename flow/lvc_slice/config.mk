@@ -48,6 +48,11 @@ export LVC_CTS_GATE = ICGx4_ASAP7_75t_SL
 export LVC_CTS_PORT_BUFFER = BUFx16f_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 10
 
+# Routed ECO
+# Repair past zero, because sign-off extracts afresh and times each corner alone
+export LVC_ECO_SETUP_MARGIN = 10
+export LVC_ECO_HOLD_MARGIN = 5
+
 # Finishing
 # The SRAM abstract has no layout of its own
 export GDS_ALLOW_EMPTY = ram_128x64_1r1w

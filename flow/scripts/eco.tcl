@@ -23,10 +23,12 @@ set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 puts "eco: before, setup WNS [sta::format_time $setup_before 1] ps, hold WNS [sta::format_time $hold_before 1] ps"
 
-# Leave a database that meets timing as it is
-set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-if { $setup_before >= 0 && $hold_before >= 0 } {
+# Leave a database that meets timing and the slew limits as it is
+set setup_margin $::env(LVC_ECO_SETUP_MARGIN)
+set hold_margin $::env(LVC_ECO_HOLD_MARGIN)
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: before, $slew_misses slew misses"
+if { $setup_before >= 0 && $hold_before >= 0 && $slew_misses == 0 } {
   puts "eco: nothing to repair"
   write_db $::env(RESULTS_DIR)/5_4_eco.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
@@ -55,6 +57,7 @@ proc net_pins { block } {
 set pins_before [net_pins $block]
 
 # Repair on the extracted parasitics, then legalize the new and resized cells only
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set placed {}
 foreach inst [$block getInsts] {
@@ -63,6 +66,7 @@ foreach inst [$block getInsts] {
     lappend placed $inst
   }
 }
+repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

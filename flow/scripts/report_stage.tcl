@@ -117,3 +117,36 @@ report_clock_skew -hold -scenes fast >> $paths
 report_clock_latency -scenes slow >> $paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
 puts [exec cat $::env(REPORTS_DIR)/${stage}_summary.rpt]
+
+# Draw the layout when asked: cells coloured by their top-level module, macros and pins
+if { [info exists ::env(LVC_IMAGE)] } {
+  set shapes $::env(OBJECTS_DIR)/${stage}_shapes.txt
+  set out [open $shapes w]
+  proc box_line { kind group box dbu } {
+    return [format "%s %s %.3f %.3f %.3f %.3f" $kind $group [expr {[$box xMin] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  puts $out [box_line die - [$block getDieArea] $dbu]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] == "BLOCK" } {
+      puts $out [box_line macro - [$inst getBBox] $dbu]
+    } elseif { ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
+      set group [regsub {\\?\[.*} [lindex [split [$inst getName] /] 0] {}]
+      if { ![string match */* [$inst getName]] } {
+        set group $::env(DESIGN_NAME)
+      }
+      puts $out [box_line cell $group [$inst getBBox] $dbu]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        puts $out [box_line pin - $box $dbu]
+      }
+    }
+  }
+  close $out
+  exec $::env(PYTHON_EXE) $::env(LVC_FLOW)/scripts/layout_image.py $shapes $::env(REPORTS_DIR)/${stage}.png \
+    --size $::env(LVC_IMAGE) >@ stdout
+}
