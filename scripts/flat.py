@@ -192,14 +192,12 @@ def run_session(script, work, name, netlists, corner_files, mode, corner, argume
 
 
 def annotation(text, name):
-    """Unannotated and partly annotated drivers from report_parasitic_annotation."""
-    counts = {}
-    for kind in ("unannotated", "partially unannotated"):
-        match = re.search(rf"^Found (\d+) {kind} drivers\.$", text, re.M)
-        if not match:
-            raise CannotRun(f"{name}: the log has no count of {kind} drivers")
-        counts[kind] = int(match.group(1))
-    return counts
+    """Loaded drivers without parasitics, and drivers with parasitics for part of their net."""
+    match = re.search(r"^flat_session: (\d+) loaded drivers have no parasitics, (\d+) have them for only "
+                      r"part of their net$", text, re.M)
+    if not match:
+        raise CannotRun(f"{name}: the log has no count of unannotated drivers")
+    return {"unannotated": int(match.group(1)), "partially unannotated": int(match.group(2))}
 
 
 def read_report(path, patterns, name):

@@ -25,7 +25,47 @@ read_spef $::env(LVC_TOP_SPEF)
 foreach slice $slices {
   read_spef -path [get_full_name $slice] $::env(LVC_SLICE_SPEF)
 }
-report_parasitic_annotation
+
+# Count the drivers without parasitics that have loads
+# The tree builder's dummy loads drive nothing, and neither does an unused slice input, so
+# their drivers are left out.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set missing {}
+set listing 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[string match "Found * unannotated drivers." $name]} {
+    set listing [expr {![string match "* partially *" $name]}]
+    continue
+  }
+  if {!$listing || $name eq ""} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+    set pin [sta::get_port_pin [get_ports $name]]
+  }
+  if {$pin eq ""} {
+    lappend missing $name
+    continue
+  }
+  set loads 0
+  set edges [[lindex [$pin vertices] end] out_edge_iterator]
+  while {[$edges has_next]} {
+    if {[[$edges next] role] eq "wire"} {
+      incr loads
+    }
+  }
+  $edges finish
+  if {$loads} {
+    lappend missing $name
+  }
+}
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+puts "flat_session: [llength $missing] loaded drivers have no parasitics, $partial have them for only part of their net"
+foreach name [lrange $missing 0 9] {
+  puts "flat_session: no parasitics at $name"
+}
 
 # Collect the clock sinks: flop clock pins and both clock pins of every macro
 set sinks [dict create]
