@@ -104,6 +104,33 @@ slice's part is within its 200 ps on every interface with little room on the rep
 bist, which the constraints still give 30% of the cycle. In every slice 64 ``bcast_vector`` bits
 (bit 7 of each byte) have no load, because tags are 7 bits wide, and they are not judged.
 
+Routed slice under the placed top
+---------------------------------
+
+Once the slice was routed (``5_route.odb``), its views were written again with parasitics
+extracted by OpenRCX from the platform's rules (without the via resistances that sign-off adds)
+and timed under the top's newer placement, still with ideal clocks, in func at SS:
+
+.. code-block:: text
+
+   setup worst -94.7 ps, hold worst 13.2 ps
+   bcast_   3848 pins, top at most 590.5 ps (g_slice[7].u_slice/bcast_pred[0]),   slice at most 220.5 ps (g_slice[7].u_slice/bcast_vector[107])
+   bist_     112 pins, top at most 618.1 ps (g_slice[7].u_slice/bist_addr[1]),    slice at most 208.2 ps (g_slice[0].u_slice/bist_checker)
+   cfg_      600 pins, top at most 696.3 ps (g_slice[7].u_slice/cfg_rvalid),     slice at most 209.3 ps (g_slice[7].u_slice/cfg_wdata[29])
+   evt_      128 pins, top at most 903.9 ps (g_slice[7].u_slice/evt_violation[3]), slice at most 180.3 ps
+   rpt_      568 pins, top at most 905.4 ps (g_slice[7].u_slice/rpt_valid),      slice at most 202.1 ps (g_slice[4].u_slice/rpt_record[59])
+   FAIL 54 boundary paths over the top's 610 ps, worst 905.4 ps from g_slice[7].u_slice/u_output/rpt_valid$_SDFF_PP0_/QN
+   FAIL 40 boundary paths over the slice's 200 ps, worst 220.5 ps through g_slice[7].u_slice/bcast_vector[107]
+
+With routed wires the slice's own part exceeds its 200 ps on 40 input paths by up to 20.5 ps:
+13 ``bcast_``, 12 ``cfg_wdata``, 6 ``cfg_addr``, 8 ``bist_`` and one ``rpt_record`` path. Each is a
+port buffer and the wire to an input register that is placed away from the west edge (for example
+``g_vector[1].vector_q[43]``), so the input registers need to stand closer to their pins. The
+top's part improved on the broadcast, which is now within 610 ps, and is still over on the
+events and reports from slice 7, 904 to 905 ps to the merge and the counters. The first session
+failed on 2,248 unannotated drivers: they are the 281 dummy clock loads of each slice, which
+drive nothing, so the session now counts only drivers that have loads.
+
 Clock insertion
 ---------------
 
