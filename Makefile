@@ -61,26 +61,28 @@ ci-flow:
 	signoff run signoff/lvc_top.toml --early build/flow/lvc_top/results/1_2_yosys.v -j $(THREADS) --out build/signoff/ci_early_top
 
 # Netlist simulations: scan shift at both levels, four-state reset check, BIST on the
-# netlist. SIM_STAGE names the flow stage of the netlists (3_place before routing).
+# netlist. SIM_STAGE names the flow stage of the netlists (3_place before routing), and
+# SIM_TOP_STAGE the top's where it lags the slice.
 SIM_STAGE ?= 6_final
+SIM_TOP_STAGE ?= $(SIM_STAGE)
 
 .PHONY: sim-scan sim-xcheck sim-bist sim-bad
 
 sim-scan:
 	$(PYTHON) scripts/sim/scan_shift.py --level lvc_slice --stage $(SIM_STAGE)
-	$(PYTHON) scripts/sim/scan_shift.py --level lvc_top --stage $(SIM_STAGE)
+	$(PYTHON) scripts/sim/scan_shift.py --level lvc_top --stage $(SIM_STAGE) --top-stage $(SIM_TOP_STAGE)
 
 sim-xcheck:
 	$(PYTHON) scripts/sim/xcheck.py
 
 sim-bist:
-	$(PYTHON) scripts/sim/bist.py --stage $(SIM_STAGE)
+	$(PYTHON) scripts/sim/bist.py --stage $(SIM_STAGE) --top-stage $(SIM_TOP_STAGE)
 
 # Each simulation on its bad input
 sim-bad:
 	bash tests/cases/sim_xcheck_bad_test.sh
 	SIM_STAGE=$(SIM_STAGE) bash tests/cases/sim_scan_bad_test.sh
-	SIM_STAGE=$(SIM_STAGE) bash tests/cases/sim_bist_bad_test.sh
+	SIM_STAGE=$(SIM_STAGE) SIM_TOP_STAGE=$(SIM_TOP_STAGE) bash tests/cases/sim_bist_bad_test.sh
 
 # Flat timing, clock insertion and the targets that sign-off does not measure
 # The scripts read both levels' sign-off runs. Before those exist, make flat-views writes

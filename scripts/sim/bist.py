@@ -28,9 +28,10 @@ def sources_for(arguments, out):
         top_files = [path for path in design_files() if path.name != "lvc_slice.sv"]
         models = write_models([slice_netlist], out / "cells.v", [CLOCK_GATE_MODEL] + SRAM_MODEL)
         return [models] + top_files + [slice_netlist], f"the top's RTL with {slice_text}"
-    top = arguments.top_netlist or netlist("lvc_top", arguments.stage)
+    top_stage = arguments.top_stage or arguments.stage
+    top = arguments.top_netlist or netlist("lvc_top", top_stage)
     models = write_models([top, slice_netlist], out / "cells.v", [CLOCK_GATE_MODEL] + SRAM_MODEL)
-    return [models, top, slice_netlist], (f"``lvc_top`` at ``{arguments.stage}`` ({shown(top)}) with "
+    return [models, top, slice_netlist], (f"``lvc_top`` at ``{top_stage}`` ({shown(top)}) with "
                                           f"eight ``lvc_slice`` at ``{arguments.stage}`` ({shown(slice_netlist)})")
 
 
@@ -131,6 +132,7 @@ def main():
     parser.add_argument("--rtl", action="store_true", help="simulate the RTL instead")
     parser.add_argument("--top-rtl", action="store_true",
                         help="simulate the top's RTL with the slice netlist")
+    parser.add_argument("--top-stage", help="flow stage of the top, where it lags the slice")
     parser.add_argument("--top-netlist", type=Path)
     parser.add_argument("--slice-netlist", type=Path)
     parser.add_argument("--fault", metavar="INSTANCE,ADDRESS,BIT,VALUE",

@@ -107,16 +107,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=["lvc_slice", "lvc_top"], required=True)
     parser.add_argument("--stage", default="6_final", help="flow stage of the netlists")
+    parser.add_argument("--top-stage", help="flow stage of the top, where it lags the slice")
     parser.add_argument("--netlist", type=Path, help="simulate this netlist of the level instead")
     parser.add_argument("--out", type=Path)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=5400)
     arguments = parser.parse_args()
     out = arguments.out or BUILD / "scan" / arguments.level
+    top_stage = arguments.top_stage or arguments.stage
+    stages = arguments.stage
+    if arguments.level == "lvc_top" and top_stage != arguments.stage:
+        stages = f"{top_stage}, slices at {arguments.stage}"
 
     def body():
         out.mkdir(parents=True, exist_ok=True)
-        say(PREFIX, f"{arguments.level} at {arguments.stage}")
+        say(PREFIX, f"{arguments.level} at {stages}")
 
         # Find the netlists and the chains, each slice chain behind its own top ports
         slice_netlist = netlist("lvc_slice", arguments.stage)
@@ -128,7 +133,7 @@ def main():
                              for position, inverted, instance in flops]
                      for index, flops in slice_chains.items()}
         else:
-            top_netlist = arguments.netlist or netlist("lvc_top", arguments.stage)
+            top_netlist = arguments.netlist or netlist("lvc_top", top_stage)
             dut_netlist = top_netlist
             top_chains = read_chains(FLOW / "lvc_top/results/scan_chains.txt")
             ports = {index: [(position, inverted, verilog_name(instance))
@@ -188,7 +193,7 @@ def main():
         passed = ("SCAN PASS" in text and not failures and compared and flops
                   and int(compared.group(1)) == expected_bits
                   and int(flops.group(1)) == sum(lengths))
-        summary = (f"{arguments.level} at {arguments.stage}: {width} chains, {sum(lengths)} flops, "
+        summary = (f"{arguments.level} at {stages}: {width} chains, {sum(lengths)} flops, "
                    f"longest {max(lengths)}, {seconds:.0f} s of simulation")
         if passed:
             finish(PREFIX, True, summary)
