@@ -32,12 +32,18 @@ bench:
 
 # Continuous integration: the model, views, design rules, bench and mutants beside the
 # slice through global placement, the floorplan and scan targets, the top's synthesis and
-# the early sign-off of both levels. The two halves run side by side, with their output
-# kept together.
+# the early sign-off of both levels. The two halves run side by side, as two serial makes,
+# because ORFS's steps must not share a job server; the function log is printed at the end.
 CI_SIGNOFF_THREADS ?= 6
 
 ci:
-	$(MAKE) --no-print-directory --output-sync=target -j 2 ci-function ci-flow
+	mkdir -p build/ci
+	$(MAKE) --no-print-directory ci-function > build/ci/function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait $$function; function_status=$$?; \
+	cat build/ci/function.log; \
+	echo "ci: function checks exit $$function_status, flow exit $$flow"; \
+	test $$flow -eq 0 && test $$function_status -eq 0
 
 ci-function:
 	@echo "ci: reference model"
@@ -54,6 +60,7 @@ ci-flow:
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) --no-print-directory slice-check
 	bash tests/cases/floorplan_bad_test.sh
+	bash tests/cases/floorplan_bad_top_test.sh
 	@echo "ci: top synthesis"
 	$(MAKE) --no-print-directory top-synth FLOW_THREADS=$(THREADS)
 	@echo "ci: early sign-off of both levels"
