@@ -17,6 +17,10 @@ The bench checks two things:
   column of inverted flops. This holds the chain file to the netlist, not only the chain
   lengths.
 
+The netlist of each stage is written from its database with OpenROAD's ``write_verilog`` into
+``build/sims/LEVEL/`` where the flow has not written one. The slice's clock tree resizes one
+clock gate to ``ICGx4_ASAP7_75t_SL``, which shares the model of ``ICGx1_ASAP7_75t_R``.
+
 Cells are Liberty-derived models of the TT corner (``scripts/sim/cell_models.py``), the clock
 gate has its own model (``scripts/sim/asap7_clock_gate.v``) and the memories use the model from
 ``views/``. Each flop model clocks through a buffer of its own, because Icarus needs time
@@ -44,7 +48,21 @@ Results
      - 11,144
      - 349
      - pass
-     - 16 s, 45 s
+     - 17 s, 45 s
+   * - ``lvc_slice``
+     - ``4_cts``
+     - 32
+     - 11,144
+     - 349
+     - pass
+     - 59 s in all, 47 s of it simulation
+   * - ``lvc_slice``
+     - ``5_route``
+     - 32
+     - 11,144
+     - 349
+     - pass
+     - 9 s, 50 s
    * - ``lvc_top``
      - ``3_place``
      - 275
@@ -52,6 +70,13 @@ Results
      - 361
      - pass
      - 79 s, 434 s
+   * - ``lvc_top``
+     - ``3_place``, slices ``5_route``
+     - 275
+     - 95,738
+     - 361
+     - pass
+     - 74 s, 473 s
 
 .. code-block:: text
 
@@ -67,7 +92,8 @@ Bad input
 
 ``tests/cases/sim_scan_bad_test.sh`` runs ``tests/cases/sim_scan_skip_flop.py``, which feeds
 flop 100 of slice chain 5 from the net that feeds flop 99, so that flop 99 drops out of the
-chain. The check must fail on chain 5 and on no other chain:
+chain. The check must fail on chain 5 and on no other chain. It does on the placed and on the
+routed slice:
 
 .. code-block:: text
 
@@ -80,7 +106,9 @@ chain. The check must fail on chain 5 and on no other chain:
 Not run
 -------
 
-The routed netlists (``6_final``) do not exist yet at either level, so the check on them has not
-run and stays open in ``signoff/pending``. The shift runs without delays, so it shows the
+The routed slice (``5_route``) passes, alone and as the eight slices of the placed top. The top
+has not been routed, and neither level has a
+``6_final`` netlist yet, so ``make sim-scan`` on the final netlists has not run and stays open
+in ``signoff/pending``. The shift runs without delays, so it shows the
 connectivity and order of the chains, not their hold timing, which static timing covers in the
 ``shift`` mode.
