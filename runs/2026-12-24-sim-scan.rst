@@ -107,8 +107,7 @@ Not run
 -------
 
 The routed slice (``5_route``) passes, alone and as the eight slices of the placed top. The top
-has not been routed, and neither level has a
-``6_final`` netlist yet, so ``make sim-scan`` on the final netlists has not run and stays open
-in ``signoff/pending``. The shift runs without delays, so it shows the
-connectivity and order of the chains, not their hold timing, which static timing covers in the
-``shift`` mode.
+has not been routed, and neither level has a ``6_final`` netlist yet, so ``make sim-scan`` on
+the final netlists has not run and stays open in ``signoff/pending``. The shift runs without
+delays, so it shows the connectivity and order of the chains, not their hold timing, which
+static timing covers in the ``shift`` mode.
