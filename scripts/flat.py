@@ -5,6 +5,7 @@ import argparse
 import os
 import pathlib
 import re
+import resource
 import subprocess
 import sys
 import time
@@ -155,6 +156,19 @@ def prepare(arguments, work):
     return netlists, corners
 
 
+def limit_session(memory_gb):
+    """Cap a session's memory and offer it first to the kernel's out-of-memory killer.
+
+    Other flows share the machine, and a flat session of both levels can grow past 25 GB.
+    """
+    def limit():
+        size = int(memory_gb * 2 ** 30)
+        resource.setrlimit(resource.RLIMIT_AS, (size, size))
+        with open("/proc/self/oom_score_adj", "w") as handle:
+            handle.write("1000")
+    return limit
+
+
 def run_session(script, work, name, netlists, corner_files, mode, corner, arguments, extra=None):
     """Run one sta session of one mode at one corner and return its log."""
     log = work / "logs" / f"{name}.log"
@@ -170,6 +184,7 @@ def run_session(script, work, name, netlists, corner_files, mode, corner, argume
         "LVC_SLICE_SPEF": str(corner_files["spef"]["lvc_slice"]),
         "LVC_PROPAGATED": "0" if arguments.ideal_clocks else "1",
         "LVC_AFTER_SDC": str(arguments.after_sdc.resolve()) if arguments.after_sdc else "",
+        "LVC_CRPR": "1",
     })
     environment.update(extra or {})
     say(f"{name}: sta session started, log {log}")
@@ -178,7 +193,7 @@ def run_session(script, work, name, netlists, corner_files, mode, corner, argume
         try:
             result = subprocess.run([arguments.sta, "-no_init", "-no_splash", "-exit", str(script)],
                                     stdout=handle, stderr=subprocess.STDOUT, env=environment,
-                                    timeout=SESSION_TIMEOUT)
+                                    timeout=SESSION_TIMEOUT, preexec_fn=limit_session(arguments.memory_gb))
         except FileNotFoundError:
             raise CannotRun(f"{arguments.sta} is not installed")
         except subprocess.TimeoutExpired:
@@ -186,7 +201,8 @@ def run_session(script, work, name, netlists, corner_files, mode, corner, argume
     text = log.read_text(errors="replace")
     errors = [line for line in text.splitlines() if re.match(r"^(Error|\[ERROR)", line)]
     if result.returncode or errors:
-        raise CannotRun(f"{name}: sta failed ({errors[0] if errors else f'exit {result.returncode}'}); see {log}")
+        memory = " or ran out of memory" if re.search(r"bad_alloc|out of memory", text) or result.returncode == -9 else ""
+        raise CannotRun(f"{name}: sta failed{memory} ({errors[0] if errors else f'exit {result.returncode}'}); see {log}")
     say(f"{name}: finished in {time.time() - began:.0f} s")
     return text
 
@@ -359,7 +375,7 @@ def insertion(arguments, work):
     report = work / f"{name}.txt"
     report.unlink(missing_ok=True)
     run_session(SCRIPTS / "clock_insertion.tcl", work, name, netlists, corners["SS"], "func", "SS",
-                arguments, {"LVC_REPORT": str(report)})
+                arguments, {"LVC_REPORT": str(report), "LVC_CRPR": "0"})
     found = read_report(report, INSERTION_LINES, name)
     sinks = found["sink"]
     if not sinks:
@@ -440,6 +456,7 @@ def main():
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--memory-gb", type=float, default=24.0, help="the most memory one sta session may take")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--stage", default="3_place", help="views: the flow's database to read")

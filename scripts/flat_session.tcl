@@ -122,6 +122,10 @@ if {$::env(LVC_PROPAGATED) && !$tree_buffers} {
 }
 
 # Constrain the mode as sign-off does, with the tree's clocks propagated
+# Clock arrivals alone need no pessimism removal, which takes most of a flat session's memory.
+if {!$::env(LVC_CRPR)} {
+  sta::set_crpr_enabled 0
+}
 set ::clock_tree_built $::env(LVC_PROPAGATED)
 set here [pwd]
 cd $::env(LVC_ROOT)
