@@ -77,6 +77,13 @@ Results
      - 361
      - pass
      - 74 s, 473 s
+   * - ``lvc_top``
+     - ``4_cts``, slices ``5_route``
+     - 275
+     - 95,738
+     - 361
+     - pass
+     - 78 s, 476 s
 
 .. code-block:: text
 
@@ -106,8 +113,8 @@ routed slice:
 Not run
 -------
 
-The routed slice (``5_route``) passes, alone and as the eight slices of the placed top. The top
-has not been routed, and neither level has a ``6_final`` netlist yet, so ``make sim-scan`` on
+The routed slice (``5_route``) passes, alone and as the eight slices of the placed top and of
+the top after its clock tree (``4_cts``). The top has not been routed, and neither level has a ``6_final`` netlist yet, so ``make sim-scan`` on
 the final netlists has not run and stays open in ``signoff/pending``. The shift runs without
 delays, so it shows the connectivity and order of the chains, not their hold timing, which
 static timing covers in the ``shift`` mode.
