@@ -32,10 +32,7 @@ proc ps {seconds} {
 foreach {check side} {setup max hold min} {
   set worst [ps [sta::worst_slack_cmd $side]]
   set total [ps [sta::total_negative_slack_cmd $side]]
-  set failing 0
-  foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    incr failing
-  }
+  set failing [sta::endpoint_violation_count $side]
   puts $out [format "%s worst %.1f total %.1f failing %d" $check $worst $total $failing]
 }
 
