@@ -134,13 +134,37 @@ drive nothing, so the session now counts only drivers that have loads.
 Clock insertion
 ---------------
 
-The check could not run, because neither placed database has a clock tree. The session refuses
-propagated clocks without one:
+The check could not run on the placed databases, because neither has a clock tree. The session
+refuses propagated clocks without one:
 
 .. code-block:: text
 
    flat_session: clk reaches 95776 sinks through 0 buffers and 1227 gates
    clock_insertion: FAIL (cannot run: ... clk has no tree; time a layout before its clock tree with ideal clocks)
+
+The top's clock tree stage had not finished during this run (its ``4_1_cts`` stopped with
+DPL-0036), so the script was exercised on a stand-in: the routed slices under the placed top,
+with the top's two unbuffered clock nets (``clk`` with 2,026 loads and ``snap_clk`` with 241)
+left without parasitics. An earlier attempt that kept them ran for more than 30 minutes in the
+constraints without finishing. The stand-in's figures show the slices' own trees, not the
+design's:
+
+.. code-block:: text
+
+   clk tree: 7792 buffers and inverters, 1227 clock gates
+   top   flop    6496 sinks, late arrival 1819.5 to 2962.1 ps, mean 2377.0 ps
+   slice flop   89152 sinks, late arrival 2182.9 to 2227.9 ps, mean 2207.9 ps
+   slice macro    128 sinks, late arrival 2180.7 to 2197.8 ps, mean 2186.2 ps
+   FAIL insertion delay 2962.1 ps over 595 ps at u_report_merge/g_buffer[2].g_slot[1].record[65]$_DFF_P_/CLK
+
+The 2 ns come from the port's BUFx4 driving the unbuffered top net. The eight routed slices
+agree within 45 ps at their flops, and their macros' clock pins sit 10 to 30 ps ahead of the
+flops. A session of this stand-in with pessimism removal on grew past 27 GB and was ended by the
+kernel's out-of-memory killer, so clock insertion now times with pessimism removal off (clock
+arrivals do not depend on it) and took 7.5 GB in 7 minutes. Flat timing keeps it on, and its
+session passed 16 GB within 8 minutes on the same stand-in before it was stopped to leave
+memory to the flows running beside it. Each session now runs under a memory cap (24 GB unless
+``--memory-gb`` says otherwise) and is the first that the kernel ends.
 
 Targets report
 --------------
@@ -173,10 +197,14 @@ output buffer to 300 ps, raised the top part of slice 0's ``bcast_valid`` from 4
 1,145.5 ps and the slice part of slice 5's ``evt_trigger[0]`` from 170.6 to 434.3 ps, both
 reported over budget. ``tests/cases/targets_bad_test.sh`` failed the report on
 stray slice sources, top sources on M8, a slice drop of 0.9% and the bench figures 31.5 and 12.
-``tests/cases/insertion_bad_test.sh`` needs a clock tree and was not run.
+``tests/cases/insertion_bad_test.sh`` failed clock insertion on the stand-in as intended: the
+1 ns clock wire set by ``insertion_bad_delay.tcl`` made ``g_slice[3].u_slice/rst$_DFF_P_/CLK``
+the latest sink at 3,255.8 ps, and both the insertion delay and the skew named it.
 
 Not checked
 -----------
 
-Clock insertion and skew, hold with propagated clocks, the IR split and every figure with
-extracted parasitics wait for the routed databases and the sign-off runs of both levels.
+Clock insertion and skew of the design, flat timing with propagated clocks, the IR split and
+every figure with extracted parasitics of both levels wait for the routed databases and the
+sign-off runs of both levels. Flat timing with propagated clocks has not yet finished in the
+memory that was free, so its peak is not known.
