@@ -158,7 +158,7 @@ design's:
    FAIL insertion delay 2962.1 ps over 595 ps at u_report_merge/g_buffer[2].g_slot[1].record[65]$_DFF_P_/CLK
 
 The 2 ns come from the port's BUFx4 driving the unbuffered top net. The eight routed slices
-agree within 45 ps at their flops, and their macros' clock pins sit 10 to 30 ps ahead of the
+agree within 45 ps at their flops, and their macros' clock pins arrive about 20 ps ahead of the
 flops. A session of this stand-in with pessimism removal on grew past 27 GB and was ended by the
 kernel's out-of-memory killer, so clock insertion now times with pessimism removal off (clock
 arrivals do not depend on it) and took 7.5 GB in 7 minutes. Flat timing keeps it on, and its
