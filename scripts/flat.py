@@ -184,7 +184,7 @@ def run_session(script, work, name, netlists, corner_files, mode, corner, argume
         "LVC_SLICE_SPEF": str(corner_files["spef"]["lvc_slice"]),
         "LVC_PROPAGATED": "0" if arguments.ideal_clocks else "1",
         "LVC_AFTER_SDC": str(arguments.after_sdc.resolve()) if arguments.after_sdc else "",
-        "LVC_CRPR": "1",
+        "LVC_CRPR": "0" if arguments.no_crpr else "1",
     })
     environment.update(extra or {})
     say(f"{name}: sta session started, log {log}")
@@ -465,6 +465,8 @@ def main():
                         help="views: where to write each level's folder")
     parser.add_argument("--after-sdc", type=pathlib.Path,
                         help="Tcl read after the constraints, such as a delay to try out")
+    parser.add_argument("--no-crpr", action="store_true",
+                        help="time without clock pessimism removal, in less memory; slacks are then pessimistic")
     parser.add_argument("--ideal-clocks", action="store_true",
                         help="keep clocks ideal, for a layout that has no clock tree yet")
     arguments = parser.parse_args()
@@ -482,6 +484,8 @@ def main():
         sys.exit(1)
     if arguments.ideal_clocks:
         say("note: clocks kept ideal, so no figure includes a clock tree")
+    if arguments.no_crpr and arguments.what == "timing":
+        say("note: no clock pessimism removal, so every slack is pessimistic by the derates of shared clock paths")
     if failures:
         say(f"FAIL ({len(failures)} findings)")
         sys.exit(1)
