@@ -6,7 +6,7 @@ Written by ``scripts/sim/bist.py``. The bench ``scripts/sim/bist_tb.sv`` resets
 ``BIST_RESULT`` of every macro over the register port. It passes when ``bist_pass`` is
 set, every macro reads done without fail, and no record or stop request is made.
 
-Design: ``lvc_top`` at ``3_place`` (build/sims/lvc_top/3_place.v) with eight ``lvc_slice`` at ``5_route`` (build/sims/lvc_slice/5_route.v).
+Design: ``lvc_top`` at ``4_cts`` (build/sims/lvc_top/4_cts.v) with eight ``lvc_slice`` at ``5_route`` (build/sims/lvc_slice/5_route.v).
 
 Cells are Liberty-derived models of the TT corner without delay, the clock gate has
 its own model, and the memories use the behavioural model from ``views/``, so the
@@ -22,7 +22,7 @@ Verilator starts every flop and memory word of a netlist at random values (seed 
    bist: bist_pass 1, 0 of 64 memories fail
    BIST PASS
 
-Verilator build 756 s, simulation 2 s.
+Verilator build 772 s, simulation 4 s.
 
 The March run took 2660 cycles of ``clk`` from the acknowledge
 of ``bist_start`` to the ``STATUS`` read that showed ``bist_done``, which
