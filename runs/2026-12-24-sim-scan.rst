@@ -18,15 +18,15 @@ The bench checks two things:
   lengths.
 
 The netlist of each stage is written from its database with OpenROAD's ``write_verilog`` into
-``build/sims/LEVEL/`` where the flow has not written one. The slice's clock tree resizes one
-clock gate to ``ICGx4_ASAP7_75t_SL``, which shares the model of ``ICGx1_ASAP7_75t_R``.
+``build/sims/LEVEL/`` where the flow has not written one. After the clock tree the slice has one
+``ICGx4_ASAP7_75t_SL`` beside its 40 ``ICGx1_ASAP7_75t_R``, and it shares their model.
 
 Cells are Liberty-derived models of the TT corner (``scripts/sim/cell_models.py``), the clock
 gate has its own model (``scripts/sim/asap7_clock_gate.v``) and the memories use the model from
 ``views/``. Each flop model clocks through a buffer of its own, because Icarus needs time
 quadratic in the fanout to compile one net that clocks many processes. Before the clock tree
-the placed top has one ``clk`` net to 95,738 flops, and its compile was stopped after 22 minutes
-in Icarus' dangling-event pass. With the buffer it compiles in 79 s.
+one ``clk`` net reaches all 95,738 flops of the placed top and its slices in the simulation, and
+that compile was stopped after 22 minutes in Icarus' dangling-event pass. With the buffer it compiles in 79 s.
 
 Results
 -------
@@ -114,7 +114,7 @@ Not run
 -------
 
 The routed slice (``5_route``) passes, alone and as the eight slices of the placed top and of
-the top after its clock tree (``4_cts``). The top has not been routed, and neither level has a ``6_final`` netlist yet, so ``make sim-scan`` on
-the final netlists has not run and stays open in ``signoff/pending``. The shift runs without
-delays, so it shows the connectivity and order of the chains, not their hold timing, which
-static timing covers in the ``shift`` mode.
+the top after its clock tree (``4_cts``). The top has not been routed, and neither level has a
+``6_final`` netlist yet, so ``make sim-scan`` on the final netlists has not run and stays open
+in ``signoff/pending``. The shift runs without delays, so it shows the connectivity and order of
+the chains, not their hold timing, which static timing covers in the ``shift`` mode.
