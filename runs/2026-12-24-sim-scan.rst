@@ -18,8 +18,8 @@ The bench checks two things:
   lengths.
 
 The netlist of each stage is written from its database with OpenROAD's ``write_verilog`` into
-``build/sims/LEVEL/`` where the flow has not written one. After the clock tree the slice has one
-``ICGx4_ASAP7_75t_SL`` beside its 40 ``ICGx1_ASAP7_75t_R``, and it shares their model.
+``build/sims/LEVEL/`` where the flow has not written one. After the clock tree all 41 clock gates of the
+routed slice are ``ICGx4_ASAP7_75t_SL``, which share the model of ``ICGx1_ASAP7_75t_R``.
 
 Cells are Liberty-derived models of the TT corner (``scripts/sim/cell_models.py``), the clock
 gate has its own model (``scripts/sim/asap7_clock_gate.v``) and the memories use the model from
