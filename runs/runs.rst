@@ -65,3 +65,11 @@ not judged before the clock tree and routing.
      - 53 (trial, 10 iterations)
      - not run
      - 31,231 cells, core 304,806 um2
+   * - ``2026-12-24-slice-place``
+     - detailed route
+     - -22.3
+     - -392.9
+     - -4.1 (4 endpoints, FF)
+     - 0
+     - 0
+     - 76,017 cells, 56.5%

@@ -10,27 +10,36 @@ units with two 128 x 64 two-port SRAM macros each, 64 macros in all.
 
 ![lvc_slice after global placement](runs/images/lvc_slice_place.png)
 
-**Status: not signed off.** Both levels are taken through placement (the trial netlist). Clock
-tree, routing, GDS and the full sign-off run are the next work. `signoff/pending` lists the open
-items that CI's checks see; every bench run passes. A full run of CI took about 50 minutes on
-six threads.
+**Status: not signed off.** Both levels meet the placement target. The slice is taken through
+clock tree and detailed routing with no DRC fault; its routed ECO, GDS, hand-off views and full
+sign-off run are not finished. The top is taken through its clock tree; its routing, GDS and full
+sign-off run are the next work. `signoff/pending` lists the open items, with their figures. CI
+(`make ci`) passes in a fresh checkout in about 18 minutes on five threads.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice setup at placement (SS, 5% derates, 30 ps) | WNS no worse than -50 ps | -33.4 ps | `runs/2026-12-23-slice-place.rst` |
-| Top setup at placement | WNS no worse than -50 ps | -1,117 ps, open (unbuffered scan-out wires) | `runs/2026-12-23-top-place.rst` |
-| Slice utilization | 54% | 53.8% to 54.0% | `runs/2026-12-23-slice-place.rst` |
+| Slice setup at placement (SS, 5% derates, 30 ps) | WNS no worse than -50 ps | +4.2 ps | `runs/2026-12-24-slice-place.rst` |
+| Top setup at placement | WNS no worse than -50 ps | +5.1 ps in every mode | `runs/2026-12-24-top-place.rst` |
+| Slice after detailed routing (SS setup, FF hold) | met | setup -22.3 ps, hold -4.1 ps at 4 endpoints, 0 DRC, no overflow | `runs/2026-12-24-slice-place.rst` |
+| Slice insertion delay (plan's split) | 220 ps | 277.8 ps at SS, late derates, after routing (open) | `runs/2026-12-24-slice-place.rst` |
+| Top insertion delay | 595 ps from the `clk` port | 667.8 ps at its own flops after its clock tree (open) | `runs/2026-12-24-top-place.rst` |
+| Slice utilization | 54% | 54.0% placed, 56.5% routed | `runs/2026-12-24-slice-place.rst` |
 | Slice outline | about 2:1 | 233.28 x 114.48 um core (2.04:1) | `runs/2026-12-23-slice-synth.rst` |
-| Slice cells | plan 26,000, ceiling 52,000 | 66,378 synthesised, 68,533 placed | `runs/2026-12-23-slice-synth.rst` |
-| SLVT share | at most 35% of cells | 21.5% (slice), 15.5% (top) | placement runs |
-| Scan chains | at most 400 flops | 32 chains of about 348 per slice | `runs/2026-12-23-slice-synth.rst` |
-| Allocations per cycle | at least 32 | 32.00 | `runs/2026-12-23-bench.rst` |
-| Retirements per cycle | at least 32 | 32.00 | `runs/2026-12-23-bench.rst` |
-| Stop latency | at most 10 cycles | 8 | `runs/2026-12-23-bench.rst` |
-| Mutants caught | 85% of 30, 70% of 20 | 73% of 30 (open), 80% of 20 | `runs/2026-12-23-bench.rst` |
-| Insertion delay, skew, IR drop, flat timing, hold, BIST on the netlist | 595 ps, 100 ps, 2%, ... | not run yet | |
+| Slice cells | plan 26,000, ceiling 52,000 | 66,378 synthesised, 76,017 routed | `runs/2026-12-23-slice-synth.rst` |
+| Top channels | at most 12 um | 10.8 um, no rows or cells in them | `runs/2026-12-24-flat.rst` |
+| SLVT share | at most 35% of cells | 20.1% (routed slice), 12.5% (placed top), 20.2% whole design | `runs/2026-12-24-flat.rst` |
+| Scan chains | at most 400 flops | 32 chains of about 348 per slice; shift simulation passes on the routed slice and the top after its clock tree | `runs/2026-12-24-sim-scan.rst` |
+| Allocations per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
+| Retirements per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
+| Stop latency | at most 10 cycles | 8 | `runs/2026-12-24-bench.rst` |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `runs/2026-12-24-bench.rst` |
+| Coverage | 90% of lines and branches | 100% (1,087 lines, 392 branches) | `runs/2026-12-24-bench.rst` |
+| No unknown control output after reset | four-state RTL simulation | passes | `runs/2026-12-24-sim-xcheck.rst` |
+| BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the top after its clock tree with routed slices; the fault run reports slice 4, memory 4, address 85 | `runs/2026-12-24-sim-bist.rst` |
+| Flat timing across both levels | 610 ps top, 200 ps slice | routed slice under the placed top: 54 paths over 610 ps, 40 over 200 ps (open) | `runs/2026-12-24-flat.rst` |
+| Skew, IR drop, full sign-off | 100 ps, 2% per rail, SIGNOFF PASS | not run yet | |
 
 Figures that depend on the SRAM abstract are estimates: the project generates the macro's views
 from the platform's single-port fakeram figures.
@@ -42,9 +51,10 @@ The test command, which CI runs (`.ci/run`):
     make ci
 
 It checks the reference model and the macro views, runs `signoff run signoff/lvc_top.toml --only
-lock,design,bench,mutants`, takes the slice through global placement, holds the placed slice to
-the floorplan and scan targets (`scripts/check_floorplan.py`), synthesises the top, and runs
-`signoff run --early` on both levels. Other targets:
+lock,design,bench,coverage,mutants`, and beside it takes the slice through global placement,
+holds the placed slice to the floorplan and scan targets (`scripts/check_floorplan.py`, with its
+bad inputs for both levels), synthesises the top, and runs `signoff run --early` on both levels.
+The RTL is frozen from this landing on: coverage runs in CI. Other targets:
 
 | Target | Does |
 |---|---|
@@ -53,6 +63,10 @@ the floorplan and scan targets (`scripts/check_floorplan.py`), synthesises the t
 | `make cases` | regenerates the directed cases in `tests/cases/` from the reference model |
 | `make slice-place`, `make slice-report` | the slice through placement, with its reports |
 | `make top-place`, `make top-report` | the top through placement |
+| `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | the slice's back end, each stage from the database the one before saved |
+| `make slice-views` | the slice's LEF and Liberty per corner, each corner in a session of its own (`LVC_VIEW_SOURCE`, default `6_final`) |
+| `make sim-scan`, `sim-xcheck`, `sim-bist`, `sim-bad` | scan shift, four-state reset and netlist BIST simulations, and each on its bad input (`SIM_STAGE`) |
+| `make flat-timing`, `clock-insertion`, `targets-report`, `scripts-bad` | flat timing and clock insertion across both levels, the targets sign-off does not measure, and each on its bad input |
 
 Link `build/` to a folder under `/var/cache` before a long run, since the flow's databases are
 large.
