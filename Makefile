@@ -121,3 +121,35 @@ scripts-bad:
 	FLAT_SLICE=$(FLAT_SLICE) FLAT_TOP=$(FLAT_TOP) FLAT_OPTIONS=$(FLAT_OPTIONS) bash tests/cases/flat_bad_test.sh
 	FLAT_SLICE=$(FLAT_SLICE) FLAT_TOP=$(FLAT_TOP) bash tests/cases/insertion_bad_test.sh
 	bash tests/cases/targets_bad_test.sh
+
+# Sign-off of the whole design from a clean checkout: every level to GDS, the hand-off
+# views, the sign-off command at both levels and the project's own scripts. It runs on
+# after a failing step, so that one run shows every miss, and fails at the end if any step
+# failed.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory slice-final FLOW_THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory slice-views FLOW_THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory top-report top-check FLOW_THREADS=$(THREADS) || status=1; \
+	signoff run signoff/lvc_slice.toml -j $(THREADS) --out build/signoff/lvc_slice || status=1; \
+	signoff run signoff/lvc_top.toml -j $(THREADS) --out build/signoff/lvc_top || status=1; \
+	for target in sim-scan sim-xcheck sim-bist flat-timing clock-insertion targets-report; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	echo "signoff: make signoff exit $$status"; \
+	exit $$status
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+HANDOFF = build/handoff
+
+handoff:
+	for level in lvc_slice lvc_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
+	    cp build/flow/$$level/results/$$file $(HANDOFF)/$$level/ || exit 1; \
+	  done; \
+	done
+	cp build/flow/lvc_slice/views/lvc_slice.lef build/flow/lvc_slice/views/lvc_slice_SS.lib \
+	  build/flow/lvc_slice/views/lvc_slice_TT.lib build/flow/lvc_slice/views/lvc_slice_FF.lib \
+	  $(HANDOFF)/lvc_slice/
+	@echo "handoff: views in $(HANDOFF)"
