@@ -66,6 +66,8 @@ The RTL is frozen from this landing on: coverage runs in CI. Other targets:
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | the slice's back end, each stage from the database the one before saved |
 | `make slice-views` | the slice's LEF and Liberty per corner, each corner in a session of its own (`LVC_VIEW_SOURCE`, default `6_final`) |
 | `make sim-scan`, `sim-xcheck`, `sim-bist`, `sim-bad` | scan shift, four-state reset and netlist BIST simulations, and each on its bad input (`SIM_STAGE`) |
+| `make signoff` | both levels from a clean checkout, the sign-off command at both, and the project's scripts; it goes on past a failing step. The top's clock tree and routing are not make stages yet, so the top's sign-off run fails on its missing final database |
+| `make handoff` | each level's GDS, netlist, SPEF and SDC and the slice's LEF and Liberty per corner, in `build/handoff` |
 | `make flat-timing`, `clock-insertion`, `targets-report`, `scripts-bad` | flat timing and clock insertion across both levels, the targets sign-off does not measure, and each on its bad input |
 
 Link `build/` to a folder under `/var/cache` before a long run, since the flow's databases are
