@@ -65,6 +65,23 @@ foreach slice $slices {
   puts $out [format "mean %s %.1f registers %d" $name [dict get $means $name] [llength $times]]
 }
 
+# Find the late clock arrival at the register that launches from a pin
+# A port launches at the clock edge.
+proc launch_latency {start} {
+  if {[$start is_top_level_port]} {
+    return 0.0
+  }
+  foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+    if {[get_property $pin is_register_clock]} {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      if {$path ne "NULL"} {
+        return [ps [$path arrival]]
+      }
+    }
+  }
+  error "flat_timing: no clock arrival at the register of [get_full_name $start]"
+}
+
 # Split a boundary path into its top, slice and clock parts
 # Input: top is the launch to the port, slice is the port to the capture plus setup,
 # counted from the slice's mean clock arrival. Output: slice is the mean clock arrival
@@ -80,7 +97,7 @@ proc measure {end leaf port direction mean period} {
   if {$arrival eq ""} {
     error "flat_timing: the path through [get_full_name $port] has no point at [get_full_name $leaf]"
   }
-  set launch [ps [$end source_clk_latency]]
+  set launch [launch_latency [get_property $end startpoint]]
   set capture [ps [$end target_clk_delay]]
   set at_end [ps [$end data_arrival_time]]
   set margin [ps [$end margin]]
@@ -102,6 +119,11 @@ proc measure {end leaf port direction mean period} {
   return [list $slack [format "boundary %s %s top %.1f slice %.1f clock %.1f rest %.1f slack %.1f from %s to %s" \
     [get_full_name $port] $direction $top $slice $clock $rest $slack $start $finish]]
 }
+
+# Time the boundary paths without pessimism removal
+# A pin's own slack leaves out the credit for shared clock paths, so the paths are taken
+# without it too, to compare alike. The split into budgets does not depend on it.
+sta::set_crpr_enabled 0
 
 set prefixes {bcast_* bist_* cfg_* evt_* rpt_*}
 foreach slice $slices {
