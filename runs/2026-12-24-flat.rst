@@ -131,8 +131,86 @@ events and reports from slice 7, 904 to 905 ps to the merge and the counters. Th
 failed on 2,248 unannotated drivers: they are the 281 dummy clock loads of each slice, which
 drive nothing, so the session now counts only drivers that have loads.
 
-Clock insertion
----------------
+Routed slice under the top's clock tree
+---------------------------------------
+
+The top's clock tree stage finished at last (``4_cts.odb``, with wires still estimated from the
+placement), so both levels were timed flat with propagated clocks, each of the SS sessions in
+about 16 minutes and 11.6 GB:
+
+.. code-block:: text
+
+   make flat-views FLAT_STAGE=5_route FLAT_TOP_STAGE=4_cts   (into build/scripts/views_mixed)
+   python3 scripts/flat.py insertion --slice build/scripts/views_mixed/lvc_slice --top build/scripts/views_mixed/lvc_top
+   python3 scripts/flat.py timing --slice build/scripts/views_mixed/lvc_slice --top build/scripts/views_mixed/lvc_top
+
+Clock insertion at SS with late derates, over 95,776 flop and macro clock pins:
+
+.. code-block:: text
+
+   clk tree: 9308 buffers and inverters, 1227 clock gates
+   top   flop    6496 sinks, late arrival  628.1 to  667.8 ps, mean  645.9 ps
+   slice flop   89152 sinks, late arrival  548.7 to  611.6 ps, mean  580.9 ps
+   slice macro    128 sinks, late arrival  546.3 to  581.5 ps, mean  559.2 ps
+   FAIL insertion delay 667.8 ps over 595 ps at u_event_counters/u_not_checked/value[1]$_SDFF_PP0_/CLK
+   FAIL skew 121.5 ps over 100 ps, g_slice[2].u_slice/u_unit0_tag_mem/u_sram/u_macro/clk1 to
+        u_event_counters/u_not_checked/value[1]$_SDFF_PP0_/CLK
+
+The top's tree ends 65 ps after the slices' flops on average, and every top flop is over the
+595 ps limit. The slices' own flops reach 611.6 ps, also over it, and their macros are clocked
+about 20 ps ahead of their flops. The top's tree must come down by about 75 ps and be balanced
+to the slices' flops, and the slices' own tree by about 20 ps.
+
+Flat timing at SS (boundary hold without pessimism removal, overall slack with it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Top part, worst (ps)
+     - Slice part, worst (ps)
+     - Over 610 / over 200
+   * - func
+     - -108.9
+     - -52.2
+     - 852.7
+     - 257.2
+     - 56 / 1,967
+   * - bist
+     - -108.9
+     - -52.2
+     - 852.7
+     - 257.2
+     - 56 / 1,966
+   * - shift
+     - 364.0
+     - -52.2
+     - 852.7
+     - 257.2
+     - 56 / 1,967
+
+.. code-block:: text
+
+   boundary g_slice[0].u_slice/bcast_vector[107] input top 454.0 slice 257.2 clock 105.9 rest -30.0 slack 153.0
+   boundary g_slice[7].u_slice/rpt_valid output top 852.7 slice 204.6 clock -29.4 rest -30.0 slack -57.9
+   cfg_      600 pins, hold slack at least  -50.5 ps (g_slice[3].u_slice/cfg_rdata[0])
+   evt_      128 pins, hold slack at least  -42.4 ps (g_slice[2].u_slice/evt_trigger[3])
+   rpt_      568 pins, hold slack at least  -56.9 ps (g_slice[2].u_slice/rpt_record[13])
+
+With the trees in, the slice's part grows by the early clock of its input registers: the
+register behind ``bcast_vector[107]`` is clocked 37 ps before the slice's mean, which takes its
+part from 220.5 to 257.2 ps, and 1,967 input paths now exceed 200 ps. The top's registers that
+launch into the slices are clocked up to 127 ps after the slices' mean, which uses up most of
+the 160 ps that the budgets leave for skew and variation. The outputs fail hold by up to 57 ps,
+because the top's capturing registers are clocked later than the slices' output registers and
+the top has had no hold repair yet. The top's part is over 610 ps on the events and reports of
+slice 7 (852.7 ps to the merge). All three need the top's tree balanced to the slices, and the
+slice's input registers moved to their pins or clocked at the mean.
+
+Clock insertion on placed databases
+-----------------------------------
 
 The check could not run on the placed databases, because neither has a clock tree. The session
 refuses propagated clocks without one:
@@ -142,8 +220,8 @@ refuses propagated clocks without one:
    flat_session: clk reaches 95776 sinks through 0 buffers and 1227 gates
    clock_insertion: FAIL (cannot run: ... clk has no tree; time a layout before its clock tree with ideal clocks)
 
-The top's clock tree stage had not finished during this run (its ``4_1_cts`` stopped with
-DPL-0036), so the script was exercised on a stand-in: the routed slices under the placed top,
+Before the top's clock tree stage finished (its first ``4_1_cts`` stopped with DPL-0036), the
+script was exercised on a stand-in: the routed slices under the placed top,
 with the top's two unbuffered clock nets (``clk`` with 2,026 loads and ``snap_clk`` with 241)
 left without parasitics. An earlier attempt that kept them ran for more than 30 minutes in the
 constraints without finishing. The stand-in's figures show the slices' own trees, not the
@@ -204,7 +282,8 @@ the latest sink at 3,255.8 ps, and both the insertion delay and the skew named i
 Not checked
 -----------
 
-Clock insertion and skew of the design, flat timing with propagated clocks, the IR split and
-every figure with extracted parasitics of both levels wait for the routed databases and the
-sign-off runs of both levels. Flat timing with propagated clocks has not yet finished in the
-memory that was free, so its peak is not known.
+Every figure above has the top's wires estimated from its placement, and the slice's parasitics
+come from an extraction without the via resistances that sign-off adds. Flat timing and clock
+insertion on both levels' sign-off runs, and the IR split, wait for the top's routing and the
+sign-off runs of both levels. The slice's sources for its IR analysis and the top's bump sources
+are not yet given in the configurations.
