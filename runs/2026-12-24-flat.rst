@@ -262,7 +262,18 @@ Targets report
    ok   bench_retire_per_cycle 32 (at least 32)
    ok   bench_max_stop_latency_cycles 8 (at most 10)
 
-VSS gives the same lines as VDD. The slice's IR analysis has no sources yet, so it would be fed
+VSS gives the same lines as VDD. On the routed slice and the top's clock-tree database the
+report gives the same results, except:
+
+.. code-block:: text
+
+   FAIL slice utilization 56.5% (15080 of 26706 um2; target 54 +/- 2)
+   ok   lvc_slice SLVT 15288 of 76017 cells, 20.1% (at most 35%)
+   ok   lvc_top SLVT 4557 of 41227 cells, 11.1% (at most 35%)
+   ok   whole design SLVT 126861 of 649363 cells, 19.5% (at most 35%)
+
+The slice's clock tree and timing repair added 2.5 points of utilization to the 54.0% of its
+placement, so the routed slice misses the floorplan's target by 0.5 points. The slice's IR analysis has no sources yet, so it would be fed
 over its whole M5 straps, which the design review showed to hide the drop between the top's
 feeds. The top has no bump sources on M9. Neither level has a static drop figure yet.
 
