@@ -324,7 +324,7 @@ def time_session(arguments, work, netlists, corners, mode, corner, failures):
         holds = [entry for entry in found["boundary_hold"] if interface(entry["port"]) == group]
         worst = min(holds, key=lambda entry: float(entry["slack"]))
         say(f"{name}: {group:7s} {len(holds):5d} pins, hold slack at least {float(worst['slack']):6.1f} ps "
-            f"({worst['port']})")
+            f"({worst['port']}, without pessimism removal)")
     if over_top:
         worst = max(over_top, key=lambda entry: float(entry["top"]))
         fail(f"{len(over_top)} boundary paths over the top's {TOP_BUDGET:.0f} ps, worst "

@@ -122,7 +122,7 @@ if {$::env(LVC_PROPAGATED) && !$tree_buffers} {
 }
 
 # Constrain the mode as sign-off does, with the tree's clocks propagated
-# Clock arrivals alone need no pessimism removal, which takes most of a flat session's memory.
+# Clock arrivals alone need no pessimism removal, so it is left off to save memory.
 if {!$::env(LVC_CRPR)} {
   sta::set_crpr_enabled 0
 }
