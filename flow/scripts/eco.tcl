@@ -1,4 +1,4 @@
-# Timing ECO on the routed database
+# Threshold voltage ECO on the routed database
 
 # Read the routed stage with the committed constraints and the tree built
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -10,98 +10,109 @@ set ::clock_tree_built 1
 source $::env(LVC_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Extract the routed wires, and read them into each corner
-proc extract_routed { spef } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+# Read the routed wires from the stage report's extraction. Extracting here would drop the
+# router's patches from the database that this script writes.
+set spef $::env(OBJECTS_DIR)/$source_stage.spef
+if { ![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/$source_stage.odb] } {
+  utl::error FLW 961 "eco: no extraction of $source_stage newer than its database; run its stage report first"
 }
-extract_routed $::env(RESULTS_DIR)/5_4_eco_before.spef
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
-puts "eco: before, setup WNS [sta::format_time $setup_before 1] ps, hold WNS [sta::format_time $hold_before 1] ps"
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 
-# Leave a database that meets timing and the slew limits as it is
-set setup_margin $::env(LVC_ECO_SETUP_MARGIN)
-set hold_margin $::env(LVC_ECO_HOLD_MARGIN)
-set slew_misses [sta::max_slew_violation_count]
-puts "eco: before, $slew_misses slew misses"
-if { $setup_before >= 0 && $hold_before >= 0 && $slew_misses == 0 } {
-  puts "eco: nothing to repair"
-  write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
-  return
+proc report_state { when } {
+  puts "eco: $when, setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+    hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps,\
+    [sta::max_slew_violation_count] slew misses"
 }
+report_state before
 
-# Take out the fill and record every net's pins and their places, so that the nets whose
-# pins change or move can be rerouted alone
-remove_fillers
-set block [ord::get_db_block]
-proc net_pins { block } {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if { [$net getSigType] in {POWER GROUND} } {
-      continue
+# Only threshold voltages change, and never on the clock tree. The three flavours share every footprint, pin and
+# obstruction, so the routed wires stay valid and no cell moves. Cells that need new
+# placement or wires would send the router back over the whole block, where it stops on
+# pins of untouched nets (DRT-1231).
+set flavours {SL L R}
+proc swap_flavour { inst step } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+      return 0
     }
-    set places {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend places [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
-    }
-    dict set pins [$net getName] [lsort $places]
   }
-  return $pins
+  set name [[$inst getMaster] getName]
+  if { ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem flavour] } {
+    return 0
+  }
+  set index [expr {[lsearch $::flavours $flavour] + $step}]
+  if { $index < 0 || $index >= [llength $::flavours] } {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $stem[lindex $::flavours $index]]
+  if { $master == "NULL" } {
+    return 0
+  }
+  $inst swapMaster $master
+  puts "eco: [$inst getName] $name to [$master getName]"
+  return 1
 }
-set pins_before [net_pins $block]
 
-# Repair on the extracted parasitics, then legalize the new and resized cells only
+# Start the global router's incremental mode, whose callbacks every swap reaches (it
+# crashes in addDirtyNet otherwise)
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-set placed {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend placed $inst
-  }
-}
-repair_design -verbose
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement
-foreach inst $placed {
-  if { [$inst getPlacementStatus] == "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
 
-# Strip the wires of each net whose pins changed or moved, and route those again
-set pins_after [net_pins $block]
-set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name] } {
+# Speed up the drivers of nets over the slew limit
+with_output_to_variable report { report_check_types -max_slew -violators }
+set lines [split $report "\n"]
+set swapped 0
+foreach line $lines {
+  if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
     continue
   }
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } {
+    continue
   }
-  incr touched
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    incr swapped [swap_flavour [sta::sta_to_db_inst [$driver instance]] -1]
+  }
 }
-puts "eco: rerouting $touched nets"
+puts "eco: $swapped slew drivers made faster"
+
+# Repair setup by threshold voltage alone
+repair_timing -setup -setup_margin $::env(LVC_ECO_SETUP_MARGIN) -sequence vt_swap -skip_pin_swap \
+  -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
+
+# Slow the gates of paths short of hold, where setup allows it
+# Collect the gates before any swap, because a swap invalidates the found paths.
+for { set round 0 } { $round < 5 } { incr round } {
+  set gates [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -slack_max $::env(LVC_ECO_HOLD_MARGIN)] {
+    foreach pin [[$path_end path] pins] {
+      if { [get_property $pin direction] == "output" && ![get_property $pin is_port] } {
+        dict set gates [get_full_name $pin] 1
+      }
+    }
+  }
+  set slowed 0
+  foreach name [dict keys $gates] {
+    set pin [get_pins $name]
+    set inst [$pin instance]
+    if { [regexp {^(ICG|DHL|DLL)} [get_property $inst ref_name]] } {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if { $setup == "" || $setup < 3 * $::env(LVC_ECO_SETUP_MARGIN) } {
+      continue
+    }
+    incr slowed [swap_flavour [sta::sta_to_db_inst $inst] 1]
+  }
+  puts "eco: hold round $round slowed $slowed gates"
+  if { !$slowed } {
+    break
+  }
+}
 global_route -end_incremental
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+report_state after
 
-# Fill again and connect the supplies of the new cells
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Write the database before extraction, which drops the router's patches
+# Write the database and its constraints
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
-extract_routed $::env(RESULTS_DIR)/5_4_eco.spef
-puts "eco: after, setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
-  hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
