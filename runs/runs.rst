@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is a run that decided something. Timing is setup at SS with 5% derates, 30 ps
-uncertainty and ideal clocks, as the flow reports it after placement; hold, overflow and DRC are
-not judged before the clock tree and routing.
+Each row is a run that decided something. Timing is setup at SS with 5% derates and 30 ps
+uncertainty, with ideal clocks up to placement and the built tree after it. Hold is at FF with
+8 ps, and DRC is the router's count.
 
 .. list-table::
    :header-rows: 1
@@ -73,3 +73,11 @@ not judged before the clock tree and routing.
      - 0
      - 0
      - 76,017 cells, 56.5%
+   * - ``2026-12-24-slice-route``
+     - routed, ECO, GDS
+     - +3.3
+     - 0
+     - -9.9
+     - 0
+     - 0
+     - 76,017 cells, 10,388 um2, 56.5%
