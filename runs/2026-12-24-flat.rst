@@ -161,35 +161,61 @@ The top's tree ends 65 ps after the slices' flops on average, and every top flop
 about 20 ps ahead of their flops. The top's tree must come down by about 75 ps and be balanced
 to the slices' flops, and the slices' own tree by about 20 ps.
 
-Flat timing at SS (boundary hold without pessimism removal, overall slack with it):
+Flat timing in every mode at SS and FF (overall slack with pessimism removal, the boundary
+split without it):
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
+     - Corner
      - Setup WNS (ps)
      - Hold WNS (ps)
      - Top part, worst (ps)
      - Slice part, worst (ps)
      - Over 610 / over 200
    * - func
+     - SS
      - -108.9
      - -52.2
      - 852.7
      - 257.2
      - 56 / 1,967
    * - bist
+     - SS
      - -108.9
      - -52.2
      - 852.7
      - 257.2
      - 56 / 1,966
    * - shift
+     - SS
      - 364.0
      - -52.2
      - 852.7
      - 257.2
      - 56 / 1,967
+   * - func
+     - FF
+     - 90.8
+     - -59.9
+     - 719.3
+     - 143.9
+     - 3 / 0
+   * - bist
+     - FF
+     - 90.8
+     - -59.9
+     - 719.3
+     - 143.9
+     - 3 / 0
+   * - shift
+     - FF
+     - 550.2
+     - -59.9
+     - 719.3
+     - 143.9
+     - 3 / 0
 
 .. code-block:: text
 
@@ -203,8 +229,8 @@ With the trees in, the slice's part grows by the early clock of its input regist
 register behind ``bcast_vector[107]`` is clocked 37 ps before the slice's mean, which takes its
 part from 220.5 to 257.2 ps, and 1,967 input paths now exceed 200 ps. The top's registers that
 launch into the slices are clocked up to 127 ps after the slices' mean, which uses up most of
-the 160 ps that the budgets leave for skew and variation. The outputs fail hold by up to 57 ps,
-because the top's capturing registers are clocked later than the slices' output registers and
+the 160 ps that the budgets leave for skew and variation. The outputs fail hold by up to 57 ps at SS and 62 ps at
+FF (412 endpoints fail hold at FF), because the top's capturing registers are clocked later than the slices' output registers and
 the top has had no hold repair yet. The top's part is over 610 ps on the events and reports of
 slice 7 (852.7 ps to the merge). All three need the top's tree balanced to the slices, and the
 slice's input registers moved to their pins or clocked at the mean.
