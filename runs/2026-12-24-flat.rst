@@ -225,15 +225,17 @@ split without it):
    evt_      128 pins, hold slack at least  -42.4 ps (g_slice[2].u_slice/evt_trigger[3])
    rpt_      568 pins, hold slack at least  -56.9 ps (g_slice[2].u_slice/rpt_record[13])
 
-With the trees in, the slice's part grows by the early clock of its input registers: the
-register behind ``bcast_vector[107]`` is clocked 37 ps before the slice's mean, which takes its
-part from 220.5 to 257.2 ps, and 1,967 input paths now exceed 200 ps. The top's registers that
-launch into the slices are clocked up to 127 ps after the slices' mean, which uses up most of
-the 160 ps that the budgets leave for skew and variation. The outputs fail hold by up to 57 ps at SS and 62 ps at
-FF (412 endpoints fail hold at FF), because the top's capturing registers are clocked later than the slices' output registers and
-the top has had no hold repair yet. The top's part is over 610 ps on the events and reports of
-slice 7 (852.7 ps to the merge). All three need the top's tree balanced to the slices, and the
-slice's input registers moved to their pins or clocked at the mean.
+With the trees in, the slice's part grows by the early clock of its input registers: the register
+behind ``bcast_vector[107]`` is clocked 37 ps before the slice's mean, which takes its part from
+220.5 to 257.2 ps. In all 1,967 paths now exceed 200 ps: 1,599 inputs, 1,309 of them on
+``bcast_vector``, and 368 outputs, 340 of them on ``rpt_record``. The top's registers that launch
+into the slices are clocked up to 127 ps after the slices' mean, which uses up most of the 160 ps
+that the budgets leave for skew and variation. The outputs fail hold by up to 57 ps at SS and 62 ps
+at FF (412 endpoints fail hold at FF), because the top's capturing registers are clocked later than
+the slices' output registers and the top has had no hold repair yet. The top's part is over 610 ps
+on the events and reports of slice 7 (852.7 ps to the merge). All three need the top's tree
+balanced to the slices, and the slice's port registers moved to their pins or clocked nearer the
+mean.
 
 Clock insertion on placed databases
 -----------------------------------
