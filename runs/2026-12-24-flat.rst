@@ -227,7 +227,7 @@ split without it):
 
 With the trees in, the slice's part grows by the early clock of its input registers: the register
 behind ``bcast_vector[107]`` is clocked 37 ps before the slice's mean, which takes its part from
-220.5 to 257.2 ps. In all 1,967 paths now exceed 200 ps: 1,599 inputs, 1,309 of them on
+220.5 to 257.2 ps. Altogether 1,967 paths now exceed 200 ps: 1,599 inputs, 1,309 of them on
 ``bcast_vector``, and 368 outputs, 340 of them on ``rpt_record``. The top's registers that launch
 into the slices are clocked up to 127 ps after the slices' mean, which uses up most of the 160 ps
 that the budgets leave for skew and variation. The outputs fail hold by up to 57 ps at SS and 62 ps
