@@ -54,10 +54,12 @@ proc swap_flavour { inst step } {
   return 1
 }
 
-# Start the global router's incremental mode, whose callbacks every swap reaches (it
-# crashes in addDirtyNet otherwise)
+# Build the global router's grid first, because every swap reaches its callbacks, which
+# crash without one (addDirtyNet). In incremental mode they strip the detailed wires of
+# each net on a swapped cell instead, so the router runs once in full; that only renews the
+# guides.
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+global_route
 
 # Speed up the drivers of nets over the slew limit
 with_output_to_variable report { report_check_types -max_slew -violators }
@@ -77,23 +79,44 @@ foreach line $lines {
 }
 puts "eco: $swapped slew drivers made faster"
 
-# Repair setup by threshold voltage alone
-repair_timing -setup -setup_margin $::env(LVC_ECO_SETUP_MARGIN) -sequence vt_swap -skip_pin_swap \
-  -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
-
-# Slow the gates of paths short of hold, where setup allows it
-# Collect the gates before any swap, because a swap invalidates the found paths.
-for { set round 0 } { $round < 5 } { incr round } {
+# Speed up the gates of paths short of setup, where hold allows it. The resizer's own swap
+# is not used, because it strips the wires of the nets on every cell that it swaps.
+proc path_gates { delay margin } {
   set gates [dict create]
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -slack_max $::env(LVC_ECO_HOLD_MARGIN)] {
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 2000 -slack_max $margin] {
     foreach pin [[$path_end path] pins] {
       if { [get_property $pin direction] == "output" && ![get_property $pin is_port] } {
         dict set gates [get_full_name $pin] 1
       }
     }
   }
+  return [dict keys $gates]
+}
+for { set round 0 } { $round < 10 } { incr round } {
+  set sped 0
+  foreach name [path_gates max $::env(LVC_ECO_SETUP_MARGIN)] {
+    set pin [get_pins $name]
+    set inst [$pin instance]
+    if { [regexp {^(ICG|DHL|DLL)} [get_property $inst ref_name]] } {
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    if { $hold == "" || $hold < 2 * $::env(LVC_ECO_HOLD_MARGIN) } {
+      continue
+    }
+    incr sped [swap_flavour [sta::sta_to_db_inst $inst] -1]
+  }
+  puts "eco: setup round $round sped $sped gates"
+  if { !$sped } {
+    break
+  }
+}
+
+# Slow the gates of paths short of hold, where setup allows it. The gates are collected
+# before any swap, because a swap invalidates the found paths.
+for { set round 0 } { $round < 5 } { incr round } {
   set slowed 0
-  foreach name [dict keys $gates] {
+  foreach name [path_gates min $::env(LVC_ECO_HOLD_MARGIN)] {
     set pin [get_pins $name]
     set inst [$pin instance]
     if { [regexp {^(ICG|DHL|DLL)} [get_property $inst ref_name]] } {
@@ -110,8 +133,19 @@ for { set round 0 } { $round < 5 } { incr round } {
     break
   }
 }
-global_route -end_incremental
 report_state after
+
+# Check that every signal net kept its wires
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] == "NULL"
+       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr unrouted
+  }
+}
+if { $unrouted } {
+  utl::error FLW 962 "eco: $unrouted nets lost their wires"
+}
 
 # Write the database and its constraints
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
