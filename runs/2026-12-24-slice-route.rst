@@ -15,13 +15,13 @@ and the ECO.
 
    lvc_slice at 6_final, wires from extracted
    cells 76017, 10387.7 um2; macros and taps 4692.7 um2; utilization 56.5%
-   threshold voltage L   17782 cells  23.4%
-   threshold voltage R   42813 cells  56.3%
-   threshold voltage SL  15422 cells  20.3%
-   setup WNS 3.3 ps, TNS 0.0 ps (SS)
-   hold WNS -9.9 ps, TNS -50.5 ps, 29 register endpoints below zero (FF)
+   threshold voltage L   17901 cells  23.5%
+   threshold voltage R   42729 cells  56.2%
+   threshold voltage SL  15387 cells  20.2%
+   setup WNS 3.2 ps, TNS 0.0 ps (SS)
+   hold WNS -4.1 ps, TNS -4.3 ps, 2 register endpoints below zero (FF)
    insertion 277.8 ps late at SS, at u_regs/unit_bound[64]$_SDFFE_PP1P_/CLK
-   register clock arrivals: slow 215.3 to 256.4 ps, mean 238.4 ps; fast 156.3 to 190.7 ps, mean 172.4 ps
+   register clock arrivals: slow 215.3 to 256.5 ps, mean 238.5 ps; fast 156.3 to 190.8 ps, mean 172.5 ps
 
 Clock tree
 ----------
@@ -83,12 +83,20 @@ Routing and ECO
 ---------------
 
 Global routing had no overflow (M2 50%, M3 49%, M4 34%, M5 14%). Detailed routing took 101
-minutes and seven passes (33,257, 6,054, 4,939, 204, 9, 9, 0 violations). The routed ECO first
-repaired with new cells and rerouted their nets. Its own extraction dropped the router's patches,
-which left the router 1.2 million markers, and with that fixed the router stopped twice on a pin
-of an untouched net (DRT-1231, ``g_lane[2].u_beat_queue/g_entry[0].stored[33]/SI``) after 44
-minutes. The ECO now swaps threshold voltages only, which keeps every footprint and wire: 9 slew
-drivers faster, 129 cells on setup paths faster, 7 on hold paths slower, in five minutes.
+minutes and seven passes (33,257, 6,054, 4,939, 204, 9, 9, 0 violations). The routed ECO took
+five tries:
+
+- New cells and rerouting of their nets. The ECO's own extraction dropped the router's patches,
+  which left the router 1.2 million markers. With the extraction read from the stage report
+  instead, the router stopped twice on a pin of an untouched net after 44 minutes (DRT-1231,
+  ``g_lane[2].u_beat_queue/g_entry[0].stored[33]/SI``), also with every net within 2 um of a
+  changed cell stripped.
+- Threshold voltages only, which keep every footprint and wire. The resizer's own swap crashed
+  in the global router's callback (addDirtyNet) without a routing grid, and in incremental mode
+  the callback stripped the wires of 282 nets, which the sign-off run then found without
+  parasitics. The ECO now builds the grid with one global route, swaps masters itself, and
+  fails if any net lost its wires: 9 slew drivers faster, 299 gates on setup paths faster and 7
+  on hold paths slower, in six minutes.
 
 .. list-table::
    :header-rows: 1
@@ -114,18 +122,19 @@ drivers faster, 129 cells on setup paths faster, 7 on hold paths slower, in five
      - 277.8
      - 101 min
    * - ECO and final (extracted)
-     - +3.3 / 0
-     - -9.9, 29
+     - +3.2 / 0
+     - -4.1, 2
      - 277.8
-     - 5 min and 7 min
+     - 6 min and 7 min
 
 Open
 ----
 
-- Hold misses 29 endpoints at FF by up to 9.9 ps, all but two on ``bcast_vector`` input
-  registers (``g_vector[1].vector_q[43]``). Their window is about 10 ps short: the setup repair
-  sped the same paths up to meet setup at SS. The other two are an SRAM data input
-  (``u_unit2_queue_mem`` ``din0[38]``, -7.3 ps) and a scan input (-4.2 ps).
-- Insertion is 277.8 ps against the plan's 220 ps; skew at SS is 41 ps.
+- Hold misses 2 endpoints at FF: the scan input of ``g_vector[7].vector_q[13]`` by 4.1 ps
+  (driven straight from the flop before it in the chain) and ``g_vector[5].vector_q[5]`` by
+  0.2 ps. Both are ``bcast_vector`` input registers, whose setup and hold windows are a few ps
+  apart after the early and late clock derates.
+- Insertion is 277.8 ps against the plan's 220 ps; the register arrivals spread over 41 ps at
+  SS.
 - The views are written from ``6_final``; CI still writes them from ``3_place``.
-- The full sign-off run is recorded separately.
+- The full sign-off run is recorded in the report of the run that made it.

@@ -75,9 +75,9 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - 76,017 cells, 56.5%
    * - ``2026-12-24-slice-route``
      - routed, ECO, GDS
-     - +3.3
+     - +3.2
      - 0
-     - -9.9
+     - -4.1
      - 0
      - 0
      - 76,017 cells, 10,388 um2, 56.5%
