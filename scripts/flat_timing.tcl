@@ -66,9 +66,10 @@ foreach slice $slices {
 }
 
 # Find the late clock arrival at the register that launches from a pin
-# A port launches at the clock edge.
+# A port launches at the clock edge, and so does every register of an ideal clock: the timer
+# still keeps the unbuffered clock net's wire delay at its clock pins.
 proc launch_latency {start} {
-  if {[$start is_top_level_port]} {
+  if {[$start is_top_level_port] || !$::env(LVC_PROPAGATED)} {
     return 0.0
   }
   foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {

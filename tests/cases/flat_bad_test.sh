@@ -46,8 +46,8 @@ for budget in "over the top's 610 ps" "over the slice's 200 ps"; do
     failed=1
   fi
 done
-top_part=$(awk '$2 == "g_slice[0].u_slice/bcast_valid" {print $5}' "$report" 2>/dev/null)
-slice_part=$(awk '$2 == "g_slice[5].u_slice/evt_trigger[0]" {print $7}' "$report" 2>/dev/null)
+top_part=$(awk '$1 == "boundary" && $2 == "g_slice[0].u_slice/bcast_valid" {print $5}' "$report" 2>/dev/null)
+slice_part=$(awk '$1 == "boundary" && $2 == "g_slice[5].u_slice/evt_trigger[0]" {print $7}' "$report" 2>/dev/null)
 echo "flat_bad_test: slice 0 bcast_valid top part ${top_part:-missing} ps, slice 5 evt_trigger[0] slice part ${slice_part:-missing} ps"
 if ! awk -v value="${top_part:-0}" 'BEGIN {exit !(value > 700)}'; then
   echo "flat_bad_test: the slow broadcast wire is not over 700 ps"
