@@ -4,7 +4,7 @@ export DESIGN_NAME = lvc_top
 export DESIGN_NICKNAME = lvc_top
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 LVC_LEVEL := $(LVC_FLOW)/lvc_top
-LVC_SLICE_VIEWS ?= $(WORK_HOME)/../lvc_slice/views
+export LVC_SLICE_VIEWS ?= $(WORK_HOME)/../lvc_slice/views
 
 # Slice views, with the memory's views because the slice's RTL names the memory
 export ADDITIONAL_LEFS = $(LVC_SLICE_VIEWS)/lvc_slice.lef
@@ -56,21 +56,37 @@ export POST_GLOBAL_PLACE_TCL = $(LVC_FLOW)/scripts/post_global_place.tcl
 export POST_RESIZE_TCL = $(LVC_LEVEL)/post_resize.tcl
 # Let the detailed placer move a cell up to 130 um, because buffers on wires across a
 # slice land up to 120 um from the nearest row
-export DETAIL_PLACEMENT_ARGS = -max_displacement {130 130}
+export LVC_PLACE_REACH = 130
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LVC_PLACE_REACH) $(LVC_PLACE_REACH)}
 export SCAN_CHAIN_PORTS = clk:256:273 reg_clk:274:274
 export SCAN_CHAIN_LIMIT = 400
 
 # Clock tree
-# The tree builder balances the slices' clock pins against the top's registers by the
-# insertion delay in the slice views. Timing repair waits for the constraints to be read
-# again with the tree built.
+# clock_trunk.tcl builds binary trunks along both strips with leaves at the slices' clock
+# pins, and the tree builder builds only the trees below the trunk's taps and the clock
+# gates. post_cts.tcl delays the taps and slices to one arrival, then repairs timing from
+# the constraints read again with the tree built.
+# The trunk's repeaters are SLVT: with LVT, a 90 um stage took 48 ps at SS and the far
+# slices' clock pins 360 ps; SLVT at 130 um brought them to 297 ps.
+export PRE_CTS_TCL = $(LVC_LEVEL)/clock_trunk.tcl
+export LVC_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export LVC_TRUNK_REPEAT = 130
+export LVC_TRUNK_INSET = 3
+export LVC_TREE_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export LVC_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export LVC_DELAY_STEP = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LVC_LEVEL)/post_cts.tcl
 export LVC_SDC_FILE := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# GDS
+# Merge the routed slice, whose macros are abstracts with empty layouts
+export ADDITIONAL_GDS = $(LVC_SLICE_VIEWS)/../results/6_final.gds
+export GDS_ALLOW_EMPTY = ram_128x64_1r1w
+
 # Rerun a stage when its hook changes
 $(RESULTS_DIR)/2_1_floorplan.odb: $(LVC_FLOW)/scripts/edge_pins.tcl $(FASTROUTE_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(LVC_FLOW)/scripts/scan_stitch.tcl
 $(RESULTS_DIR)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
-$(RESULTS_DIR)/4_1_cts.odb: $(POST_CTS_TCL)
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)

@@ -5,3 +5,7 @@
 set_global_routing_layer_adjustment M2-M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.3
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Route the clock on M4 to M7, of lower resistance than the pin layers, because the trunk
+# to the far slices spends most of the insertion budget
+set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)

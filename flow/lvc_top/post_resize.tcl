@@ -14,15 +14,15 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 repair_design -max_wire_length 150 -verbose
 
-# Legalize before timing repair, with a reach of 130 um. Buffers on wires that cross a
-# slice land over it, up to 120 um from the nearest row, beyond the default reach of 27 um.
+# Legalize before timing repair, with the reach of LVC_PLACE_REACH. Buffers on wires that
+# cross a slice land over it, up to 120 um from the nearest row, beyond the default 27 um.
 set placed [dict create]
 foreach inst [$block getInsts] {
   if { ![dict exists $before [$inst getName]] } {
     dict set placed [$inst getName] [$inst getLocation]
   }
 }
-detailed_placement -max_displacement {130 130}
+detailed_placement -max_displacement [list $::env(LVC_PLACE_REACH) $::env(LVC_PLACE_REACH)]
 
 # Remove the new buffers that legalization moved more than 20 um. They stood over a
 # slice, and in the strip beside it they only chain up with their neighbours.

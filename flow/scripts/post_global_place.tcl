@@ -12,3 +12,15 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 puts "post_global_place: removed $removed partial blockages"
+
+# Remove the fences, which only steer global placement. Repair, hold and clock buffers
+# join no fence, and the detailed placer would push every one of them out of its fence.
+set fences 0
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  incr fences
+}
+puts "post_global_place: removed $fences fences"
