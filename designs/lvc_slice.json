@@ -54,7 +54,7 @@
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_slice0",
+    "instance": "dut.g_slice[0].u_slice",
     "seconds": 40,
     "plusargs": [
       "+test=workload",

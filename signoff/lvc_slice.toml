@@ -25,6 +25,14 @@ sdc = ["constraints/lvc_slice.sdc"]
 name = "shift"
 sdc = ["constraints/lvc_slice.sdc"]
 
+# Tags are seven bits at byte positions of the beat vector (Interface, Registers, Slice
+# registers: UNIT_TAGS gives alloc_offset and discharge_offset in bytes), so bit 7 of each byte
+# is never read; synthesis removes the input registers of those bits
+[[allow]]
+what = "unread_input"
+names = ["bcast_vector[7]", "bcast_vector[15]", "bcast_vector[23]", "bcast_vector[31]", "bcast_vector[39]", "bcast_vector[47]", "bcast_vector[55]", "bcast_vector[63]", "bcast_vector[71]", "bcast_vector[79]", "bcast_vector[87]", "bcast_vector[95]", "bcast_vector[103]", "bcast_vector[111]", "bcast_vector[119]", "bcast_vector[127]", "bcast_vector[135]", "bcast_vector[143]", "bcast_vector[151]", "bcast_vector[159]", "bcast_vector[167]", "bcast_vector[175]", "bcast_vector[183]", "bcast_vector[191]", "bcast_vector[199]", "bcast_vector[207]", "bcast_vector[215]", "bcast_vector[223]", "bcast_vector[231]", "bcast_vector[239]", "bcast_vector[247]", "bcast_vector[255]", "bcast_vector[263]", "bcast_vector[271]", "bcast_vector[279]", "bcast_vector[287]", "bcast_vector[295]", "bcast_vector[303]", "bcast_vector[311]", "bcast_vector[319]", "bcast_vector[327]", "bcast_vector[335]", "bcast_vector[343]", "bcast_vector[351]", "bcast_vector[359]", "bcast_vector[367]", "bcast_vector[375]", "bcast_vector[383]", "bcast_vector[391]", "bcast_vector[399]", "bcast_vector[407]", "bcast_vector[415]", "bcast_vector[423]", "bcast_vector[431]", "bcast_vector[439]", "bcast_vector[447]", "bcast_vector[455]", "bcast_vector[463]", "bcast_vector[471]", "bcast_vector[479]", "bcast_vector[487]", "bcast_vector[495]", "bcast_vector[503]", "bcast_vector[511]"]
+reason = "the property units read 7-bit tags at byte positions of bcast_vector; bit 7 of every byte is never read and its input register is removed"
+
 # Scan flops and chains are added by the flow after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

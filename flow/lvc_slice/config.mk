@@ -14,6 +14,8 @@ LVC_FAST_LIBS = $(LVC_VIEWS)/ram_128x64_1r1w_FF.lib
 # Synthesis
 export VERILOG_FILES ?= $(sort $(wildcard $(LVC_ROOT)/rtl/*.sv))
 export SDC_FILE ?= $(LVC_ROOT)/constraints/lvc_slice.sdc
+# Register arrays become flops before synthesis widens them (see the script)
+export SYNTH_CANONICALIZE_TCL = $(LVC_FLOW)/scripts/synth_memories.tcl
 
 # Floorplan
 # flow/scripts/size_outline.py sizes the core from the first synthesis: 8,917 um2 of
