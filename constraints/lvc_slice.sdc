@@ -155,5 +155,12 @@ if {$mode eq "flow"} {
 }
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
+
+# Repair the chain heads 15 ps past zero in the flow, because routing moves the port wire
+# after the hold repair and no swap of threshold voltage can slow a port. The scan inputs
+# have 30% of the cycle for setup, so the margin costs nothing.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -min -15 [get_ports scan_in*]
+}
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

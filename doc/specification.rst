@@ -262,9 +262,12 @@ Every flop is a scan flop in a chain of at most 400 flops on one clock, so no lo
 needed. The first synthesis gave 11,140 flops in a slice, so each slice has 32 chains of about
 348 flops, which leaves 13% spare, each brought to its own pair of top-level ports on the south
 edge. The top's own flops (about 6,200 on ``clk`` after the merge took four slots a slice) form
-eighteen ``clk`` chains and one ``reg_clk`` chain. Clock gates
-are ``ICGx*_ASAP7_75t_R`` cells behind the wrapper ``lvc_clock_gate``, with their test enable on
-``scan_en``. No chain ends on a synchronizer's first stage.
+eighteen ``clk`` chains and one ``reg_clk`` chain. Clock gates are ICG cells behind the wrapper
+``lvc_clock_gate``, with their test enable on ``scan_en``. Synthesis gives
+``ICGx*_ASAP7_75t_R``. In the slice, the clock tree step swaps each gate for
+``ICGx4_ASAP7_75t_SL``, because an ICGx1 made every gated branch about 40 ps late and a slow
+gate forces a delay buffer onto the ungated root. These gates count toward the SLVT share. No
+chain ends on a synchronizer's first stage.
 
 Floorplan
 ---------
