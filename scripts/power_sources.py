@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import pathlib
 import re
 import subprocess
@@ -69,7 +70,7 @@ def read_top(path):
     found = {"dbu": dbu, "die": [value / dbu for value in (block.getDieArea().xMin(), block.getDieArea().yMin(),
                                                           block.getDieArea().xMax(), block.getDieArea().yMax())],
              "slices": [inst.getName().replace("\\", "") for inst in slices], "feeds": {}, "crossings": {},
-             "bump_straps": {}}
+             "bump_straps": {}, "mesh_rows": {}}
 
     for name in SUPPLIES:
         net = block.findNet(name)
@@ -107,9 +108,10 @@ def read_top(path):
             found["feeds"].setdefault(name, {})[key] = sorted(points)
             found["crossings"].setdefault(name, {})[key] = crossings
 
-        # Keep the M9 straps for the bumps
+        # Keep the mesh for the bumps
         found["bump_straps"][name] = sorted([box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
                                             for box in boxes(swires, BUMP_LAYER))
+        found["mesh_rows"][name] = sorted({(box.yMin() + box.yMax()) / 2 / dbu for box in straps})
     return found
 
 
@@ -199,16 +201,18 @@ def bump_sources(measured, pitch):
             name = SUPPLIES[(row + column) % 2]
             x, y = first_x + column * pitch, first_y + row * pitch
 
-            # Land the bump on the nearest M9 strap of its net
+            # Land the bump where an M9 strap of its net crosses an M8 strap of its net, so that
+            # the point is a node of the mesh
             strap = min(straps[name], key=lambda box: abs((box[0] + box[2]) / 2 - x))
             centre = round((strap[0] + strap[2]) / 2, 3)
-            if not strap[1] <= y <= strap[3]:
+            level = round(min(measured["top"]["mesh_rows"][name], key=lambda mesh: abs(mesh - y)), 3)
+            if not strap[1] <= level <= strap[3]:
                 raise CannotRun(f"a {name} bump at ({x:.3f}, {y:.3f}) lies off the ends of its M9 strap")
-            worst = max(worst, abs(centre - x))
-            sources[name].append([BUMP_LAYER, centre, round(y, 3)])
-    say(f"{rows} rows of {columns} bumps at {pitch} um, each moved at most {worst:.3f} um onto a strap of its net")
+            worst = max(worst, math.dist((centre, level), (x, y)))
+            sources[name].append([BUMP_LAYER, centre, level])
+    say(f"{rows} rows of {columns} bumps at {pitch} um, each moved at most {worst:.3f} um onto a mesh crossing of its net")
     lines.append(f"# Bumps at a pitch of {pitch:g} um in {rows} rows of {columns}, centred on the die, VDD and")
-    lines.append(f"# VSS alternating. Each lands on the nearest {BUMP_LAYER} strap of its net.")
+    lines.append(f"# VSS alternating. Each lands on the nearest crossing of {BUMP_LAYER} and {FEED_LAYER} straps of its net.")
     if pitch == BUMP_PITCH:
         lines.append("# No document gives a bump pitch. This usual flip-chip pitch is six pitches of the mesh")
         lines.append("# and exactly the slice pitch, so each row of bumps stands at the same height over its slice.")
