@@ -113,7 +113,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=5400)
     arguments = parser.parse_args()
-    out = arguments.out or BUILD / "scan" / arguments.level
+    out = (arguments.out or BUILD / "scan" / arguments.level).resolve()
     top_stage = arguments.top_stage or arguments.stage
     stages = arguments.stage
     if arguments.level == "lvc_top" and top_stage != arguments.stage:
