@@ -372,3 +372,39 @@ Results by macro (memory 2u is unit u's tag memory, 2u + 1 its age queue):
      - ``00000001``
      - yes
      - --
+
+Earlier runs
+------------
+
+The record above is rewritten by every run. Earlier runs of the same bench, each with its fault
+run caught at slice 4, memory 4, address 85:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 10 14 12
+
+   * - Top
+     - Slices
+     - Macros passing
+     - March cycles
+     - Verilator build
+   * - ``3_place``
+     - ``3_place``
+     - 64 of 64
+     - 2,660
+     - --
+   * - ``3_place``
+     - ``5_route``
+     - 64 of 64
+     - 2,660
+     - 756 s
+   * - ``4_cts``
+     - ``5_route``
+     - 64 of 64
+     - 2,660
+     - 772 s
+   * - ``4_cts``
+     - ``4_cts`` of the slice rebuilt with the RTL's register array names
+     - 64 of 64
+     - 2,660
+     - 756 s

@@ -104,8 +104,16 @@ def write_record(path, netlist_text, text, results, verdict, compile_seconds, ru
             f"     - {'yes' if passed else 'no'}",
             f"     - {'--' if failed == '0' else address}",
         ]
+
+    # Keep the hand-written section on earlier runs from the record being replaced
+    earlier = ""
+    if path.exists():
+        previous = path.read_text()
+        section = re.search(r"\nEarlier runs\n-+\n", previous)
+        if section:
+            earlier = previous[section.start():]
     path.parent.mkdir(parents=True, exist_ok=True)
-    path.write_text("\n".join(lines) + "\n")
+    path.write_text("\n".join(lines) + "\n" + earlier)
     say(PREFIX, f"run record {path}")
 
 
