@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::trunk_master [[ord::get_db] findMaster $::env(LVC_TRUNK_BUFFER)]
 set ::repeat_length [expr {$::env(LVC_TRUNK_REPEAT) * $dbu}]
+set ::leaf_reach [expr {$::env(LVC_TRUNK_LEAF_REACH) * $dbu}]
 
 # Create a clock buffer at x, y driven by a net, and return its output net
 proc clock_buffer { name master x y input } {
@@ -39,10 +40,16 @@ proc clock_wire { name x0 y0 x1 y1 input } {
 }
 
 # Build a binary trunk at x over sorted leaf heights, and return {height net half} per
-# leaf, where half is the net of the first node below the root on the leaf's side
+# leaf, where half is the height and net of the first node below the root on the leaf's
+# side. A leaf within the leaf reach of its node hangs on the node's net, because a
+# repeater there adds more delay than the short wire that it drives.
 proc clock_trunk { name x y input heights { half "" } } {
   if { [llength $heights] == 1 } {
-    return [list [list [lindex $heights 0] [clock_wire $name $x $y $x [lindex $heights 0] $input] $half]]
+    set height [lindex $heights 0]
+    if { abs($height - $y) <= $::leaf_reach } {
+      return [list [list $height $input $half]]
+    }
+    return [list [list $height [clock_wire $name $x $y $x $height $input] $half]]
   }
   set middle [expr {[llength $heights] / 2}]
   set low [lrange $heights 0 [expr {$middle - 1}]]
@@ -101,14 +108,14 @@ foreach entry $slices leaf $west_leaves {
   [lindex $entry 1] connect [lindex $leaf 1]
 }
 
-# Give each register the nearest leaf, and each clock gate a tap on the first node of its
-# half of the trunk. A gate and the tree behind it come on top of the tree that a register
-# tap has: from the leaves the east strip's gated registers ran 100 ps behind the slices,
-# and from the trunk's root, with little clock path shared with the registers beside
-# them, the chains' hold repair ran out of buffers.
+# Give each register the nearest leaf, and each clock gate a tap on the node nearer to it
+# of two: the first node of its half of the trunk and the root of its side. A gate and the
+# tree behind it come on top of the tree that a register tap has: from the leaves the
+# east strip's gated registers ran 100 ps behind the slices, and from the half node 250 um
+# north of the report merge's gates, 75 ps behind them.
 set groups [dict create]
-set leaves [concat [lmap leaf $west_leaves { list west $west_x {*}$leaf }] \
-                   [lmap leaf $east_leaves { list east $east_x {*}$leaf }]]
+set leaves [concat [lmap leaf $west_leaves { list west $west_x {*}$leaf [list $centre $west_root] }] \
+                   [lmap leaf $east_leaves { list east $east_x {*}$leaf [list $centre $east_root] }]]
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] status x y
   set best ""
@@ -121,9 +128,13 @@ foreach iterm $sinks {
       set distance $span
     }
   }
-  lassign $best side leaf_x leaf_y net half
+  lassign $best side leaf_x leaf_y net half root
   if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
     lassign $half half_y half_net
+    lassign $root root_y root_net
+    if { abs($root_y - $y) < abs($half_y - $y) } {
+      lassign $root half_y half_net
+    }
     dict lappend groups [list $side $leaf_x $half_y $half_net gates] $iterm
   } else {
     dict lappend groups [list $side $leaf_x $leaf_y $net registers] $iterm

@@ -68,9 +68,13 @@ export SCAN_CHAIN_LIMIT = 400
 # the constraints read again with the tree built.
 # The trunk's repeaters are SLVT: with LVT, a 90 um stage took 48 ps at SS and the far
 # slices' clock pins 360 ps; SLVT at 130 um brought them to 297 ps.
-export PRE_CTS_TCL = $(LVC_LEVEL)/clock_trunk.tcl
+# pre_cts.tcl first gathers the register bridge (bridge_place.tcl), then builds the trunk.
+export PRE_CTS_TCL = $(LVC_LEVEL)/pre_cts.tcl
 export LVC_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export LVC_TRUNK_REPEAT = 130
+# The leaves stand 64.8 um from their nodes and hang on the nodes' nets without a
+# repeater of their own.
+export LVC_TRUNK_LEAF_REACH = 70
 export LVC_TRUNK_INSET = 3
 export LVC_TREE_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export LVC_DELAY_BUFFER = BUFx2_ASAP7_75t_L
@@ -89,4 +93,4 @@ export GDS_ALLOW_EMPTY = ram_128x64_1r1w
 $(RESULTS_DIR)/2_1_floorplan.odb: $(LVC_FLOW)/scripts/edge_pins.tcl $(FASTROUTE_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(LVC_FLOW)/scripts/scan_stitch.tcl
 $(RESULTS_DIR)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
-$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(LVC_LEVEL)/bridge_place.tcl $(LVC_LEVEL)/clock_trunk.tcl $(POST_CTS_TCL)

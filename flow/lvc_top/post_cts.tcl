@@ -26,7 +26,9 @@ lassign $slice_insertion slice_earliest slice_latest
 set ::slice_mean [expr {($slice_earliest * 1.05 / 0.95 + $slice_latest) / 2.0}]
 puts [format "post_cts: slice insertion %.1f to %.1f ps, late mean %.1f ps" $slice_earliest $slice_latest $::slice_mean]
 
-# Return the trunk tap that a clock pin hangs from, through the trees and clock gates
+# Return the trunk tap that a clock pin hangs from, through the trees and clock gates. The
+# tree builder clones a tap that drives clock gates (clone_1_clock_tap_...), and a clone
+# is a branch of its own.
 proc clock_branch { iterm } {
   for { set depth 0 } { $depth < 64 } { incr depth } {
     set net [$iterm getNet]
@@ -42,7 +44,7 @@ proc clock_branch { iterm } {
     if { $driver == "" } {
       return ""
     }
-    if { [string match clock_tap_* [$driver getName]] } {
+    if { [regexp {^(clone_[0-9]+_)?clock_tap_} [$driver getName]] } {
       return [$driver getName]
     }
     set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
@@ -99,8 +101,10 @@ proc delay_branch { name count } {
   }
 }
 
-# Delay every branch to the latest one, in two rounds: the first from a guess of one
-# buffer's delay, the second from the delay that the first round gave
+# Delay every branch to the latest slice, in two rounds: the first from a guess of one
+# buffer's delay, the second from the delay that the first round gave. The slices set the
+# target, because their registers come last on the longest trunk branches and the
+# insertion limit holds there. A tap that is later still is left as it is and reported.
 set step_delay $::env(LVC_DELAY_STEP)
 for { set round 1 } { $round <= 2 } { incr round } {
   set means [measure]
@@ -109,7 +113,9 @@ for { set round 1 } { $round <= 2 } { incr round } {
       puts [format "post_cts: before delays %-28s %.1f ps" $name $mean]
     }
   }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set target [tcl::mathfunc::max {*}[lmap {name mean} $means {
+    expr {[regexp {^(clone_[0-9]+_)?clock_tap_} $name] ? 0.0 : $mean}
+  }]]
   set added 0
   set counts [dict create]
   dict for {name mean} $means {
@@ -136,7 +142,12 @@ for { set round 1 } { $round <= 2 } { incr round } {
     $round $added [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $step_delay]
 }
 dict for {name mean} [measure] {
-  puts [format "post_cts: %-28s %.1f ps" $name $mean]
+  puts [format "post_cts: %-28s %.1f ps%s" $name $mean [expr {$mean > $target + $step_delay ? " (later than the slices)" : ""}]]
+}
+
+# Save the balanced tree before repair when snapshots are asked for
+if { $::env(CTS_SNAPSHOTS) } {
+  write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 }
 
 # Keep the tree as balanced: repair would otherwise clone the taps and move registers
@@ -155,8 +166,11 @@ foreach net [$block getNets] {
 }
 puts "post_cts: $held clock tree cells held from repair"
 
-# Repair setup and hold, then legalize with the reach of the placement stage
-repair_timing_helper
+# Repair setup and hold, then legalize with the reach of the placement stage. Hold takes
+# about 10,000 buffers, mostly on scan paths between the strips, where the trunk's wires
+# and the tap delay cells scale apart at FF, so the resizer's cap of 20% of the cells as
+# buffers is raised.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement -max_displacement [list $::env(LVC_PLACE_REACH) $::env(LVC_PLACE_REACH)]
 check_placement -verbose
 report_wns -max
