@@ -6,7 +6,7 @@ Written by ``scripts/sim/bist.py``. The bench ``scripts/sim/bist_tb.sv`` resets
 ``BIST_RESULT`` of every macro over the register port. It passes when ``bist_pass`` is
 set, every macro reads done without fail, and no record or stop request is made.
 
-Design: ``lvc_top`` at ``4_cts`` (build/sims/lvc_top/4_cts.v) with eight ``lvc_slice`` at ``5_route`` (build/sims/lvc_slice/5_route.v).
+Design: ``lvc_top`` at ``4_cts`` (build/sims/lvc_top/4_cts.v) with eight ``lvc_slice`` at ``6_final`` (build/flow/lvc_slice/results/6_final.v).
 
 Cells are Liberty-derived models of the TT corner without delay, the clock gate has
 its own model, and the memories use the behavioural model from ``views/``, so the
@@ -22,7 +22,7 @@ Verilator starts every flop and memory word of a netlist at random values (seed 
    bist: bist_pass 1, 0 of 64 memories fail
    BIST PASS
 
-Verilator build 772 s, simulation 4 s.
+Verilator build 789 s, simulation 3 s.
 
 The March run took 2660 cycles of ``clk`` from the acknowledge
 of ``bist_start`` to the ``STATUS`` read that showed ``bist_done``, which
@@ -376,8 +376,9 @@ Results by macro (memory 2u is unit u's tag memory, 2u + 1 its age queue):
 Earlier runs
 ------------
 
-The record above is rewritten by every run. Earlier runs of the same bench, each with its fault
-run caught at slice 4, memory 4, address 85:
+The record above is rewritten by every run. It is of the slice rebuilt with the RTL's register
+array names, under the top's second clock tree, which is balanced to the slices. Earlier runs of
+the same bench, each with its fault run caught at slice 4, memory 4, address 85, were:
 
 .. list-table::
    :header-rows: 1
@@ -398,12 +399,12 @@ run caught at slice 4, memory 4, address 85:
      - 64 of 64
      - 2,660
      - 756 s
-   * - ``4_cts``
+   * - ``4_cts``, first tree
      - ``5_route``
      - 64 of 64
      - 2,660
      - 772 s
-   * - ``4_cts``
+   * - ``4_cts``, first tree
      - ``4_cts`` of the slice rebuilt with the RTL's register array names
      - 64 of 64
      - 2,660
