@@ -31,6 +31,15 @@ that compile was stopped after 22 minutes in Icarus' dangling-event pass. With t
 Results
 -------
 
+The slice was then rebuilt from synthesis, which now keeps the RTL's register array names
+(``g_vector[7].vector_q[57]$_DFF_P_``, ``u_unit3/u_watchdog/entry_beat[1][23]$_DFFE_PP_``). Its
+chain file and netlists agree with the new names: the rebuilt slice again has 32 chains of 348
+and 349 flops, 11,144 in all, and it passes alone and as the eight slices of the top. Rows
+marked "rebuilt" are of that slice. The top's clock tree was also built a second time, balanced
+to the slices, and its netlist of that tree passes with the rebuilt slice's final netlist. The
+41 clock gates of the final slice are all ``ICGx4_ASAP7_75t_SL`` and the top's 81 are
+``ICGx1_ASAP7_75t_R``.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 14 12 12 14 14 18
@@ -78,21 +87,54 @@ Results
      - pass
      - 74 s, 473 s
    * - ``lvc_top``
-     - ``4_cts``, slices ``5_route``
+     - ``4_cts`` (first tree), slices ``5_route``
      - 275
      - 95,738
      - 361
      - pass
      - 78 s, 476 s
+   * - ``lvc_slice``
+     - ``4_cts``, rebuilt
+     - 32
+     - 11,144
+     - 349
+     - pass
+     - 10 s, 44 s
+   * - ``lvc_slice``
+     - ``6_final``, rebuilt
+     - 32
+     - 11,144
+     - 349
+     - pass
+     - 9 s, 42 s
+   * - ``lvc_top``
+     - ``4_cts`` (first tree), slices ``4_cts`` rebuilt
+     - 275
+     - 95,738
+     - 361
+     - pass
+     - 76 s, 472 s
+   * - ``lvc_top``
+     - ``4_cts`` (second tree), slices ``6_final`` rebuilt
+     - 275
+     - 95,738
+     - 361
+     - pass
+     - 67 s, 496 s
 
 .. code-block:: text
 
-   sim-scan: lvc_top at 3_place
+   sim-scan: lvc_top at 4_cts, slices at 6_final
    sim-scan: 275 chains of 90 to 361 flops, 95738 flops in all
+   sim-scan: compiling 4_cts.v, 6_final.v with iverilog
    scan: shifting 425 cycles into 275 chains with scan_en high
    scan: 21412 scan_out bits compared, 0 ports failed
    scan: 95738 flops compared
-   sim-scan: PASS (lvc_top at 3_place: 275 chains, 95738 flops, longest 361, 434 s of simulation)
+   sim-scan: PASS (lvc_top at 4_cts, slices at 6_final: 275 chains, 95738 flops, longest 361, 496 s of simulation)
+
+The first runs on the rebuilt slice stopped in ``vvp``, which could not open its image, because
+the script ran the simulator in the output folder and was given that folder as a relative
+``--out``. The script now resolves the folder first.
 
 Bad input
 ---------
@@ -100,21 +142,26 @@ Bad input
 ``tests/cases/sim_scan_bad_test.sh`` runs ``tests/cases/sim_scan_skip_flop.py``, which feeds
 flop 100 of slice chain 5 from the net that feeds flop 99, so that flop 99 drops out of the
 chain. The check must fail on chain 5 and on no other chain. It does on the placed and on the
-routed slice:
+routed slice, and on the rebuilt slice's final netlist (``make sim-bad SIM_STAGE=6_final
+SIM_TOP_STAGE=4_cts``):
 
 .. code-block:: text
 
-   sim_scan_skip_flop: \u_unit2/lookup_low[6]$_DFF_P_ SI from \u_unit2/_00901_  to \u_unit2/_00902_ , leaving out \u_unit2/lookup_low[4]$_DFF_P_
+   sim_scan_skip_flop: \u_unit3/u_watchdog/entry_beat[1][23]$_DFFE_PP_ SI from \u_unit3/u_watchdog/_00432_  to \u_unit3/u_watchdog/_00466_ , leaving out \u_unit3/u_watchdog/entry_beat[1][29]$_DFFE_PP_
    scan: 2104 scan_out bits compared, 1 ports failed
    FAIL scan_out[5] at cycle 348: 1, expected 0 (chain of 348 flops)
    FAIL chain 5 flop 100: QN is 0, expected 1
+   sim-scan: FAIL (lvc_slice at 6_final: 32 chains, 11144 flops, longest 349, 57 s of simulation; 1 ports and 16 lines failed, ...)
    sim_scan_bad_test: PASS (the check failed on chain 5 alone, status 1)
+
+The same ``make sim-bad`` run failed the four-state check on its edited stop logic and the BIST
+simulation on its stuck-at fault, as each must.
 
 Not run
 -------
 
-The routed slice (``5_route``) passes, alone and as the eight slices of the placed top and of
-the top after its clock tree (``4_cts``). The top has not been routed, and neither level has a
-``6_final`` netlist yet, so ``make sim-scan`` on the final netlists has not run and stays open
-in ``signoff/pending``. The shift runs without delays, so it shows the connectivity and order of
-the chains, not their hold timing, which static timing covers in the ``shift`` mode.
+The rebuilt slice's final netlist (``6_final``) passes alone and as the eight slices of the top
+after its second clock tree. The top has not been routed, so ``make sim-scan`` on the final
+netlists of both levels has not run, and it stays open in ``signoff/pending``. The shift runs
+without delays, so it shows the connectivity and order of the chains, not their hold timing,
+which static timing covers in the ``shift`` mode.
