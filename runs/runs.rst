@@ -81,3 +81,11 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - 0
      - 0
      - 76,017 cells, 10,388 um2, 56.5%
+   * - ``2026-12-24-slice-rebuild``
+     - resynthesised, routed, ECO, GDS, sign-off
+     - +1.4 (+5.6 in sign-off)
+     - 0
+     - +2.8 (-0.3 in sign-off)
+     - 0
+     - 0
+     - 75,123 cells, 10,322 um2, 56.2%
