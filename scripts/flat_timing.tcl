@@ -36,6 +36,14 @@ foreach {check side} {setup max hold min} {
   puts $out [format "%s worst %.1f total %.1f failing %d" $check $worst $total $failing]
 }
 
+# Write the worst paths for the record
+# They are written here, before pessimism removal is switched off for the boundary, so that
+# they agree with the overall slack above.
+set paths [open $::env(LVC_PATHS) w]
+close $paths
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $::env(LVC_PATHS)
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $::env(LVC_PATHS)
+
 # Measure the mean clock arrival at each slice's registers
 # Each register counts midway between its early and late arrival, as the slice budgets do.
 set sums [dict create]
@@ -201,12 +209,6 @@ foreach slice $slices {
     }
   }
 }
-
-# Write the worst paths for the record
-set paths [open $::env(LVC_PATHS) w]
-close $paths
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $::env(LVC_PATHS)
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $::env(LVC_PATHS)
 
 puts $out "end"
 close $out
