@@ -237,6 +237,118 @@ on the events and reports of slice 7 (852.7 ps to the merge). All three need the
 balanced to the slices, and the slice's port registers moved to their pins or clocked nearer the
 mean.
 
+Rebuilt slice under the top's second clock tree
+-----------------------------------------------
+
+The slice was rebuilt from synthesis, which now keeps the RTL's register array names, and taken
+to ``6_final``. The top's clock tree was built a second time, balanced to the slices, and its
+global route had not finished, so the top is still timed at ``4_cts`` with wires estimated from
+its placement. The slice's views were extracted by OpenRCX from its final database:
+
+.. code-block:: text
+
+   python3 scripts/flat.py views --stage 6_final --top-stage 4_cts --views build/scripts/views_final_cts
+   python3 scripts/flat.py insertion --slice build/scripts/views_final_cts/lvc_slice --top build/scripts/views_final_cts/lvc_top
+   python3 scripts/flat.py timing --slice build/scripts/views_final_cts/lvc_slice --top build/scripts/views_final_cts/lvc_top --corners SS
+
+Clock insertion now passes, in a session of 7 minutes:
+
+.. code-block:: text
+
+   clk tree: 9191 buffers and inverters, 1227 clock gates
+   top   flop    6496 sinks, late arrival  518.1 to  555.8 ps, mean  538.4 ps
+   slice flop   89152 sinks, late arrival  517.0 to  565.9 ps, mean  537.8 ps
+   slice macro    128 sinks, late arrival  509.5 to  533.9 ps, mean  518.8 ps
+   longest 565.9 ps at g_slice[0].u_slice/u_unit2/queued[89]$_DFF_P_/CLK
+   shortest 509.5 ps at g_slice[6].u_slice/u_unit0_tag_mem/u_sram/u_macro/clk1
+   insertion delay 565.9 ps (at most 595), skew 56.4 ps (at most 100) over 95776 sinks
+   clock_insertion: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, late derates
+     - First tree, routed slice
+     - Second tree, rebuilt final slice
+   * - Top flops, mean (ps)
+     - 645.9
+     - 538.4
+   * - Slice flops, mean (ps)
+     - 580.9
+     - 537.8
+   * - Slice macros, mean (ps)
+     - 559.2
+     - 518.8
+   * - Insertion delay (ps, limit 595)
+     - 667.8
+     - 565.9
+   * - Skew (ps, limit 100)
+     - 121.5
+     - 56.4
+
+The top's flops are now clocked within 1 ps of the slices' flops on average. The macros are
+still clocked about 19 ps ahead of the flops. These figures leave out the top's routed clock
+wires, so they must be taken again on the routed top.
+
+Flat timing in func, with the slices' mean clock arrival at 500.3 to 508.5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Top part, worst (ps)
+     - Slice part, worst (ps)
+     - Over 610 / over 200
+     - Boundary slack, worst (ps)
+   * - func
+     - SS
+     - -149.8
+     - 4.9
+     - 743.8
+     - 257.6
+     - 65 / 1,039
+     - -33.5
+   * - func
+     - FF
+     - 102.2
+     - -12.5 (18 endpoints)
+     - 454.4
+     - 137.8
+     - 0 / 0
+     - 346.8
+
+.. code-block:: text
+
+   bcast_   3848 pins, top at most  743.8 ps (g_slice[7].u_slice/bcast_vector[25]), slice at most  224.2 ps (g_slice[0].u_slice/bcast_vector[365])
+   bist_     112 pins, top at most  546.1 ps (g_slice[0].u_slice/bist_select), slice at most  216.0 ps (g_slice[0].u_slice/bist_write)
+   cfg_      600 pins, top at most  653.6 ps (g_slice[7].u_slice/cfg_wdata[5]), slice at most  241.5 ps (g_slice[3].u_slice/cfg_rvalid)
+   evt_      128 pins, top at most  597.9 ps (g_slice[7].u_slice/evt_violation[3]), slice at most  196.3 ps (g_slice[4].u_slice/evt_discharge[2])
+   rpt_      568 pins, top at most  581.0 ps (g_slice[0].u_slice/rpt_valid), slice at most  257.6 ps (g_slice[6].u_slice/rpt_record[48])
+   FAIL 65 boundary paths over the top's 610 ps, worst 743.8 ps from u_probe_stage/g_group[0].group_vector[25]$_DFF_P_/QN through g_slice[7].u_slice/bcast_vector[25]
+   FAIL 1039 boundary paths over the slice's 200 ps, worst 257.6 ps through g_slice[6].u_slice/rpt_record[48] to u_report_merge/g_buffer[6].g_slot[3].record[48]$_DFF_P_/D
+
+With the trees balanced, the events and reports are within the top's 610 ps (852.7 ps before),
+and the boundary hold at SS holds on every interface (26.0 ps at least, on ``rpt_record[13]``).
+The top's part is over 610 ps on 50 broadcast paths and 15 configuration paths, all into slices
+6 and 7 at the north end, up to 743.8 ps from the probe stage to ``bcast_vector[25]`` of slice 7.
+The slice's part is over 200 ps on 1,039 paths: 710 ``bcast_vector``, 37 ``bcast_pred``, 12
+``bist_``, 32 ``cfg_`` and 248 ``rpt_record`` outputs. At FF, 44 boundary pins fail hold by up to
+14.9 ps without pessimism removal, on ``evt_violation`` and ``bcast_vector[107]`` of slice 3.
+The worst setup path at SS is not a boundary path: it runs from ``scan_in[225]`` into the scan
+input of ``g_slice[7].u_slice/u_regs/answer_data[28]`` in func, where the constraints still time
+the scan inputs, and the top's own path from ``u_reg_bridge/access_addr[3]`` to
+``u_reg_file/clear_stop`` misses by 130.3 ps before its routing.
+
+The bist and shift sessions at SS did not finish. The bist session was ended by the kernel's
+out-of-memory killer at 11.3 GB while the slice's sign-off run shared the machine, since a flat
+session is the first it ends. The shift session stopped on a Tcl error, because the timer reads
+its script as it runs and ``scripts/flat_timing.tcl`` was changed during the session (its path
+report now comes before the boundary split, so that the worst paths keep pessimism removal). The
+sessions at FF were stopped after func to leave memory to the sign-off run.
+
 Clock insertion on placed databases
 -----------------------------------
 
