@@ -384,6 +384,26 @@ those of the OpenRCX views to 0.1 ps:
      - 257.6
      - 65 / 1,039
 
+The targets report on the slice's sign-off layout and the top's second clock tree
+(``--slice-odb build/signoff/lvc_slice/layout/final.odb --top-odb
+build/flow/lvc_top/results/4_cts.odb``) gives:
+
+.. code-block:: text
+
+   FAIL slice utilization 56.2% (15015 of 26706 um2; target 54 +/- 2)
+   ok   lvc_slice SLVT 16102 of 75123 cells, 21.4% (at most 35%)
+   ok   lvc_top SLVT 5641 of 44000 cells, 12.8% (at most 35%)
+   ok   whole design SLVT 134457 of 644984 cells, 20.8% (at most 35%)
+   ok   slice VDD sources at the top's feed points: 270 of 270 within 1.0 um of one, 270 of 270 feed points covered
+   ok   lvc_top.toml power.sources.VDD gives 8 points on ['M9'] (bumps on M9)
+   FAIL cannot run: top sign-off: /work/main/build/signoff/lvc_top/report.json is missing
+
+The seven channels are 10.8 um and the bench figures pass. The slice's sign-off run gives a
+static drop of 1.00% against its share of 0.8%, which the report does not judge until the top's
+sign-off run exists. Flat timing at FF on the slice's sign-off parasitics was started and
+stopped unfinished, and nothing was timed on a routed top, because the top's global route
+failed on congestion (GRT-0116) and no ``5_route`` exists.
+
 Clock insertion on placed databases
 -----------------------------------
 

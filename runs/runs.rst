@@ -89,3 +89,19 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - 0
      - 0
      - 75,123 cells, 10,322 um2, 56.2%
+   * - ``2026-12-24-flat`` (rebuilt slice)
+     - slice ``6_final``, top ``4_cts``, flat
+     - -149.8
+     - --
+     - +4.9 (SS), -12.5 (FF)
+     - --
+     - --
+     - insertion 565.9 ps, skew 56.4 ps; 65 paths over 610 ps, 1,039 over 200 ps
+   * - ``2026-12-24-sim-scan``, ``-sim-bist``
+     - slice ``6_final``, top ``4_cts``, netlist
+     - --
+     - --
+     - --
+     - --
+     - --
+     - scan 275 chains pass; BIST 64 of 64 pass, fault caught
