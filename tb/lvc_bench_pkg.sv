@@ -122,6 +122,10 @@ package lvc_bench_pkg;
     int stop_rise_cycle = -1;
     bit verbose = 0;
 
+    // OVERDUE tags of each property in the order received
+    bit overdue_logging = 0;
+    int overdue_log[PROPS][$];
+
     function void take_record(bit [71:0] record);
       int kind;
       int prop;
@@ -142,6 +146,8 @@ package lvc_bench_pkg;
         unresolved_last_tag[prop] = int'(record[63:57]);
       end
       received_kind[kind]++;
+      if (overdue_logging && kind == KIND_OVERDUE)
+        overdue_log[prop].push_back(int'(record[63:57]));
       model.receive(record);
     endfunction
 
@@ -1295,6 +1301,64 @@ package lvc_bench_pkg;
       expect_stop_latency("long-lived pair", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
       check_unit_state(18, "after the long-lived pair");
       end_scenario("queue wrap");
+
+      $display("[watchdog] OVERDUE in allocation order after entries are reused, cycle %0d", vif.cycle);
+      set_all_units(0, 2);
+      made_before = model.made_count;
+      foreach (overdue_log[p])
+        overdue_log[p].delete();
+      overdue_logging = 1;
+      for (int i = 0; i < 4; i++)
+        all_beat(1, 40 + i, 0, 0, 1, 0);
+      // Free the first and third entries, then refill them with newer obligations
+      all_beat(0, 0, 1, 40, 1, 0);
+      all_beat(0, 0, 1, 42, 1, 0);
+      all_beat(1, 44, 0, 0, 1, 0);
+      all_beat(1, 45, 0, 0, 1, 0);
+      repeat (3)
+        all_beat(0, 0, 0, 0, 1, 1);
+      wait_quiet();
+      overdue_logging = 0;
+      expect_made("reused entries", KIND_OVERDUE, made_before[KIND_OVERDUE], 4 * 32);
+      expect_stop_latency("reused entries", OVERDUE_LATENCY_MIN, OVERDUE_LATENCY_MAX);
+      count = errors;
+      for (int p = 0; p < PROPS; p++) begin
+        string order_text;
+        order_text = "";
+        foreach (overdue_log[p][i])
+          order_text = {order_text, $sformatf(" %0d", overdue_log[p][i])};
+        if (order_text != " 41 43 44 45")
+          fail($sformatf("reused entries: property %0d issued OVERDUE for tags%s, expected 41 43 44 45",
+                         p, order_text));
+      end
+      if (errors == count)
+        $display("[watchdog] reused entries: every property issued OVERDUE for tags 41 43 44 45 in that order");
+      end_scenario("OVERDUE order after reused entries");
+
+      $display("[watchdog] a fetched obligation turns long-lived at its own slot, cycle %0d", vif.cycle);
+      set_all_units(0, 1000);
+      for (int i = 0; i < 9; i++)
+        all_beat(1, i, 0, 0, 1, 0);
+      // Tag 8 waits in the queue and is fetched into the entry that tag 0 frees
+      for (int i = 0; i < 8; i++)
+        all_beat(0, 0, 1, i, 1, 0);
+      last = -1;
+      for (int b = 9; b <= 136; b++) begin
+        tag = 20 + b % 90;
+        all_beat(1, tag, last >= 0, last < 0 ? 127 : last, 1, 0);
+        last = tag;
+        // The tail is back on the slot of tag 0, which retired, and then on the slot of tag 8
+        if (b == 128 || b == 136) begin
+          idle(16);
+          for (int p = 0; p < PROPS; p++) begin
+            if (p % 4 == 2 || p < 4)
+              check_unit_state(p, b == 128 ? "slot of tag 0 reused" : "slot of tag 8 reused");
+          end
+        end
+      end
+      all_beat(0, 0, 1, last, 1, 0);
+      all_beat(0, 0, 1, 8, 1, 0);
+      end_scenario("fetched obligation turns long-lived");
       disable_all_units();
 
       $display("[watchdog] thirteen obligations watched at once, reported one a fairness event, cycle %0d", vif.cycle);
