@@ -105,3 +105,11 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - --
      - --
      - scan 275 chains pass; BIST 64 of 64 pass, fault caught
+   * - ``2026-12-24-top-cts``
+     - clock tree, global route (failed)
+     - -91.7
+     - -5,319
+     - +4.9
+     - 14 (GRT-0116)
+     - not run
+     - 44,000 cells, 76.5%

@@ -84,6 +84,9 @@ export POST_CTS_TCL = $(LVC_LEVEL)/post_cts.tcl
 export LVC_SDC_FILE := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# Detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(LVC_LEVEL)/slice_abstract.tcl
+
 # GDS
 # Merge the routed slice, whose macros are abstracts with empty layouts
 export ADDITIONAL_GDS = $(LVC_SLICE_VIEWS)/../results/6_final.gds
