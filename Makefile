@@ -130,7 +130,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory slice-final FLOW_THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory slice-views FLOW_THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory top-report top-check FLOW_THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory top-report top-check top-final FLOW_THREADS=$(THREADS) || status=1; \
 	signoff run signoff/lvc_slice.toml -j $(THREADS) --out build/signoff/lvc_slice || status=1; \
 	signoff run signoff/lvc_top.toml -j $(THREADS) --out build/signoff/lvc_top || status=1; \
 	for target in sim-scan sim-xcheck sim-bist flat-timing clock-insertion targets-report; do \
