@@ -61,6 +61,8 @@ ci-flow:
 	$(MAKE) --no-print-directory slice-check
 	bash tests/cases/floorplan_bad_test.sh
 	bash tests/cases/floorplan_bad_top_test.sh
+	@echo "ci: drc recheck on its bad input"
+	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/cases/drc_recheck_bad_test.sh
 	@echo "ci: top synthesis"
 	$(MAKE) --no-print-directory top-synth FLOW_THREADS=$(THREADS)
 	@echo "ci: early sign-off of both levels"
@@ -116,8 +118,21 @@ clock-insertion:
 targets-report:
 	$(PYTHON) scripts/targets_report.py $(TARGETS_OPTIONS)
 
+# The top's drc markers of the failed rules, checked again in the uncut GDS: the sign-off
+# cuts the die into windows, and a marker on a window's edge can come from the cut.
+# KLAYOUT_PYTHON must import klayout.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+RECHECK_RUN ?= build/signoff/lvc_top
+
+.PHONY: drc-recheck
+drc-recheck:
+	$(KLAYOUT_PYTHON) scripts/drc_recheck.py --gds build/flow/lvc_top/results/6_final.gds --top lvc_top \
+	  --report $(RECHECK_RUN)/report.json --violations $(RECHECK_RUN)/drc/violations.txt \
+	  --out build/scripts/drc_recheck
+
 # Each of these scripts on its bad input
 scripts-bad:
+	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/cases/drc_recheck_bad_test.sh
 	FLAT_SLICE=$(FLAT_SLICE) FLAT_TOP=$(FLAT_TOP) FLAT_OPTIONS=$(FLAT_OPTIONS) bash tests/cases/flat_bad_test.sh
 	FLAT_SLICE=$(FLAT_SLICE) FLAT_TOP=$(FLAT_TOP) bash tests/cases/insertion_bad_test.sh
 	bash tests/cases/targets_bad_test.sh

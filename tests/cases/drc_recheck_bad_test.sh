@@ -1,0 +1,67 @@
+#!/bin/bash
+# The DRC recheck on a bad input
+#
+# A small GDS holds an M3 sliver of 18 x 9 nm, which breaks M3.W.1, and an M3 wire of
+# 18 nm x 1 um, which does not. A marker on the sliver must stand and fail the script; a
+# marker on the sound wire must be reported gone; an unread line, a missing GDS and a
+# list without the rule must each leave the script unable to judge (status 2).
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+python=${PYTHON_EXE:-python3}
+work=$(mktemp -d)
+trap 'rm -rf $work' EXIT
+failed=0
+
+"$python" - "$work/bad.gds" <<'PY'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("bad")
+m3 = layout.layer(30, 0)
+top.shapes(m3).insert(db.DBox(1.0, 1.0, 1.018, 1.009))
+top.shapes(m3).insert(db.DBox(3.0, 1.0, 3.018, 2.0))
+layout.write(sys.argv[1])
+PY
+
+expect() {
+  local want=$1 name=$2
+  shift 2
+  "$python" "$root/scripts/drc_recheck.py" --gds "$work/bad.gds" --top bad --rules M3.W.1 \
+    --out "$work/out" --margin 1.0 "$@" > "$work/log" 2>&1
+  local status=$?
+  if [ "$status" -ne "$want" ]; then
+    echo "drc_recheck_bad_test: $name: status $status, expected $want"
+    cat "$work/log"
+    failed=1
+  else
+    echo "drc_recheck_bad_test: $name: status $status as expected: $(tail -1 "$work/log")"
+  fi
+}
+
+printf 'M3.W.1 1.0 1.0 1.018 1.009\nM3.W.1 3.0 1.2 3.018 1.4\n' > "$work/both.txt"
+expect 1 "sliver and sound wire" --violations "$work/both.txt"
+if ! grep -q '^stands  M3.W.1 1.0000 1.0000' "$work/out/recheck.txt" ||
+   ! grep -q '^gone  M3.W.1 3.0000 1.2000' "$work/out/recheck.txt"; then
+  echo "drc_recheck_bad_test: the sliver must stand and the sound wire's marker be gone"
+  failed=1
+fi
+printf 'M3.W.1 3.0 1.2 3.018 1.4\n' > "$work/sound.txt"
+expect 0 "sound wire only" --violations "$work/sound.txt"
+printf 'M3.W.1 3.0 1.2 3.018\n' > "$work/unread.txt"
+expect 2 "unread line" --violations "$work/unread.txt"
+printf 'M2.W.1 3.0 1.2 3.018 1.4\n' > "$work/other.txt"
+expect 2 "no marker of the rule" --violations "$work/other.txt"
+"$python" "$root/scripts/drc_recheck.py" --gds "$work/missing.gds" --top bad --rules M3.W.1 \
+  --violations "$work/both.txt" --out "$work/out" > "$work/log" 2>&1
+if [ $? -ne 2 ]; then
+  echo "drc_recheck_bad_test: a missing GDS must leave the script unable to judge"
+  failed=1
+fi
+
+if [ $failed -ne 0 ]; then
+  echo "drc_recheck_bad_test: FAIL"
+  exit 1
+fi
+echo "drc_recheck_bad_test: pass"
