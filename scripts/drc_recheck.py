@@ -167,7 +167,7 @@ def main():
             options = db.SaveLayoutOptions()
             options.add_cell(clip)
             layout.write(gds, options)
-            layout.delete_cell_rec(clip)
+            layout.prune_cell(clip, -1)
             if os.path.exists(report):
                 os.remove(report)
             command = ["klayout", "-b", "-r", DECK, "-rd", f"in_gds={gds}", "-rd", f"report_file={report}"]
