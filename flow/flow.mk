@@ -33,7 +33,7 @@ openroad_step = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2) R
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-report slice-views slice-check
 .PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds
-.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-final
+.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-hold top-final
 .PHONY: flow-clean-slice flow-clean-top
 
 # Slice
@@ -188,10 +188,20 @@ top-eco: | $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_4_eco.odb:
 	$(MAKE) --no-print-directory top-eco
 
-# Finish from the ECO's database, with the routed slice's GDS merged in
-top-final: | $(TOP_RESULTS)/5_4_eco.odb
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
-	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc
+# Delay cells at the register pins that the threshold-voltage ECO left short of hold,
+# routed incrementally
+top-hold: | $(TOP_RESULTS)/5_4_eco.odb
+	$(call openroad_step,lvc_top,hold_eco.tcl,5_5_hold)
+	$(call top_report,5_5_hold)
+
+$(TOP_RESULTS)/5_5_hold.odb:
+	$(MAKE) --no-print-directory top-hold
+
+# Finish from the last ECO's database, with the routed slice's GDS merged in
+TOP_FINAL_SOURCE ?= 5_4_eco
+top-final: | $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb
+	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).sdc $(TOP_RESULTS)/6_1_fill.sdc
 	$(call openroad_step,lvc_top,single_master.tcl,6_1_single_master,LVC_STAGE=6_1_fill)
 	$(call orfs,lvc_top,do-6_final.sdc do-6_report do-gds)
 	$(call top_report,6_final,LVC_IMAGE=600)

@@ -114,6 +114,14 @@ export PRE_DETAIL_ROUTE_TCL = $(LVC_LEVEL)/slice_abstract.tcl
 # Routed ECO
 export LVC_ECO_SETUP_MARGIN = 10
 export LVC_ECO_HOLD_MARGIN = 5
+# Hold ECO: delay cells at register pins short of hold by up to 5 ps, one a round, while
+# setup keeps 30 ps; routed incrementally. Each cell as name:FF delay:SS delay in ps, from
+# report_dcalc on the top at 0.4 to 0.7 fF.
+export LVC_HOLD_CELLS = HB4xp67_ASAP7_75t_R:35:75 HB2xp67_ASAP7_75t_R:21:46 HB1xp67_ASAP7_75t_R:12:25
+export LVC_HOLD_MARGIN = 5
+export LVC_HOLD_SETUP_ROOM = 30
+export LVC_HOLD_ROUNDS = 6
+export LVC_HOLD_ROUTE ?= 1
 
 # GDS
 # Merge the routed slice, whose macros are abstracts with empty layouts
