@@ -124,6 +124,7 @@ large.
 | OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang` | synthesis, floorplan, placement |
 | Verilator 5 | the testbench |
 | Icarus Verilog | four-state checks |
+| KLayout 0.30 with its Python module (`$PYTHON_EXE`) | `scripts/drc_recheck.py`, which runs the flow's ASAP7 deck again on uncut GDS round the top's drc markers |
 | Python 3 | the reference model, the case generator, the macro generator and the floorplan check |
 
 ## Contents
