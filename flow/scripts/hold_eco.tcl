@@ -177,11 +177,9 @@ foreach name $inserted {
 puts "hold_eco: [llength $inserted] delay cells placed, wires of $stripped nets stripped"
 global_route -end_incremental -allow_congestion
 
-# Detailed route, with the flow's settings for the routed stage
+# Detailed route on the layers that the global router's script set (set_routing_layers)
 if { $::env(LVC_HOLD_ROUTE) } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/${target_stage}_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/${target_stage}_drc.rpt -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 
