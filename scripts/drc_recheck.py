@@ -130,6 +130,8 @@ def main():
     parser.add_argument("--span", type=float, default=12.0, help="um, the largest group")
     parser.add_argument("--slack", type=float, default=0.005, help="um, how near a marker must stand")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each run of the deck")
+    parser.add_argument("--groups", type=int, default=0,
+                        help="check only this many groups, spread over the list; such a run can fail, never pass")
     arguments = parser.parse_args()
 
     rules = {rule.strip() for rule in arguments.rules.split(",") if rule.strip()}
@@ -146,6 +148,11 @@ def main():
         if not markers:
             raise Unjudged(f"no marker of {', '.join(sorted(rules))} in {arguments.violations}")
         groups = group_markers(markers, arguments.span)
+        every = len(groups)
+        if arguments.groups and arguments.groups < every:
+            step = every / arguments.groups
+            groups = [groups[int(i * step)] for i in range(arguments.groups)]
+        markers = [marker for group in groups for marker in group["markers"]]
         os.makedirs(arguments.out, exist_ok=True)
 
         import klayout.db as db
@@ -161,7 +168,10 @@ def main():
             x0, y0, x1, y1 = group["box"]
             m = arguments.margin
             box = db.DBox(x0 - m, y0 - m, x1 + m, y1 + m)
+            # Flat, because the deck runs in deep mode and reports a marker inside a
+            # subcell in that cell's coordinates
             clip = layout.clip(top.cell_index(), box)
+            layout.cell(clip).flatten(-1, False)
             gds = os.path.join(arguments.out, f"group{index}.gds")
             report = os.path.join(arguments.out, f"group{index}.lyrdb")
             options = db.SaveLayoutOptions()
@@ -188,6 +198,7 @@ def main():
                 lines.append(f"{'stands' if found else 'gone'}  {rule} {marker[0]:.4f} {marker[1]:.4f} "
                              f"{marker[2]:.4f} {marker[3]:.4f}  group {index}")
         summary = (f"drc_recheck: {len(markers)} markers of {', '.join(sorted(rules))} in {len(groups)} cuts "
+                   f"(of {every} groups) "
                    f"with {arguments.margin} um round them; {standing} stand in the uncut layout, "
                    f"{len(markers) - standing} do not")
         with open(os.path.join(arguments.out, "recheck.txt"), "w") as handle:
@@ -196,7 +207,11 @@ def main():
             if line.startswith("stands"):
                 print(line)
         print(summary)
-        return 1 if standing else 0
+        if standing:
+            return 1
+        if len(groups) < every:
+            raise Unjudged(f"only {len(groups)} of {every} groups were checked, and none stands")
+        return 0
     except Unjudged as error:
         print(f"drc_recheck: cannot judge: {error}", file=sys.stderr)
         return 2

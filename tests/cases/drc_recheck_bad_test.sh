@@ -7,7 +7,9 @@
 # list without the rule must each leave the script unable to judge (status 2). Two short
 # M3 pieces, 20 um apart, are each sound only with the M3 of one shared via cell beneath
 # them: markers on both must be gone, so that cutting one group leaves the shared cell to
-# the next.
+# the next. A sliver drawn inside a subcell, placed 50 um off the origin, must stand at
+# its place in the top cell. A run over part of the groups, with none standing, must be
+# unable to judge.
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -31,6 +33,9 @@ for x in (10.0, 30.0):
     top.shapes(m3).insert(db.DBox(x, 0.9, x + 0.018, 1.0))
     top.shapes(m3).insert(db.DBox(x, 1.028, x + 0.018, 1.037))
     top.insert(db.DCellInstArray(via.cell_index(), db.DTrans(x, 1.0)))
+sliver = layout.create_cell("sliver")
+sliver.shapes(m3).insert(db.DBox(0.0, 0.0, 0.018, 0.009))
+top.insert(db.DCellInstArray(sliver.cell_index(), db.DTrans(50.0, 5.0)))
 layout.write(sys.argv[1])
 PY
 
@@ -68,6 +73,9 @@ if [ "$(grep -c '^gone  M3.A.1' "$work/out/recheck.txt")" -ne 2 ]; then
   echo "drc_recheck_bad_test: both pieces on the shared via cell must be gone"
   failed=1
 fi
+expect 2 "one of two groups, none standing" M3.A.1 --violations "$work/shared.txt" --groups 1
+printf 'M3.W.1 50.0 5.0 50.018 5.009\n' > "$work/subcell.txt"
+expect 1 "sliver in a subcell" M3.W.1 --violations "$work/subcell.txt"
 "$python" "$root/scripts/drc_recheck.py" --gds "$work/missing.gds" --top bad --rules M3.W.1 \
   --violations "$work/both.txt" --out "$work/out" > "$work/log" 2>&1
 if [ $? -ne 2 ]; then
