@@ -153,6 +153,8 @@ def main():
             step = every / arguments.groups
             groups = [groups[int(i * step)] for i in range(arguments.groups)]
         markers = [marker for group in groups for marker in group["markers"]]
+        # Absolute paths, since KLayout reads the report's name against its own folder
+        arguments.out = os.path.abspath(arguments.out)
         os.makedirs(arguments.out, exist_ok=True)
 
         import klayout.db as db
