@@ -193,3 +193,27 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - 9
      - --
      - 46,977 cells, 76.5%, insertion 669.7 ps
+   * - ``2026-12-25-top-fourth-route``
+     - detailed route
+     - -636.2
+     - -323,147
+     - -92.6, 1,378 endpoints
+     - --
+     - 0
+     - insertion 802.7 ps, west trunk late
+   * - ``2026-12-25-top-fourth-route``
+     - routed ECO, final
+     - -524.0
+     - -210,624
+     - -79.8, 1,137 endpoints
+     - --
+     - 0
+     - 46,977 cells, 76.5%, SLVT 22.4%
+   * - ``2026-12-25-top-fourth-route``
+     - full sign-off, drc included
+     - -524.0
+     - -204,400 (func, SS)
+     - -70.3, 1,602 endpoints
+     - --
+     - M4.W.3, 5,092 markers
+     - SIGNOFF OPEN, 24 checks passed

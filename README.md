@@ -12,18 +12,16 @@ units with two 128 x 64 two-port SRAM macros each, 64 macros in all.
 
 **Status: not signed off.** The slice is routed, streamed and run through the full sign-off:
 `SIGNOFF OPEN` with one miss, the static drop on VSS (0.855% against the slice's 0.8%; run
-record "Slice with repair margins and the top's dense mesh"). The first routed top (setup
--501.3 ps after its ECO) went through its first sign-off run with every check but `drc`:
-`SIGNOFF FAIL`, 18 checks passed, lvs among them (run record "Top: first sign-off run,
-resistance-aware global route"). Its non-timing failures (gate-level assertions before
-reset, a crossing entry, a doubled slice master, untied supply pins of clock buffers, grid
-straps over the slices, slew on the bridge's scan enable) have fixes committed, and the
-bench's gate-level runs pass on its netlists. The third clock tree meets the plan's insertion
-(590.4 ps against 595 ps). Its global route, now resistance-aware with a setup repair on the
-route's wires, reached setup -59.1 ps, and -191.8 ps once the repaired nets were routed again;
-hold (-44.1 ps at FF on registers) is left to the routed ECO. Its detailed route is not recorded yet. The
-top's `drc` was not run: the deck cuts it into 642 windows, about six and a half hours on six
-jobs. CI (`make ci`) passes in a fresh checkout in about 20 minutes on four threads.
+record "Slice with repair margins and the top's dense mesh"). The top is routed and streamed
+from its third clock tree and fourth global route, and has had its first full sign-off run,
+`drc` included (run record "Top: fourth route to GDS and its full sign-off run"):
+`SIGNOFF OPEN`, 24 checks passed; open: drc, slack, clocks, electrical, levels. Routing, grid, IR drop, lvs, macros, crossings and the gate-level runs pass; the
+misses are in `signoff/pending` with their figures. Timing is far off: after detailed routing
+the west clock trunk reaches its taps 150 to 250 ps after the east (insertion 802.7 ps against
+595, skew 331.1 ps against 100), setup misses by 524.0 ps and hold by 70.3 ps. `drc` fails on
+M4.W.3 at the slice's M4 to M5 supply vias, which the slice's own sampled run did not draw.
+Scan shift and BIST pass on the routed netlists of both levels. CI (`make ci`) passes in a
+fresh checkout in about 16 minutes on four threads.
 
 ## Targets and results
 
@@ -34,7 +32,7 @@ jobs. CI (`make ci`) passes in a fresh checkout in about 20 minutes on four thre
 | Slice after routing and ECO (SS setup, FF hold) | met | setup +5.3 ps, hold +4.5 ps in sign-off, 0 DRC, no overflow | `runs/2026-12-24-slice-margins.rst` |
 | Slice full sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: ir (VSS) open, slack and electrical pass | `runs/2026-12-24-slice-margins.rst` |
 | Slice insertion delay (plan's split) | 220 ps | 279.1 ps at SS, late derates, after routing (open) | `runs/2026-12-24-slice-margins.rst` |
-| Insertion and skew across both levels | 595 ps, 100 ps | 565.9 ps, 56.4 ps, top after its clock tree with the final slice (top wires estimated) | `runs/2026-12-24-flat.rst` |
+| Insertion and skew across both levels | 595 ps, 100 ps | 802.7 ps, 331.1 ps on the routed top with both levels' sign-off parasitics (open); 565.9 ps, 56.4 ps after the top's second tree (top wires estimated) | `runs/2026-12-25-top-fourth-route.rst`, `runs/2026-12-24-flat.rst` |
 | Slice static drop | 0.8% per rail | VDD passes, VSS 0.855% at the top's 972 feeds a rail (open) | `runs/2026-12-24-slice-margins.rst` |
 | Slice power (workload, TT) | -- | 46.5 mW, macros at 3 mW each | `runs/2026-12-24-slice-margins.rst` |
 | Slice utilization | 54% | 56.2% after the tree, 56.3% routed (open) | `runs/2026-12-24-slice-margins.rst` |
@@ -42,16 +40,16 @@ jobs. CI (`make ci`) passes in a fresh checkout in about 20 minutes on four thre
 | Slice cells | plan 26,000, ceiling 52,000 | 70,945 synthesised, 75,277 routed; the size check passes | `runs/2026-12-24-slice-margins.rst` |
 | Top channels | at most 12 um | 10.8 um, no rows or cells in them | `runs/2026-12-24-flat.rst` |
 | SLVT share | at most 35% of cells | 21.4% (routed slice), 12.8% (top after its clock tree), 20.8% whole design | `runs/2026-12-24-flat.rst` |
-| Scan chains | at most 400 flops | 32 chains of about 348 per slice; shift simulation passes on the final slice and on the top after its second clock tree with eight final slices | `runs/2026-12-24-sim-scan.rst` |
+| Scan chains | at most 400 flops | 32 chains of about 348 per slice, 275 chains of up to 361 at the top; shift simulation passes on the routed netlists of both levels | `runs/2026-12-25-top-fourth-route.rst` |
 | Allocations per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
 | Retirements per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
 | Stop latency | at most 10 cycles | 8 | `runs/2026-12-24-bench.rst` |
 | Mutants caught | 26 of 30, 14 of 20 | slice 28 of 30 (93.3%), control 20 of 20; survivors 14 and 29 need 2^18 and 0xFFFE00 fairness events | `runs/2026-12-24-slice-margins.rst` |
 | Coverage | 90% of lines and branches | 100% (1,087 lines, 392 branches) | `runs/2026-12-24-bench.rst` |
 | No unknown control output after reset | four-state RTL simulation | passes | `runs/2026-12-24-sim-xcheck.rst` |
-| BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the top after its clock tree with eight final slices; the fault run reports slice 4, memory 4, address 85 | `runs/2026-12-24-sim-bist.rst` |
-| Flat timing across both levels | 610 ps top, 200 ps slice | final slice (sign-off parasitics) under the top after its clock tree, func SS: 65 paths over 610 ps, 1,039 over 200 ps, setup -149.8 ps (open) | `runs/2026-12-24-flat.rst` |
-| Top routing, GDS, IR drop, full sign-off | no overflow, 1.2% per rail, SIGNOFF PASS | first routed top: 0 routing violations, setup -501.3 ps and hold -101.8 ps after its ECO, GDS written; its sign-off run without drc fails (18 checks pass, lvs among them). Third tree: insertion 590.4 ps after the tree; its resistance-aware global route with setup repair keeps 9 overflowing edges, setup -191.8 ps, hold -44.1 ps (register endpoints); drop estimated at 0.94% VDD and 0.99% VSS on the floorplan (not a sign-off figure); top drc not run | `runs/2026-12-25-top-signoff.rst`, `runs/2026-12-24-top-route.rst` |
+| BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the routed top with eight final slices; the fault run reports slice 4, memory 4, address 85 | `runs/2026-12-25-sim-bist.rst` |
+| Flat timing across both levels | 610 ps top, 200 ps slice | routed top and final slice, both with sign-off parasitics, func SS: 431 paths over 610 ps (worst 862.6 ps), 3,074 over 200 ps (worst 269.9 ps), setup -524.0 ps, hold -82.2 ps at FF (open) | `runs/2026-12-25-top-fourth-route.rst` |
+| Top routing, GDS, IR drop, full sign-off | no overflow, 1.2% per rail, SIGNOFF PASS | fourth route: 0 router violations, GDS merged; full sign-off `SIGNOFF OPEN`, 24 checks passed; open: drc, slack, clocks, electrical, levels: routing, grid, ir, lvs, macros pass; setup -524.0 ps (SS), hold -70.3 ps (FF), port skew 137.1 ps, clock slew 72.2 ps (TT), 582 slew misses, drc M4.W.3 (5,092 markers) | `runs/2026-12-25-top-fourth-route.rst` |
 
 Figures that depend on the SRAM abstract are estimates: the project generates the macro's views
 from the platform's single-port fakeram figures.
@@ -80,9 +78,11 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | the slice's back end, each stage from the database the one before saved |
 | `make slice-views` | the slice's LEF and Liberty per corner, each corner in a session of its own (`LVC_VIEW_SOURCE`, default `6_final`) |
 | `make sim-scan`, `sim-xcheck`, `sim-bist`, `sim-bad` | scan shift, four-state reset and netlist BIST simulations, and each on its bad input (`SIM_STAGE`) |
-| `make signoff` | both levels from a clean checkout, the sign-off command at both, and the project's scripts; it goes on past a failing step. No run of it has reached the top's sign-off yet |
+| `make signoff` | both levels from a clean checkout, the sign-off command at both, and the project's scripts; it goes on past a failing step. No run of it from a clean checkout has been made; its steps were run one by one |
 | `make handoff` | each level's GDS, netlist, SPEF and SDC and the slice's LEF and Liberty per corner, in `build/handoff` |
 | `make flat-timing`, `clock-insertion`, `targets-report`, `scripts-bad` | flat timing and clock insertion across both levels, the targets sign-off does not measure, and each on its bad input |
+| `make drc-recheck` | the flow's deck run again on the uncut top GDS round the markers of each rule that the top's drc failed (`RECHECK_OPTIONS=--groups N` for a sample) |
+| `make top-hold` | delay cells at the pins the routed ECO left short of hold, routed incrementally; not in the default flow (`TOP_FINAL_SOURCE=5_5_hold` takes it) |
 
 Link `build/` to a folder under `/var/cache` before a long run, since the flow's databases are
 large.
@@ -102,19 +102,19 @@ large.
   classification on a copy of the first tree put about 2,700 to 3,300 of them on the probe
   input registers and 4,500 to 6,100 on scan paths between clock taps, since the chains are
   stitched by location, not by tap.
-- The top's hold repair is not placed where it can be judged. After the tree hold passes on
-  placement wires (+9.6 ps); on the global route's wires 2,181 endpoints fail by up to
-  75.7 ps, mostly the probe input registers, and a repair there reroutes every buffer (about
-  20 a minute). The routed ECO only slows gates where setup allows; a buffer ECO with
-  incremental detailed routing is not written.
-- The top's clock reaches its port registers over 85.6 ps about their mean on the first
-  routed top (sign-off's limit 50 ps), and its clock slew at TT reached 99.3 ps at 124 pins
-  (limit 60). Neither is addressed.
-- The top's `drc` has not run to its end: 642 windows, about six and a half hours on six
-  jobs. The 30 windows that finished on the first routed top held about 1,100 items each
-  (via-to-wire width rules on V2, V5 and V7, M4.S.5, LIG.S.4-5) and were not analysed.
-- The top's static drop and current density are estimates from OpenROAD's analysis on the
-  floorplan, with each slice's current drawn at the middle of its M5 pins.
+- The top's clock trunk is balanced on estimated wires. Routed, its west taps come 150 to
+  250 ps after the east ones: the trunk's M6 and M7 stage wires extract to about 0.24 fF/um
+  beside the top's signal wires, and the trunk nets have no non-default rule.
+- The top's hold is not repaired where it matters. The routed ECO only swaps threshold
+  voltages; the delay-cell ECO (`make top-hold`) places its cells, but its detailed route on
+  the top stopped at DRT-1231 and has never finished.
+- The slice's grid draws M4 enclosures of 216 x 96 nm at its M4 to M5 vias, which break
+  M4.W.3. The top's drc finds 5,092 of them; the slice's own drc run sampled windows without
+  them and passed.
+- The sign-off's drc at the top checks 642 of 3,210 windows, a fifth of the die.
+- The top's static drop in sign-off (0.93% VDD, 0.98% VSS at TT, limit 1.2%) counts each
+  slice's power from its own run, with ideal supplies at the bump points of
+  `power.sources`; the IR split adds the slice's own 0.86% (1.84% of 2.0%).
 
 ## Tools
 
