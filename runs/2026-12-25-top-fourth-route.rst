@@ -69,9 +69,10 @@ reached through buffers only):
    clock_tap_west_3_registers          484   755.0 to 798.5   777.5
    clock_tap_west_4_registers          292   705.3 to 714.4   709.7
 
-The west taps come 150 to 250 ps after the east ones. On the way to ``clock_tap_west_3``
-the trunk runs through eight BUFx24 stages whose wires are 180 to 350 um of M6 and M7; each
-stage takes 87 to 121 ps at SS in the extraction. ``clock_wests_2_net``, 71 um of M6 and
+The west taps come 150 to 250 ps after the east ones. From the root to
+``clock_tap_west_3`` the trunk passes nine BUFx24 buffers, most of them joined by 180 to
+350 um of M6 and M7; six of the steps, wire and buffer together, take 68 to 121 ps each at
+SS in the extraction. ``clock_wests_2_net``, 71 um of M6 and
 259 um of M7, extracts to 78.2 fF and 4.5 kohm in all, 0.24 fF/um against the 0.15 to
 0.18 fF/um of the platform's layer estimates, and the trunk nets carry no non-default rule
 (only the tap nets below them have the tree builder's), so they sit beside the top's signal
