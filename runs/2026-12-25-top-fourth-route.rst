@@ -160,12 +160,15 @@ slice's GDS: the same shape stands at the same place in the slice. The slice's o
 drew 58 of its 288 windows and reported none.
 
 ``scripts/drc_recheck.py`` (``make drc-recheck``) runs the flow's deck again on the uncut
-GDS, 3 um round each group of markers. On this run's list with ``--groups 40``:
+GDS, 3 um round each group of markers. On this run's list, first with ``--groups 40`` and
+then whole (10.5 minutes):
 
 .. code-block:: text
 
    drc_recheck: 3256 markers of M4.W.3 in 40 cuts (of 66 groups) with 3.0 um round them;
    3256 stand in the uncut layout, 0 do not
+   drc_recheck: 5092 markers of M4.W.3 in 66 cuts (of 66 groups) with 3.0 um round them;
+   5092 stand in the uncut layout, 0 do not
 
 On the first routed top's unfinished drc, 206 markers of V0.AUX.1-2, M4.W.5, M3.W.1 and
 M3.A.1 lay within 0.1 um of their window's edge, and the same script, in its first form,
