@@ -64,6 +64,9 @@ ci-flow:
 	@echo "ci: drc recheck and the memory's stand-in layout on their bad inputs"
 	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/cases/drc_recheck_bad_test.sh
 	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/cases/ram_layout_bad_test.sh
+	@echo "ci: scan port proof on the placed slice, and on its bad input"
+	$(PYTHON) scripts/scan_ports.py --slice-only --stage 3_place
+	SCAN_PORTS_STAGE=3_place bash tests/cases/scan_ports_bad_test.sh
 	@echo "ci: top synthesis"
 	$(MAKE) --no-print-directory top-synth FLOW_THREADS=$(THREADS)
 	@echo "ci: early sign-off of both levels"
@@ -105,7 +108,7 @@ FLAT_TOP_STAGE ?= $(FLAT_STAGE)
 FLAT_OPTIONS ?=
 TARGETS_OPTIONS ?=
 
-.PHONY: flat-views flat-timing clock-insertion targets-report scripts-bad
+.PHONY: flat-views flat-timing clock-insertion targets-report scan-ports scripts-bad
 
 flat-views:
 	$(PYTHON) scripts/flat.py views --stage $(FLAT_STAGE) --top-stage $(FLAT_TOP_STAGE)
@@ -118,6 +121,11 @@ clock-insertion:
 
 targets-report:
 	$(PYTHON) scripts/targets_report.py $(TARGETS_OPTIONS)
+
+# Proof, on both levels' final netlists, of the structure behind the scan ports' false setup
+# paths outside shift (see the top's constraints)
+scan-ports:
+	$(PYTHON) scripts/scan_ports.py --stage $(SIM_STAGE) --top-stage $(SIM_TOP_STAGE)
 
 # The top's drc markers of the failed rules, checked again in the uncut GDS: the sign-off
 # cuts the die into windows, and a marker on a window's edge can come from the cut.
@@ -140,6 +148,7 @@ scripts-bad:
 	FLAT_SLICE=$(FLAT_SLICE) FLAT_TOP=$(FLAT_TOP) FLAT_OPTIONS=$(FLAT_OPTIONS) bash tests/cases/flat_bad_test.sh
 	FLAT_SLICE=$(FLAT_SLICE) FLAT_TOP=$(FLAT_TOP) bash tests/cases/insertion_bad_test.sh
 	bash tests/cases/targets_bad_test.sh
+	SCAN_PORTS_STAGE=$(SIM_STAGE) bash tests/cases/scan_ports_bad_test.sh
 
 # Sign-off of the whole design from a clean checkout: every level to GDS, the hand-off
 # views, the sign-off command at both levels and the project's own scripts. It runs on
@@ -152,7 +161,7 @@ signoff:
 	$(MAKE) --no-print-directory top-report top-check top-final FLOW_THREADS=$(THREADS) || status=1; \
 	signoff run signoff/lvc_slice.toml -j $(THREADS) --out build/signoff/lvc_slice || status=1; \
 	signoff run signoff/lvc_top.toml -j $(THREADS) --out build/signoff/lvc_top || status=1; \
-	for target in sim-scan sim-xcheck sim-bist flat-timing clock-insertion targets-report; do \
+	for target in sim-scan sim-xcheck sim-bist scan-ports flat-timing clock-insertion targets-report; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	echo "signoff: make signoff exit $$status"; \

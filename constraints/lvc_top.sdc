@@ -216,9 +216,10 @@ set_false_path -hold -from [get_clocks clk] -to $reset_state_sync
 # Scan ports
 # In shift the chains leave 30% of the 10 ns cycle outside the top each way. In func and
 # bist the ports carry no data: scan_en is low, so no flop takes scan_in, and scan_out is
-# sampled only by the next shift. They keep their setup and hold checks there with 5% of
-# the cycle outside, the clock to output of a register at the pin. Bits 0 to 273 are clk
-# chains and bit 274 is the reg_clk chain.
+# sampled only by the next shift. They keep their delays there with 5% of the cycle
+# outside, the clock to output of a register at the pin, and their hold checks; their
+# setup checks are false (below). Bits 0 to 273 are clk chains and bit 274 is the reg_clk
+# chain.
 set scan_inputs {}
 set scan_outputs {}
 foreach port [get_ports {scan_in* scan_out*}] {
@@ -241,6 +242,22 @@ set_input_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_in[274]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[274]}]
 set_output_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_out[274]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[274]}]
+
+# Setup of the scan ports outside shift. The ports are for shift alone, at 100 MHz in the
+# statement of work. scripts/scan_ports.py proves on the final netlists of both levels that
+# each scan_in bit reaches only scan data inputs (SI of scan flops, scan_in of a slice)
+# through buffers and inverters, and that every flop so reached, and every slice, takes its
+# scan enable from scan_en through buffers with no inversion: with scan_en low, which func
+# and bist hold, no flop takes scan_in. It proves too that each scan_out bit is driven only
+# by the last flop of one chain (or a slice's scan_out) through buffers and inverters; the
+# tester strobes it only in shift cycles, which shift times at 10 ns. The flow's own mode
+# times func and takes the same exception.
+if {$mode in {flow func bist}} {
+  # False setup from the scan inputs outside shift: scan_en low keeps them from every flop.
+  set_false_path -setup -from [get_ports {scan_in*}]
+  # False setup to the scan outputs outside shift: only shift cycles strobe them.
+  set_false_path -setup -to [get_ports {scan_out*}]
+}
 
 # Scan enable in the flow
 # The flow leaves scan_en free so that repair sees the shift paths, and every sign-off mode
