@@ -33,7 +33,7 @@ openroad_step = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2) R
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-report slice-views slice-check
 .PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds
-.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-hold top-final
+.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-final
 .PHONY: flow-clean-slice flow-clean-top
 
 # Slice
@@ -194,14 +194,16 @@ top-eco: | $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_4_eco.odb:
 	$(MAKE) --no-print-directory top-eco
 
-# Delay cells at the register pins that the threshold-voltage ECO left short of hold,
-# routed incrementally
-top-hold: | $(TOP_RESULTS)/5_4_eco.odb
-	$(call openroad_step,lvc_top,hold_eco.tcl,5_5_hold)
-	$(call top_report,5_5_hold)
+# Timing ECO on the routed database: port buffers, slew and setup repair, delay cells at
+# the register pins short of hold; the changed nets routed incrementally. Not in the
+# default flow: on the fifth route it mended hold but left setup worse (run record "Top
+# timing ECO on the fifth route"); TOP_FINAL_SOURCE=5_5_timing takes it.
+top-timing: | $(TOP_RESULTS)/5_4_eco.odb
+	$(call openroad_step,lvc_top,timing_eco.tcl,5_5_timing)
+	$(call top_report,5_5_timing)
 
-$(TOP_RESULTS)/5_5_hold.odb:
-	$(MAKE) --no-print-directory top-hold
+$(TOP_RESULTS)/5_5_timing.odb:
+	$(MAKE) --no-print-directory top-timing
 
 # Finish from the last ECO's database, with the routed slice's GDS merged in
 TOP_FINAL_SOURCE ?= 5_4_eco

@@ -1,17 +1,17 @@
-# Hold ECO on the routed database: delay cells ahead of the register and slice input pins
-# short of hold, placed beside them and routed incrementally
+# Timing ECO on the routed database: a buffer at each input port that meets logic,
+# slew and setup repair, and delay cells ahead of the register and slice input pins short of
+# hold; only the new and changed cells are legalized, and the nets whose pins changed or
+# moved, with those of the cells beside them, are routed again, globally and then in detail
 #
 # The threshold-voltage ECO cannot mend hold where the data path is already a chain of the
 # slowest buffers, as on the top's scan and record paths between clock taps that are far
-# apart, or on the broadcast wires into the slices. This stage inserts delay cells at those
-# pins, one a round, as long as setup keeps its room, legalizes only the new cells, strips
-# the wires of the nets whose pins changed and routes them again, globally and then in
-# detail.
+# apart, or on the broadcast wires into the slices. Nor can it mend a slew miss on a long
+# net, or a port that meets logic with no buffer. Each step below can be switched off.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set source_stage [expr {[info exists ::env(LVC_HOLD_SOURCE)] ? $::env(LVC_HOLD_SOURCE) : "5_4_eco"}]
-set target_stage [expr {[info exists ::env(LVC_HOLD_TARGET)] ? $::env(LVC_HOLD_TARGET) : "5_5_hold"}]
+set source_stage [expr {[info exists ::env(LVC_TIMING_ECO_SOURCE)] ? $::env(LVC_TIMING_ECO_SOURCE) : "5_4_eco"}]
+set target_stage [expr {[info exists ::env(LVC_TIMING_ECO_TARGET)] ? $::env(LVC_TIMING_ECO_TARGET) : "5_5_timing"}]
 read_db $::env(RESULTS_DIR)/$source_stage.odb
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
@@ -28,36 +28,129 @@ foreach entry $::env(LVC_HOLD_CELLS) {
   lassign [split $entry :] name fast slow
   set lib_cell [lindex [get_lib_cells */$name] 0]
   if { $lib_cell == "" || $slow == "" } {
-    utl::error FLW 971 "hold_eco: no Liberty cell $name, or no delays, in '$entry'"
+    utl::error FLW 971 "timing_eco: no Liberty cell $name, or no delays, in '$entry'"
   }
-  unset_dont_use [get_lib_cells */$name]
   lappend delay_cells [list $lib_cell $fast $slow]
 }
 
-# The routed wires, from the source stage's extraction. A net whose pins change loses its
-# extracted parasitics and is timed without wire, which only makes its hold look worse.
+# The routed wires, from the source stage's extraction, over estimates from placement. A
+# net whose pins change loses its extracted parasitics and is estimated again from its
+# pins' places. Without the estimates such a net was timed with no wire: the first run of
+# this stage let the slew repair put BUFx2 cells at the head of 60 fF wires (550 ps a
+# stage once routed). Estimates from the global routes would serve better, but with them
+# every insert_buffer legalizes its cell, which crashed here (SIGFPE in
+# Opendp::legalCellPos).
 set spef $::env(OBJECTS_DIR)/$source_stage.spef
 if { ![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/$source_stage.odb] } {
-  utl::error FLW 972 "hold_eco: no extraction of $source_stage newer than its database; run its stage report first"
+  utl::error FLW 972 "timing_eco: no extraction of $source_stage newer than its database; run its stage report first"
 }
-read_spef -corner slow $spef
-read_spef -corner fast $spef
 
 proc report_state { when } {
-  puts "hold_eco: $when, setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps\
+  puts "timing_eco: $when, setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps\
     at [sta::endpoint_violation_count max] endpoints,\
     hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps\
-    at [sta::endpoint_violation_count min] endpoints"
+    at [sta::endpoint_violation_count min] endpoints,\
+    [sta::max_slew_violation_count] slew misses"
 }
-report_state before
+# What every cell and net is before the edits, so that the nets to route again are found
+# by their differences afterwards: nets whose pins changed, and nets on a cell that was
+# added, resized or moved
+set block [ord::get_db_block]
+proc cell_states { block } {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+proc net_pins { block } {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set cells_before [cell_states $block]
+set nets_before [net_pins $block]
 
 # Fillers out, so that the new cells find room; the router's grid first, because the
 # netlist callbacks need it, then the incremental mode, which collects the changed nets
-set block [ord::get_db_block]
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion
+estimate_parasitics -placement
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_state "with the extracted wires"
 global_route -start_incremental
+
+# A buffer at each data input port whose net meets anything but one buffer, placed at
+# the port. The clocks and the scan enable, which their own trees and buffers take, and
+# the ports tied by case analysis are left alone.
+if { $::env(LVC_ECO_PORT_BUFFERS) } {
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] != "SIGNAL"
+         || [$bterm getName] in $::env(LVC_ECO_PORT_SKIP) } {
+      continue
+    }
+    set loads [$net getITerms]
+    if { [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell $::env(LVC_ECO_PORT_BUFFER) -net [get_nets [$net getName]] \
+      -location [list $x $y] -buffer_name port_buffer -net_name port_buffer_net
+    puts "timing_eco: buffer at port [$bterm getName], which met [llength $loads] pins"
+    incr buffered
+  }
+  puts "timing_eco: $buffered port buffers"
+}
+
+# Slew and load, with the margins of the placement stages
+# The clock gates' wrappers are dont_touch, which stops the repair at their enables, the
+# worst slew misses (RSZ-3006): the mark is lifted for the repair and set again after it.
+if { $::env(LVC_ECO_REPAIR_DESIGN) } {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] && [$inst isDoNotTouch] } {
+      $inst setDoNotTouch 0
+      lappend gates $inst
+    }
+  }
+  repair_design -slew_margin $::env(LVC_REPAIR_MARGIN) -cap_margin $::env(LVC_REPAIR_MARGIN)
+  # A clock gate that the repair resized gets its own cell back, so that the tree keeps
+  # its delays
+  foreach inst $gates {
+    set before [lindex [dict get $cells_before [$inst getName]] 0]
+    if { [[$inst getMaster] getName] != $before } {
+      puts "timing_eco: clock gate [$inst getName] back from [[$inst getMaster] getName] to $before"
+      $inst swapMaster [[ord::get_db] findMaster $before]
+    }
+    $inst setDoNotTouch 1
+  }
+  report_state "after the slew repair"
+}
+
+# Setup, where the threshold-voltage ECO left it short, without cloning gates
+if { $::env(LVC_ECO_REPAIR_SETUP) } {
+  repair_timing -setup -setup_margin $::env(LVC_ECO_SETUP_MARGIN) -skip_gate_cloning \
+    -max_passes $::env(LVC_ECO_SETUP_PASSES)
+  report_state "after the setup repair"
+}
 
 # The pins short of hold: register pins, and the inputs of the hardened slices
 proc short_pins { margin } {
@@ -94,6 +187,11 @@ proc delay_location { pin } {
   return [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
 }
 
+# The delay cells are freed for insert_buffer only now, so that the repairs above do not
+# take them as buffers
+foreach candidate $delay_cells {
+  unset_dont_use [lindex $candidate 0]
+}
 set inserted {}
 for { set round 0 } { $round < $rounds } { incr round } {
   set added 0
@@ -133,18 +231,30 @@ for { set round 0 } { $round < $rounds } { incr round } {
     lappend inserted [[sta::sta_to_db_inst $buffer] getName]
     incr added
   }
-  puts "hold_eco: round $round added $added delay cells, $no_room pins without setup room or driver"
+  puts "timing_eco: round $round added $added delay cells, $no_room pins without setup room or driver"
   report_state "after round $round"
   if { !$added } {
     break
   }
 }
 
-# Legalize the new cells only: every other placed cell is locked meanwhile
+# Legalize the new and resized cells only: every other placed cell is locked meanwhile
+proc changed_cells { block before } {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name]
+         || [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
 set new [dict create]
-foreach name $inserted {
+foreach name [changed_cells $block $cells_before] {
   dict set new $name 1
 }
+puts "timing_eco: [dict size $new] cells added or resized, [llength $inserted] of them delay cells"
 set locked {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $new [$inst getName]] } {
@@ -158,27 +268,50 @@ foreach inst $locked {
 }
 check_placement
 
-# Strip the wires of every net on a new cell, so that both halves of each split net are
-# routed again
-set stripped 0
-foreach name $inserted {
+# Strip the wires of every net whose pins changed, and of every net on a cell that was
+# added, resized or moved, so that each is routed again
+set cells_after [cell_states $block]
+set nets_after [net_pins $block]
+set moved {}
+dict for {name state} $cells_after {
+  if { ![dict exists $cells_before $name] || [dict get $cells_before $name] != $state } {
+    lappend moved $name
+  }
+}
+set strip [dict create]
+dict for {name pins} $nets_after {
+  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] != $pins } {
+    dict set strip $name 1
+  }
+}
+foreach name $moved {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-      incr stripped
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set strip [$net getName] 1
     }
   }
 }
+set stripped 0
+foreach name [dict keys $strip] {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+puts "timing_eco: [llength $moved] cells added, resized or moved; [dict size $strip] nets changed, $stripped of them stripped"
 
 # Strip the nets of the cells beside each new cell too. The router works out pin access
 # again for every cell next to a new one, and on the fourth route it stopped after 29
 # minutes on such a pin (DRT-1231, u_reg_file/g_pred[9].mask[15]/SE), whose net it had
-# not been given to route again.
+# not been given to route again. Clock nets are kept: in the first run of this stage their
+# new routes made the registers' clocks 10 ps later on average, and up to 30 ps at single
+# registers, which undid the delay cells' hold margin there.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(LVC_HOLD_STRIP_REACH) * $dbu)}]
 set bin [expr {10 * $dbu}]
@@ -191,7 +324,7 @@ foreach inst [$block getInsts] {
   dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
 }
 set neighbours 0
-foreach name $inserted {
+foreach name $moved {
   set box [[$block findInst $name] getBBox]
   set x0 [expr {[$box xMin] - $reach}]
   set y0 [expr {[$box yMin] - $reach}]
@@ -209,7 +342,7 @@ foreach name $inserted {
         }
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+          if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
             continue
           }
           set wire [$net getWire]
@@ -222,8 +355,7 @@ foreach name $inserted {
     }
   }
 }
-puts "hold_eco: [llength $inserted] delay cells placed, wires of $stripped nets on them and\
-  $neighbours nets on cells within $::env(LVC_HOLD_STRIP_REACH) um of them stripped"
+puts "timing_eco: $neighbours nets on cells within $::env(LVC_HOLD_STRIP_REACH) um of them stripped"
 global_route -end_incremental -allow_congestion
 
 # Detailed route on the layers that the global router's script set (set_routing_layers)

@@ -65,7 +65,8 @@ The test command, which CI runs (`.ci/run`):
 It checks the reference model and the macro views, runs `signoff run signoff/lvc_top.toml --only
 lock,design,bench,coverage,mutants`, and beside it takes the slice through global placement,
 holds the placed slice to the floorplan and scan targets (`scripts/check_floorplan.py`, with its
-bad inputs for both levels), synthesises the top, and runs `signoff run --early` on both levels.
+bad inputs for both levels), proves the placed slice's scan ports (`scripts/scan_ports.py`, with
+its bad input), synthesises the top, and runs `signoff run --early` on both levels.
 The RTL is frozen at commit 1bf23ce (specification, RTL freeze): coverage runs in CI, and a
 later RTL change needs a reason from a report, a review finding or a failing test. Other targets:
 
@@ -76,7 +77,7 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make cases` | regenerates the directed cases in `tests/cases/` from the reference model |
 | `make slice-place`, `make slice-report` | the slice through placement, with its reports |
 | `make top-place`, `make top-report` | the top through placement |
-| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's back end, each stage from the database the one before saved; `top-grt` keeps its routes where a few edges still overflow |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-timing`, `top-final` | the top's back end, each stage from the database the one before saved; `top-grt` keeps its routes where a few edges still overflow |
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | the slice's back end, each stage from the database the one before saved; `slice-final` first writes the memory's stand-in layout (`flow/macros/ram_layout.py`: its outline and M4 pin shapes, compared with its LEF) and merges it into the slice's GDS |
 | `make slice-views` | the slice's LEF and Liberty per corner, each corner in a session of its own (`LVC_VIEW_SOURCE`, default `6_final`) |
 | `make sim-scan`, `sim-xcheck`, `sim-bist`, `sim-bad` | scan shift, four-state reset and netlist BIST simulations, and each on its bad input (`SIM_STAGE`) |
@@ -84,7 +85,8 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make handoff` | each level's GDS, netlist, SPEF and SDC and the slice's LEF and Liberty per corner, in `build/handoff` |
 | `make flat-timing`, `clock-insertion`, `targets-report`, `scripts-bad` | flat timing and clock insertion across both levels, the targets sign-off does not measure, and each on its bad input |
 | `make drc-recheck` | the flow's deck run again on the uncut top GDS round the markers of each rule that the top's drc failed, with markers of those rules that the list lacks reported as new (`RECHECK_GDS` for another layout, `RECHECK_OPTIONS=--groups N` for a sample, `--rules` for more rules) |
-| `make top-hold` | delay cells at the pins the routed ECO left short of hold, routed incrementally; not in the default flow (`TOP_FINAL_SOURCE=5_5_hold` takes it) |
+| `make top-timing` | the top's timing ECO on the routed database (`flow/scripts/timing_eco.tcl`): a buffer at each input port that meets logic, slew and setup repair, delay cells at the pins short of hold, then the changed nets and those of the cells beside them routed again; not in the default flow, since on the fifth route it mended hold but left setup worse (`TOP_FINAL_SOURCE=5_5_timing` takes it) |
+| `make scan-ports` | the proof behind the scan ports' false setup paths outside shift, on both levels' final netlists (`scripts/scan_ports.py`) |
 
 Link `build/` to a folder under `/var/cache` before a long run, since the flow's databases are
 large.
@@ -113,9 +115,13 @@ large.
   three times, and was stopped. It takes every non-default rule off while it routes, so it
   reserves no extra tracks for the trunk's wide wires; the detailed router drew them within
   the guides.
-- The top's hold is not repaired where it matters. The routed ECO only swaps threshold
-  voltages; the delay-cell ECO (`make top-hold`) places its cells, but its detailed route on
-  the top stopped at DRT-1231 and has never finished.
+- The top's hold is not repaired in the signed-off database. The routed ECO only swaps
+  threshold voltages. The timing ECO (`make top-timing`) routes clean and takes hold at FF
+  from -49.2 ps at 752 endpoints to -11.1 ps at 94 in the flow's report, but its slew repair
+  put buffers beside the drivers of long two-pin nets, and the incremental route drew the new
+  nets on slower layers: setup went from -47.5 ps to -260.0 ps (record "Top timing ECO on
+  the fifth route"). Its detailed route takes as long as a full one (1 h 55 min), because it
+  strips the 29,000 nets of the cells beside every changed one.
 - The memory has no layout. Its stand-in (`flow/macros/ram_layout.py`) draws only its
   outline and the M4 shapes of its pins, so that the grid's M4 to M5 via arrays (M4
   enclosures of 216 x 96 nm, exactly the stripes' height) land inside the stripes, as they
