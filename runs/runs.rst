@@ -257,3 +257,27 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - --
      - no judged marker
      - SIGNOFF FAIL on three stale pending rows (removed); slack, clocks, electrical OPEN with them updated
+   * - ``2026-12-25-top-timing-eco``
+     - timing ECO, first run (not taken)
+     - -268.8
+     - -16,803
+     - -26.3, 224 endpoints
+     - --
+     - 0
+     - 43,993 cells, 76.5%; 1,017 delay cells, 518 slew buffers
+   * - ``2026-12-25-top-timing-eco``
+     - timing ECO, second run (not taken)
+     - -260.0
+     - -36,825
+     - -11.1, 94 endpoints
+     - --
+     - 0
+     - 44,872 cells, 76.5%; 1,896 delay cells, 521 slew buffers
+   * - ``2026-12-25-top-timing-eco``
+     - full sign-off of the fifth route's final, scan ports' setup false outside shift
+     - -47.5
+     - -652 (func, SS)
+     - -49.2, 991 endpoints
+     - --
+     - no judged marker
+     - SIGNOFF FAIL on crossings (scan_in into slices, now listed) and two stale rows (removed); port skew and output setup pass

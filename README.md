@@ -14,16 +14,16 @@ units with two 128 x 64 two-port SRAM macros each, 64 macros in all.
 layouts and run through the full sign-off: `SIGNOFF OPEN`, 26 checks passed, one miss, the
 static drop on VSS (0.855% against the slice's 0.8%); `drc` passes (run record "Memory stand-in
 layout, and the top's fourth clock tree and fifth route"). The top is routed and streamed from
-its fourth clock tree, whose trunk has a wide non-default rule, and its fifth global route
-(same record), and has had a full sign-off run, `drc` included. Timing is closer but not
-closed: setup misses by 175.2 ps at SS (66 endpoints, against 524.0 ps and 1,427 in the fourth
-route), hold by 49.2 ps at FF, the `clk` port registers spread 57.3 ps about their mean (limit
-50), and 255 pins break the slew limit. The slices' clock pins now arrive at 312 to 341 ps, but
-the trunk is still balanced on estimated wires: the west taps come about 60 ps after the east
-ones, and insertion across both levels is 737.5 ps in the flow's own report against 595. The
-misses are in `signoff/pending` with their figures. Scan shift and BIST pass on the routed
-netlists of both levels. CI (`make ci`) passes in a fresh checkout in about 16 minutes on four
-threads.
+its fourth clock tree and fifth route (same record). Its scan ports are now timed in shift
+alone, as the statement of work runs them, with the structure that this rests on proved on the
+final netlists (run record "Top timing ECO on the fifth route, and the scan ports outside
+shift"). Its latest full sign-off, on that record's constraints: setup misses by 47.5 ps at SS
+(24 register-file and bridge reads), hold by 49.2 ps at FF, 255 pins break the slew limit, and
+`reg_rst_n` has no port buffer; port skew and output setup pass. A timing ECO that mends hold
+and the port buffer routes clean but leaves setup at -260.0 ps, and is not taken. Insertion
+across both levels is 737.5 ps against 595. The misses are in `signoff/pending` with their
+figures. Scan shift and BIST pass on the routed netlists of both levels. CI (`make ci`) passes
+in a fresh checkout in about 20 minutes on three threads.
 
 ## Targets and results
 
@@ -50,8 +50,8 @@ threads.
 | Coverage | 90% of lines and branches | 100% (1,087 lines, 392 branches) | `runs/2026-12-24-bench.rst` |
 | No unknown control output after reset | four-state RTL simulation | passes | `runs/2026-12-24-sim-xcheck.rst` |
 | BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the routed top (fifth route) with eight final slices; the fault run reports slice 4, memory 4, address 85 | `runs/2026-12-25-sim-bist.rst` |
-| Flat timing across both levels | 610 ps top, 200 ps slice | routed top and final slice, both with sign-off parasitics, func SS: 431 paths over 610 ps (worst 862.6 ps), 3,074 over 200 ps (worst 269.9 ps), setup -524.0 ps, hold -82.2 ps at FF (open) | `runs/2026-12-25-top-fourth-route.rst` |
-| Top routing, GDS, IR drop, full sign-off | no overflow, 1.2% per rail, SIGNOFF PASS | fifth route: global overflow 1, 0 router violations, GDS merged; full sign-off `SIGNOFF FAIL` only on three pending rows that no longer fail (removed), 24 checks passed; with the rows updated slack, clocks and electrical are OPEN: setup -175.2 ps (SS), hold -49.2 ps (FF), port skew 57.3 ps, 255 slew misses; drc, routing, grid, ir (0.93% / 0.98%), lvs, macros pass | `runs/2026-12-25-top-fifth-route.rst` |
+| Flat timing across both levels | 610 ps top, 200 ps slice | fifth route's final top and final slice, both with sign-off parasitics, func SS: 518 paths over 610 ps (worst 795.5 ps), 2,686 over 200 ps (worst 309.1 ps), setup -72.0 ps, hold -43.3 ps at FF (open) | `runs/2026-12-25-top-timing-eco.rst` |
+| Top routing, GDS, IR drop, full sign-off | no overflow, 1.2% per rail, SIGNOFF PASS | fifth route: global overflow 1, 0 router violations, GDS merged; full sign-off with the scan ports' setup false outside shift: `SIGNOFF FAIL` on crossings (the scan inputs into the slices, since listed) and two pending rows that no longer fail (removed); setup -47.5 ps (SS, 24 endpoints), hold -49.2 ps (FF), 255 slew misses; port skew, output setup, drc, routing, grid, ir (0.98%), lvs, macros pass | `runs/2026-12-25-top-timing-eco.rst` |
 
 Figures that depend on the SRAM abstract are estimates: the project generates the macro's views
 from the platform's single-port fakeram figures.
@@ -122,6 +122,12 @@ large.
   nets on slower layers: setup went from -47.5 ps to -260.0 ps (record "Top timing ECO on
   the fifth route"). Its detailed route takes as long as a full one (1 h 55 min), because it
   strips the 29,000 nets of the cells beside every changed one.
+- The scan ports' setup is false outside shift. For `scan_in` the proof is structural
+  (`scripts/scan_ports.py`: every bit reaches only scan data inputs whose enable is
+  `scan_en`); for `scan_out` it shows only that a chain's last flop drives each bit, and the
+  rest is the test protocol, which strobes `scan_out` in shift cycles alone. The sign-off
+  counts the scan inputs into the slices as asynchronous in func and bist and takes their
+  `other` crossing entry on its reason, without checking it.
 - The memory has no layout. Its stand-in (`flow/macros/ram_layout.py`) draws only its
   outline and the M4 shapes of its pins, so that the grid's M4 to M5 via arrays (M4
   enclosures of 216 x 96 nm, exactly the stripes' height) land inside the stripes, as they
