@@ -185,8 +185,8 @@ Sign-off of the fifth route's final top with these constraints
 - ``drc`` passes (no judged marker); ``lvs``, ``routing``, ``ir`` (0.98%), ``power``
   (395.3 mW) pass; ``levels`` is open on the slice's IR drop.
 
-Flat timing (``make flat-timing``) on the same databases with these constraints, func and
-bist at SS and FF:
+Flat timing (``make flat-timing``) on the same databases with these constraints, every
+mode at SS and FF (``FAIL (12 findings)``):
 
 .. code-block:: text
 
@@ -195,7 +195,9 @@ bist at SS and FF:
    timing_func_SS: FAIL 518 boundary paths over the top's 610 ps, worst 795.5 ps through g_slice[7].u_slice/cfg_rvalid
    timing_func_SS: FAIL 2686 boundary paths over the slice's 200 ps, worst 309.1 ps through g_slice[0].u_slice/bcast_vector[387]
    timing_func_FF: setup worst 147.7 ps; hold worst -43.3 ps at u_report_merge/viol_record[69]$_DFF_P_/D, 144 failing endpoints
-   timing_bist_SS: the same as func at SS
+   timing_bist_SS, timing_bist_FF: the same as func
+   timing_shift_SS: setup worst 96.0 ps; hold worst -14.9 ps at u_reg_file/g_pred[28].mask[2]$_DFF_P_/SI, 6 failing endpoints
+   timing_shift_FF: setup worst 401.5 ps; hold worst -49.2 ps at u_report_merge/viol_record[31]$_DFF_P_/SI, 770 failing endpoints
 
 On the fourth route it had given setup -524.0 ps at SS and hold -82.2 ps at FF. The setup
 miss now lies inside slice 0, behind a broadcast input that the top delivers late (the
