@@ -33,7 +33,7 @@ openroad_step = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2) R
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-report slice-views slice-check
 .PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds
-.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-final
+.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-vt top-final
 .PHONY: flow-clean-slice flow-clean-top
 
 # Slice
@@ -195,9 +195,9 @@ $(TOP_RESULTS)/5_4_eco.odb:
 	$(MAKE) --no-print-directory top-eco
 
 # Timing ECO on the routed database: port buffers, slew and setup repair, delay cells at
-# the register pins short of hold; the changed nets routed incrementally. Not in the
-# default flow: on the fifth route it mended hold but left setup worse (run record "Top
-# timing ECO on the fifth route"); TOP_FINAL_SOURCE=5_5_timing takes it.
+# the register pins short of hold; the changed nets routed incrementally, with each
+# layer's resistance in the cost of the worst nets (run record "Top timing ECO with
+# resistance-aware incremental routing")
 top-timing: | $(TOP_RESULTS)/5_4_eco.odb
 	$(call openroad_step,lvc_top,timing_eco.tcl,5_5_timing)
 	$(call top_report,5_5_timing)
@@ -205,8 +205,19 @@ top-timing: | $(TOP_RESULTS)/5_4_eco.odb
 $(TOP_RESULTS)/5_5_timing.odb:
 	$(MAKE) --no-print-directory top-timing
 
+# The threshold-voltage ECO again, on the timing ECO's routed database: the timing ECO's
+# detailed route drew some long nets again with more capacitance (run record "Top timing
+# ECO with resistance-aware incremental routing"), and only faster flavours on the paths
+# short of setup mend that without new wires
+top-vt: | $(TOP_RESULTS)/5_5_timing.odb
+	$(call openroad_step,lvc_top,eco.tcl,5_6_vt,LVC_ECO_SOURCE=5_5_timing LVC_ECO_TARGET=5_6_vt)
+	$(call top_report,5_6_vt)
+
+$(TOP_RESULTS)/5_6_vt.odb:
+	$(MAKE) --no-print-directory top-vt
+
 # Finish from the last ECO's database, with the routed slice's GDS merged in
-TOP_FINAL_SOURCE ?= 5_4_eco
+TOP_FINAL_SOURCE ?= 5_6_vt
 top-final: | $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).sdc $(TOP_RESULTS)/6_1_fill.sdc

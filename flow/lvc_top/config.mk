@@ -130,17 +130,21 @@ export LVC_ECO_SETUP_MARGIN = 10
 export LVC_ECO_HOLD_MARGIN = 5
 # Timing ECO: a buffer at each input port that meets logic (the clocks and scan_en have
 # their own), slew and load repair, setup repair of up to 10 passes, then delay cells at
-# register pins short of hold by up to 10 ps, one a round, while setup keeps 30 ps; routed
-# incrementally. Each delay cell as name:FF delay:SS delay in ps, from report_dcalc on the
-# top at 0.4 to 0.7 fF.
+# register pins short of hold by up to 20 ps, one a round, while setup keeps 30 ps; routed
+# incrementally, with each layer's resistance in the cost as in global routing, and not
+# routed in detail if that loses more than 10 ps of setup on the global routes. The hold
+# margin was 10 ps in the second run, whose flow report went from +5.4 ps before routing to
+# -11.1 ps after it. Each delay cell as name:FF delay:SS delay in ps, from report_dcalc on
+# the top at 0.4 to 0.7 fF.
 export LVC_ECO_PORT_BUFFERS ?= 1
 export LVC_ECO_PORT_SKIP = clk reg_clk scan_en
 export LVC_ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export LVC_ECO_REPAIR_DESIGN ?= 1
 export LVC_ECO_REPAIR_SETUP ?= 1
 export LVC_ECO_SETUP_PASSES = 10
+export LVC_ECO_GRT_SETUP_LOSS = 10
 export LVC_HOLD_CELLS = HB4xp67_ASAP7_75t_R:35:75 HB2xp67_ASAP7_75t_R:21:46 HB1xp67_ASAP7_75t_R:12:25
-export LVC_HOLD_MARGIN = 10
+export LVC_HOLD_MARGIN = 20
 export LVC_HOLD_SETUP_ROOM = 30
 export LVC_HOLD_ROUNDS = 6
 export LVC_HOLD_ROUTE ?= 1

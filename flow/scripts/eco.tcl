@@ -4,6 +4,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source_stage [expr {[info exists ::env(LVC_ECO_SOURCE)] ? $::env(LVC_ECO_SOURCE) : "5_route"}]
+set target_stage [expr {[info exists ::env(LVC_ECO_TARGET)] ? $::env(LVC_ECO_TARGET) : "5_4_eco"}]
 read_db $::env(RESULTS_DIR)/$source_stage.odb
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
@@ -151,5 +152,5 @@ if { $unrouted } {
 source $::env(LVC_FLOW)/scripts/connect_supplies.tcl
 
 # Write the database and its constraints
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+write_db $::env(RESULTS_DIR)/$target_stage.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$target_stage.sdc

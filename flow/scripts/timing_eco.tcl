@@ -83,11 +83,37 @@ proc net_pins { block } {
 set cells_before [cell_states $block]
 set nets_before [net_pins $block]
 
+# Non-default rules come off each global routing call and go back on after it, as in the
+# top's global routing (flow/lvc_top/global_route.tcl gives the reason)
+set ::ruled_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule != "NULL" } {
+    lappend ::ruled_nets [list $net $rule]
+  }
+}
+proc net_rules { on } {
+  foreach entry $::ruled_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule [expr {$on ? $rule : "NULL"}]
+  }
+}
+
 # Fillers out, so that the new cells find room; the router's grid first, because the
-# netlist callbacks need it, then the incremental mode, which collects the changed nets
+# netlist callbacks need it, then the incremental mode, which collects the changed nets.
+# Both routing calls take each layer's resistance into the cost of the worst nets by
+# slack, as the top's global routing does: the second run of this stage routed its
+# changed nets incrementally without it, and a 245 um net that the slew repair had cut
+# went from the fast layers that it had been routed on to slower ones (388 ps a stage).
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion
+net_rules 0
+global_route -allow_congestion -resistance_aware -critical_nets_percentage $::env(LVC_GRT_CRITICAL_NETS)
+net_rules 1
+# The global routes' estimate before any edit, to set against the one after them
+estimate_parasitics -global_routing
+report_state "on the global routes, before the edits"
+set grt_setup_before [sta::worst_slack_cmd max]
 estimate_parasitics -placement
 read_spef -corner slow $spef
 read_spef -corner fast $spef
@@ -356,7 +382,26 @@ foreach name $moved {
   }
 }
 puts "timing_eco: $neighbours nets on cells within $::env(LVC_HOLD_STRIP_REACH) um of them stripped"
-global_route -end_incremental -allow_congestion
+net_rules 0
+global_route -end_incremental -allow_congestion -resistance_aware \
+  -critical_nets_percentage $::env(LVC_GRT_CRITICAL_NETS)
+net_rules 1
+
+# The global routes' estimate after the edits, against the one before them. The detailed
+# route takes about two hours on this top, so the stage stops here when the new routes
+# lose more setup than LVC_ECO_GRT_SETUP_LOSS (ps) against the unedited design.
+estimate_parasitics -global_routing
+report_state "on the global routes, after the edits"
+report_checks -path_delay max -group_path_count 3 -fields {cap slew} -digits 1
+report_checks -path_delay min -group_path_count 3 -fields {cap slew} -digits 1
+set grt_setup_after [sta::worst_slack_cmd max]
+set loss [expr {($grt_setup_before - $grt_setup_after) * 1e12}]
+puts [format "timing_eco: setup on the global routes %.1f ps before the edits, %.1f ps after" \
+  [expr {$grt_setup_before * 1e12}] [expr {$grt_setup_after * 1e12}]]
+if { $loss > $::env(LVC_ECO_GRT_SETUP_LOSS) } {
+  write_db $::env(RESULTS_DIR)/${target_stage}_rejected.odb
+  utl::error FLW 973 [format "timing_eco: the edits lose %.1f ps of setup on the global routes, over the %s ps allowed; not routed (database in %s_rejected.odb)" $loss $::env(LVC_ECO_GRT_SETUP_LOSS) $target_stage]
+}
 
 # Detailed route on the layers that the global router's script set (set_routing_layers)
 if { $::env(LVC_HOLD_ROUTE) } {
