@@ -33,7 +33,7 @@ openroad_step = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2) R
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-report slice-views slice-check
 .PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds
-.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-vt top-final
+.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-timing-gate-bad top-vt top-trunk top-final
 .PHONY: flow-clean-slice flow-clean-top
 
 # Slice
@@ -205,6 +205,11 @@ top-timing: | $(TOP_RESULTS)/5_4_eco.odb
 $(TOP_RESULTS)/5_5_timing.odb:
 	$(MAKE) --no-print-directory top-timing
 
+# The timing ECO's setup guard on a bad input (tests/cases/timing_eco_gate_bad_test.sh): an
+# allowance that no edit meets, and a stage name of its own
+top-timing-gate-bad: | $(TOP_RESULTS)/5_4_eco.odb
+	$(call openroad_step,lvc_top,timing_eco.tcl,5_5_gate_bad,LVC_TIMING_ECO_TARGET=5_5_gate_bad LVC_ECO_GRT_SETUP_LOSS=-1000)
+
 # The threshold-voltage ECO again, on the timing ECO's routed database: the timing ECO's
 # detailed route drew some long nets again with more capacitance (run record "Top timing
 # ECO with resistance-aware incremental routing"), and only faster flavours on the paths
@@ -215,6 +220,15 @@ top-vt: | $(TOP_RESULTS)/5_5_timing.odb
 
 $(TOP_RESULTS)/5_6_vt.odb:
 	$(MAKE) --no-print-directory top-vt
+
+# The clock trunk and the signal wires beside it routed again (flow/scripts/trunk_repair.tcl):
+# the timing ECO's detailed route left signal wires too close to the trunk's wide wires
+top-trunk: | $(TOP_RESULTS)/5_6_vt.odb
+	$(call openroad_step,lvc_top,trunk_repair.tcl,5_7_trunk)
+	$(call top_report,5_7_trunk)
+
+$(TOP_RESULTS)/5_7_trunk.odb:
+	$(MAKE) --no-print-directory top-trunk
 
 # Finish from the last ECO's database, with the routed slice's GDS merged in
 TOP_FINAL_SOURCE ?= 5_6_vt

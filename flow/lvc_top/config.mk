@@ -142,7 +142,7 @@ export LVC_ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export LVC_ECO_REPAIR_DESIGN ?= 1
 export LVC_ECO_REPAIR_SETUP ?= 1
 export LVC_ECO_SETUP_PASSES = 10
-export LVC_ECO_GRT_SETUP_LOSS = 10
+export LVC_ECO_GRT_SETUP_LOSS ?= 10
 export LVC_HOLD_CELLS = HB4xp67_ASAP7_75t_R:35:75 HB2xp67_ASAP7_75t_R:21:46 HB1xp67_ASAP7_75t_R:12:25
 export LVC_HOLD_MARGIN = 20
 export LVC_HOLD_SETUP_ROOM = 30
@@ -150,6 +150,10 @@ export LVC_HOLD_ROUNDS = 6
 export LVC_HOLD_ROUTE ?= 1
 # and the nets of cells within 1.5 um of a delay cell stripped as well
 export LVC_HOLD_STRIP_REACH = 1.5
+
+# Trunk repair after the timing ECO: the trunk's nets and the signal nets with an M6 or M7
+# wire within 0.2 um of a trunk wire routed again
+export LVC_TRUNK_REPAIR_REACH = 0.2
 
 # GDS
 # Merge the routed slice, which holds the memories' stand-in layouts
