@@ -281,3 +281,27 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - --
      - no judged marker
      - SIGNOFF FAIL on crossings (scan_in into slices, now listed) and two stale rows (removed); port skew and output setup pass
+   * - ``2026-12-26-top-timing-eco-resistance``
+     - timing ECO, third run (resistance-aware incremental route, 20 ps hold margin)
+     - -74.9
+     - -7,804
+     - +2.7
+     - --
+     - 0
+     - 48,874 cells, 76.6%; 5,898 delay cells, 521 slew buffers
+   * - ``2026-12-26-top-timing-eco-resistance``
+     - threshold-voltage ECO on it (``5_6_vt``)
+     - -16.6
+     - -112
+     - +2.8
+     - --
+     - 0
+     - 420 gates faster, 14 slower, 19 slew drivers faster; SLVT 14.4%
+   * - ``2026-12-26-top-timing-eco-resistance``
+     - sign-off of the ``5_6_vt`` final (stopped in drc)
+     - -16.6
+     - -112 (func, SS)
+     - -16.1, 253 endpoints
+     - --
+     - 452 routing markers at the trunk
+     - slew 47 pins at SS; port buffers pass; every check that reported passes but slack, electrical and routing

@@ -14,15 +14,19 @@ units with two 128 x 64 two-port SRAM macros each, 64 macros in all.
 layouts and run through the full sign-off: `SIGNOFF OPEN`, 26 checks passed, one miss, the
 static drop on VSS (0.855% against the slice's 0.8%); `drc` passes (run record "Memory stand-in
 layout, and the top's fourth clock tree and fifth route"). The top is routed and streamed from
-its fourth clock tree and fifth route (same record). Its scan ports are now timed in shift
-alone, as the statement of work runs them, with the structure that this rests on proved on the
-final netlists (run record "Top timing ECO on the fifth route, and the scan ports outside
-shift"). Its latest full sign-off, on that record's constraints: setup misses by 47.5 ps at SS
-(24 register-file and bridge reads), hold by 49.2 ps at FF, 255 pins break the slew limit, and
-`reg_rst_n` has no port buffer; port skew and output setup pass. A timing ECO that mends hold
-and the port buffer routes clean but leaves setup at -260.0 ps, and is not taken. Insertion
-across both levels is 737.5 ps against 595. The misses are in `signoff/pending` with their
-figures. Scan shift and BIST pass on the routed netlists of both levels. CI (`make ci`) passes
+its fourth clock tree and fifth route, then taken through a timing ECO (delay cells, slew
+and setup repair, a port buffer) and a threshold-voltage ECO on the routed database (run
+record "Top timing ECO with resistance-aware incremental routing"). Its scan ports are timed
+in shift alone, with the structure that this rests on proved on the final netlists. The
+sign-off of that final, stopped in `drc`: setup misses by 16.6 ps at SS (13 register-file
+reads), hold by 16.1 ps at FF (253 probe inputs), 47 pins break the slew limit, and `routing`
+fails on 452 spacing markers between the clock trunk's wide wires and signal wires that the
+ECO's detailed route drew beside them; every other check that reported passes. A stage that strips the trunk and
+the 662 signal nets beside it and routes them again (`make top-trunk`) was not finished in
+this session, so `top-final` finishes from the threshold-voltage ECO (`5_6_vt`). Insertion
+across both levels is 737.5 ps against 595 on the fifth route. The misses are in
+`signoff/pending` with their figures. Scan shift and BIST pass on the routed netlists of
+both levels. CI (`make ci`) passes
 in a fresh checkout in about 20 minutes on three threads.
 
 ## Targets and results
@@ -52,6 +56,7 @@ in a fresh checkout in about 20 minutes on three threads.
 | BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the routed top (fifth route) with eight final slices; the fault run reports slice 4, memory 4, address 85 | `runs/2026-12-25-sim-bist.rst` |
 | Flat timing across both levels | 610 ps top, 200 ps slice | fifth route's final top and final slice, both with sign-off parasitics, func SS: 518 paths over 610 ps (worst 795.5 ps), 2,686 over 200 ps (worst 309.1 ps), setup -72.0 ps, hold -43.3 ps at FF (open) | `runs/2026-12-25-top-timing-eco.rst` |
 | Top routing, GDS, IR drop, full sign-off | no overflow, 1.2% per rail, SIGNOFF PASS | fifth route: global overflow 1, 0 router violations, GDS merged; full sign-off with the scan ports' setup false outside shift: `SIGNOFF FAIL` on crossings (the scan inputs into the slices, since listed) and two pending rows that no longer fail (removed); setup -47.5 ps (SS, 24 endpoints), hold -49.2 ps (FF), 255 slew misses; port skew, output setup, drc, routing, grid, ir (0.98%), lvs, macros pass | `runs/2026-12-25-top-timing-eco.rst` |
+| Top after the timing ECO and the threshold-voltage ECO (`5_6_vt`) | SIGNOFF PASS | flow: setup -16.6 ps, hold +2.8 ps; sign-off stopped in drc: setup -16.6 ps (SS, 13 endpoints), hold -16.1 ps (FF, 253 probe inputs; TT and SS pass), 47 slew misses at SS, `reg_rst_n` buffered, routing fails on 452 spacing markers at the clock trunk (open) | `runs/2026-12-26-top-timing-eco-resistance.rst` |
 
 Figures that depend on the SRAM abstract are estimates: the project generates the macro's views
 from the platform's single-port fakeram figures.
@@ -77,7 +82,7 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make cases` | regenerates the directed cases in `tests/cases/` from the reference model |
 | `make slice-place`, `make slice-report` | the slice through placement, with its reports |
 | `make top-place`, `make top-report` | the top through placement |
-| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-timing`, `top-final` | the top's back end, each stage from the database the one before saved; `top-grt` keeps its routes where a few edges still overflow |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-timing`, `top-vt`, `top-trunk`, `top-final` | the top's back end, each stage from the database the one before saved; `top-grt` keeps its routes where a few edges still overflow |
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | the slice's back end, each stage from the database the one before saved; `slice-final` first writes the memory's stand-in layout (`flow/macros/ram_layout.py`: its outline and M4 pin shapes, compared with its LEF) and merges it into the slice's GDS |
 | `make slice-views` | the slice's LEF and Liberty per corner, each corner in a session of its own (`LVC_VIEW_SOURCE`, default `6_final`) |
 | `make sim-scan`, `sim-xcheck`, `sim-bist`, `sim-bad` | scan shift, four-state reset and netlist BIST simulations, and each on its bad input (`SIM_STAGE`) |
@@ -85,7 +90,9 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make handoff` | each level's GDS, netlist, SPEF and SDC and the slice's LEF and Liberty per corner, in `build/handoff` |
 | `make flat-timing`, `clock-insertion`, `targets-report`, `scripts-bad` | flat timing and clock insertion across both levels, the targets sign-off does not measure, and each on its bad input |
 | `make drc-recheck` | the flow's deck run again on the uncut top GDS round the markers of each rule that the top's drc failed, with markers of those rules that the list lacks reported as new (`RECHECK_GDS` for another layout, `RECHECK_OPTIONS=--groups N` for a sample, `--rules` for more rules) |
-| `make top-timing` | the top's timing ECO on the routed database (`flow/scripts/timing_eco.tcl`): a buffer at each input port that meets logic, slew and setup repair, delay cells at the pins short of hold, then the changed nets and those of the cells beside them routed again; not in the default flow, since on the fifth route it mended hold but left setup worse (`TOP_FINAL_SOURCE=5_5_timing` takes it) |
+| `make top-timing` | the top's timing ECO on the routed database (`flow/scripts/timing_eco.tcl`): a buffer at each input port that meets logic, slew and setup repair, delay cells at the pins short of hold, then the changed nets and those of the cells beside them routed again, with each layer's resistance in the global router's cost; it stops before detailed routing when its global routes lose more than 10 ps of setup (`tests/cases/timing_eco_gate_bad_test.sh` runs it on a bad input through `make top-timing-gate-bad`) |
+| `make top-vt` | the threshold-voltage ECO (`flow/scripts/eco.tcl`) again, on the timing ECO's database: faster flavours on the paths short of setup, slower ones on those short of hold, no new wires |
+| `make top-trunk` | the clock trunk's nets and every signal net with an M6 or M7 wire within 0.2 um of them stripped and routed again (`flow/scripts/trunk_repair.tcl`), since the timing ECO's detailed route drew signal wires too close to the trunk's wide wires; `top-final` finishes from `TOP_FINAL_SOURCE` |
 | `make scan-ports` | the proof behind the scan ports' false setup paths outside shift, on both levels' final netlists (`scripts/scan_ports.py`) |
 
 Link `build/` to a folder under `/var/cache` before a long run, since the flow's databases are
@@ -115,13 +122,17 @@ large.
   three times, and was stopped. It takes every non-default rule off while it routes, so it
   reserves no extra tracks for the trunk's wide wires; the detailed router drew them within
   the guides.
-- The top's hold is not repaired in the signed-off database. The routed ECO only swaps
-  threshold voltages. The timing ECO (`make top-timing`) routes clean and takes hold at FF
-  from -49.2 ps at 752 endpoints to -11.1 ps at 94 in the flow's report, but its slew repair
-  put buffers beside the drivers of long two-pin nets, and the incremental route drew the new
-  nets on slower layers: setup went from -47.5 ps to -260.0 ps (record "Top timing ECO on
-  the fifth route"). Its detailed route takes as long as a full one (1 h 55 min), because it
-  strips the 29,000 nets of the cells beside every changed one.
+- The timing ECO's detailed route (`make top-timing`) takes 2 h 09 min on 12 threads and
+  38.9 GB, as long as a full route: its first pass covers the whole top. It drew some long
+  repeater nets again with up to 40 fF more than before, and signal wires 32 nm from the
+  clock trunk's 160 nm wires, which kept their routes; the router counted no violation, and
+  sign-off's `routing` finds 452 (record "Top timing ECO with resistance-aware incremental
+  routing"). `make top-trunk`, which routes the trunk and its neighbours again, was not
+  finished. The guard that stops the stage before detailed routing has not yet been seen to
+  fail on its bad input: its one run was killed for memory before the guard.
+- The probe inputs' hold budget counts from the mean clock arrival, and the probe stage's
+  registers on the west trunk are clocked later: 253 of them miss hold at FF by up to 16.1 ps
+  in sign-off, while the flow's own report, with both corners loaded, shows hold met.
 - The scan ports' setup is false outside shift. For `scan_in` the proof is structural
   (`scripts/scan_ports.py`: every bit reaches only scan data inputs whose enable is
   `scan_en`); for `scan_out` it shows only that a chain's last flop drives each bit, and the
