@@ -222,7 +222,9 @@ $(TOP_RESULTS)/5_6_vt.odb:
 	$(MAKE) --no-print-directory top-vt
 
 # The clock trunk and the signal wires beside it routed again (flow/scripts/trunk_repair.tcl):
-# the timing ECO's detailed route left signal wires too close to the trunk's wide wires
+# the timing ECO's detailed route left signal wires too close to the trunk's wide wires. Not
+# in the default chain: the trunk's new routes moved the clocks and undid the ECO's hold
+# (run record "Top timing ECO with resistance-aware incremental routing")
 top-trunk: | $(TOP_RESULTS)/5_6_vt.odb
 	$(call openroad_step,lvc_top,trunk_repair.tcl,5_7_trunk)
 	$(call top_report,5_7_trunk)

@@ -139,9 +139,23 @@ its rule, as in the top's detailed route:
    trunk_repair: 662 signal nets with an M6 or M7 wire within 0.2 um of the trunk
    trunk_repair: 697 nets stripped
 
-Its detailed route on 12 threads (35 GB) had come down to 13 violations after five
-iterations (5,366, 554, 427, 29, 13) when this record was written; the rest of the run, its
-final and its sign-off are not in this record.
+Detailed route: 1 h 25 min on 12 threads, peak 39.4 GB; violations 5,366, 554, 427, 29, 13,
+4, 4, 0. The stage report on its extraction:
+
+.. code-block:: text
+
+   setup WNS -36.9 ps, TNS -892.6 ps (SS)
+   hold WNS -33.2 ps, TNS -5424.5 ps, 386 register endpoints below zero (FF)
+   insertion 745.8 ps late at SS, at u_reg_bridge/cfg_valid[0]$_SDFF_PP0_/CLK
+   register clock arrivals: slow 455.8 to 702.0 ps, mean 554.1 ps; fast 317.5 to 530.9 ps, mean 404.3 ps
+
+The trunk's new routes moved the registers' clocks (latest at FF 530.9 ps against 524.6 ps,
+insertion at SS 745.8 ps against 740.5 ps), and with them the hold that the delay cells had
+been placed for: hold went from +2.8 ps to -33.2 ps at 386 endpoints and setup from -16.6 ps
+to -36.9 ps. No final was made from ``5_7_trunk`` and sign-off's ``routing`` was not run on
+it, so whether the spacing markers are gone is not known. The order that follows from this is
+to route the trunk again before the delay cells are chosen, or to strip it together with the
+timing ECO's changed nets and time the ECO's hold on the trunk's new routes.
 
 Netlist simulations and the scan port proof
 -------------------------------------------
@@ -173,7 +187,8 @@ Decision
 
 ``top-final`` takes ``5_6_vt`` (``TOP_FINAL_SOURCE``): against the fifth route's final it
 mends setup, hold and slew by most of their misses and gives ``reg_rst_n`` its buffer, but it
-breaks ``routing``, which passed before. ``make top-trunk`` stays out of the default chain
-until a final from it passes ``routing``. The sign-off above was not completed (``drc`` did
+breaks ``routing``, which passed before. ``make top-trunk`` stays out of the default chain:
+its route is clean in the router's count, but it undoes the ECO's hold (-33.2 ps at 386
+endpoints in the flow's report), and no sign-off has judged it. The sign-off above was not completed (``drc`` did
 not report), and flat timing and clock insertion were not run on this final; their pending
 rows keep the fifth route's figures and say so.

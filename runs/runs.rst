@@ -305,3 +305,11 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - --
      - 452 routing markers at the trunk
      - slew 47 pins at SS; port buffers pass; every check that reported passes but slack, electrical and routing
+   * - ``2026-12-26-top-timing-eco-resistance``
+     - trunk repair on ``5_6_vt`` (``5_7_trunk``, not taken)
+     - -36.9
+     - -893
+     - -33.2, 386 endpoints
+     - --
+     - 0
+     - 36 trunk nets and 662 signal nets routed again; the clocks moved

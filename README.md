@@ -22,8 +22,9 @@ sign-off of that final, stopped in `drc`: setup misses by 16.6 ps at SS (13 regi
 reads), hold by 16.1 ps at FF (253 probe inputs), 47 pins break the slew limit, and `routing`
 fails on 452 spacing markers between the clock trunk's wide wires and signal wires that the
 ECO's detailed route drew beside them; every other check that reported passes. A stage that strips the trunk and
-the 662 signal nets beside it and routes them again (`make top-trunk`) was not finished in
-this session, so `top-final` finishes from the threshold-voltage ECO (`5_6_vt`). Insertion
+the 662 signal nets beside it and routes them again (`make top-trunk`) routes clean in the
+router's count but moves the clocks, and hold in the flow's report falls to -33.2 ps, so
+`top-final` finishes from the threshold-voltage ECO (`5_6_vt`). Insertion
 across both levels is 737.5 ps against 595 on the fifth route. The misses are in
 `signoff/pending` with their figures. Scan shift and BIST pass on the routed netlists of
 both levels. CI (`make ci`) passes
@@ -92,7 +93,7 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make drc-recheck` | the flow's deck run again on the uncut top GDS round the markers of each rule that the top's drc failed, with markers of those rules that the list lacks reported as new (`RECHECK_GDS` for another layout, `RECHECK_OPTIONS=--groups N` for a sample, `--rules` for more rules) |
 | `make top-timing` | the top's timing ECO on the routed database (`flow/scripts/timing_eco.tcl`): a buffer at each input port that meets logic, slew and setup repair, delay cells at the pins short of hold, then the changed nets and those of the cells beside them routed again, with each layer's resistance in the global router's cost; it stops before detailed routing when its global routes lose more than 10 ps of setup (`tests/cases/timing_eco_gate_bad_test.sh` runs it on a bad input through `make top-timing-gate-bad`) |
 | `make top-vt` | the threshold-voltage ECO (`flow/scripts/eco.tcl`) again, on the timing ECO's database: faster flavours on the paths short of setup, slower ones on those short of hold, no new wires |
-| `make top-trunk` | the clock trunk's nets and every signal net with an M6 or M7 wire within 0.2 um of them stripped and routed again (`flow/scripts/trunk_repair.tcl`), since the timing ECO's detailed route drew signal wires too close to the trunk's wide wires; `top-final` finishes from `TOP_FINAL_SOURCE` |
+| `make top-trunk` | the clock trunk's nets and every signal net with an M6 or M7 wire within 0.2 um of them stripped and routed again (`flow/scripts/trunk_repair.tcl`), since the timing ECO's detailed route drew signal wires too close to the trunk's wide wires; not in the default chain, since the new trunk routes undo the ECO's hold; `top-final` finishes from `TOP_FINAL_SOURCE` (`5_6_vt`) |
 | `make scan-ports` | the proof behind the scan ports' false setup paths outside shift, on both levels' final netlists (`scripts/scan_ports.py`) |
 
 Link `build/` to a folder under `/var/cache` before a long run, since the flow's databases are
@@ -127,8 +128,10 @@ large.
   repeater nets again with up to 40 fF more than before, and signal wires 32 nm from the
   clock trunk's 160 nm wires, which kept their routes; the router counted no violation, and
   sign-off's `routing` finds 452 (record "Top timing ECO with resistance-aware incremental
-  routing"). `make top-trunk`, which routes the trunk and its neighbours again, was not
-  finished. The guard that stops the stage before detailed routing has not yet been seen to
+  routing"). `make top-trunk`, which routes the trunk and its neighbours again, routes
+  clean in the router's count (1 h 25 min), but the trunk's new routes move the clocks and
+  hold falls from +2.8 ps to -33.2 ps at 386 endpoints in the flow's report; no sign-off
+  has judged its routing. The guard that stops the stage before detailed routing has not yet been seen to
   fail on its bad input: its one run was killed for memory before the guard.
 - The probe inputs' hold budget counts from the mean clock arrival, and the probe stage's
   registers on the west trunk are clocked later: 253 of them miss hold at FF by up to 16.1 ps
