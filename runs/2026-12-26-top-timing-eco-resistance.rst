@@ -179,8 +179,13 @@ The guard's bad input
 under a stage name of its own, and expects FLW-973, no detailed route and only the rejected
 database. Its one run here, beside the trunk repair's detailed route, was killed by the
 kernel for memory after legalization, before the guard; the test reported that as a
-failure (``FLW-973 not reported``).
-The guard has not yet been seen to stop the stage on a bad input.
+failure (``FLW-973 not reported``). Run again alone (``FLOW_THREADS=12``, 7 minutes):
+
+.. code-block:: text
+
+   timing_eco: setup on the global routes -42.2 ps before the edits, -40.9 ps after
+   [ERROR FLW-0973] timing_eco: the edits lose -1.3 ps of setup on the global routes, over the -1000 ps allowed; not routed (database in 5_5_gate_bad_rejected.odb)
+   timing_eco_gate_bad_test: PASS (the guard stopped the stage)
 
 Decision
 --------

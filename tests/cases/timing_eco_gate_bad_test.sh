@@ -5,7 +5,7 @@
 # detailed routing when the edits lose more setup than LVC_ECO_GRT_SETUP_LOSS (ps). With an
 # allowance of -1000 ps, which no edit can meet, the stage must stop with FLW-973, write its
 # database only as <target>_rejected.odb, and leave the real stage's database alone. It
-# needs the routed top (5_4_eco with its extraction) and takes about 20 minutes.
+# needs the routed top (5_4_eco with its extraction) and took 7 minutes on 12 threads.
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)

@@ -131,8 +131,7 @@ large.
   routing"). `make top-trunk`, which routes the trunk and its neighbours again, routes
   clean in the router's count (1 h 25 min), but the trunk's new routes move the clocks and
   hold falls from +2.8 ps to -33.2 ps at 386 endpoints in the flow's report; no sign-off
-  has judged its routing. The guard that stops the stage before detailed routing has not yet been seen to
-  fail on its bad input: its one run was killed for memory before the guard.
+  has judged its routing.
 - The probe inputs' hold budget counts from the mean clock arrival, and the probe stage's
   registers on the west trunk are clocked later: 253 of them miss hold at FF by up to 16.1 ps
   in sign-off, while the flow's own report, with both corners loaded, shows hold met.
