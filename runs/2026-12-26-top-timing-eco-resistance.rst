@@ -90,8 +90,8 @@ Sign-off of that final
 ----------------------
 
 ``make top-final`` (source ``5_6_vt``) and ``signoff run signoff/lvc_top.toml -j 8``. The
-run was stopped at 52 minutes, in ``drc``, when memory ran out beside the trunk repair below;
-every other check had reported:
+run was stopped at 52 minutes, in ``drc``, to leave memory to the trunk repair below (both
+together had filled the 47 GB); every other check had reported:
 
 .. code-block:: text
 
