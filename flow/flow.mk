@@ -33,7 +33,7 @@ openroad_step = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2) R
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-report slice-views slice-check
 .PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds
-.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-timing-gate-bad top-vt top-trunk top-final
+.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-timing-gate-bad top-vt top-timing2 top-vt2 top-trunk top-final
 .PHONY: flow-clean-slice flow-clean-top
 
 # Slice
@@ -221,10 +221,27 @@ top-vt: | $(TOP_RESULTS)/5_5_timing.odb
 $(TOP_RESULTS)/5_6_vt.odb:
 	$(MAKE) --no-print-directory top-vt
 
-# The clock trunk and the signal wires beside it routed again (flow/scripts/trunk_repair.tcl):
-# the timing ECO's detailed route left signal wires too close to the trunk's wide wires. Not
-# in the default chain: the trunk's new routes moved the clocks and undid the ECO's hold
-# (run record "Top timing ECO with resistance-aware incremental routing")
+# The timing ECO again, on the threshold-voltage ECO's database: it reads the constraints
+# after the wires, so that the probe inputs' hold misses that sign-off finds are seen, and
+# it routes again the signal nets drawn too near the clock trunk, with the trunk kept and
+# given to the router at its width (flow/scripts/trunk_shapes.tcl)
+top-timing2: | $(TOP_RESULTS)/5_6_vt.odb
+	$(call openroad_step,lvc_top,timing_eco.tcl,5_7_timing,LVC_TIMING_ECO_SOURCE=5_6_vt LVC_TIMING_ECO_TARGET=5_7_timing)
+	$(call top_report,5_7_timing)
+
+$(TOP_RESULTS)/5_7_timing.odb:
+	$(MAKE) --no-print-directory top-timing2
+
+top-vt2: | $(TOP_RESULTS)/5_7_timing.odb
+	$(call openroad_step,lvc_top,eco.tcl,5_8_vt,LVC_ECO_SOURCE=5_7_timing LVC_ECO_TARGET=5_8_vt)
+	$(call top_report,5_8_vt)
+
+$(TOP_RESULTS)/5_8_vt.odb:
+	$(MAKE) --no-print-directory top-vt2
+
+# Only the signal nets too near the clock trunk routed again, the trunk kept
+# (flow/scripts/trunk_repair.tcl); out of the default chain, since the second timing ECO
+# does the same with its own edits
 top-trunk: | $(TOP_RESULTS)/5_6_vt.odb
 	$(call openroad_step,lvc_top,trunk_repair.tcl,5_7_trunk)
 	$(call top_report,5_7_trunk)
@@ -233,7 +250,7 @@ $(TOP_RESULTS)/5_7_trunk.odb:
 	$(MAKE) --no-print-directory top-trunk
 
 # Finish from the last ECO's database, with the routed slice's GDS merged in
-TOP_FINAL_SOURCE ?= 5_6_vt
+TOP_FINAL_SOURCE ?= 5_8_vt
 top-final: | $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).sdc $(TOP_RESULTS)/6_1_fill.sdc

@@ -151,9 +151,12 @@ export LVC_HOLD_ROUTE ?= 1
 # and the nets of cells within 1.5 um of a delay cell stripped as well
 export LVC_HOLD_STRIP_REACH = 1.5
 
-# Trunk repair after the timing ECO: the trunk's nets and the signal nets with an M6 or M7
-# wire within 0.2 um of a trunk wire routed again
-export LVC_TRUNK_REPAIR_REACH = 0.2
+# Signal nets with an M6 or M7 wire within 0.08 um of a trunk wire are routed again by the
+# timing ECO and by the trunk repair, the trunk kept: the spacing table wants 72 nm beside
+# a wide wire, and the next track out is 96 nm away. On the first timing ECO's final this
+# finds the 260 nets that sign-off marked.
+export LVC_ECO_TRUNK_REACH ?= 0.08
+export LVC_TRUNK_REPAIR_REACH = 0.08
 
 # GDS
 # Merge the routed slice, which holds the memories' stand-in layouts

@@ -7,9 +7,6 @@ set source_stage [expr {[info exists ::env(LVC_ECO_SOURCE)] ? $::env(LVC_ECO_SOU
 set target_stage [expr {[info exists ::env(LVC_ECO_TARGET)] ? $::env(LVC_ECO_TARGET) : "5_4_eco"}]
 read_db $::env(RESULTS_DIR)/$source_stage.odb
 source $::env(LAYER_PARASITICS_FILE)
-set ::clock_tree_built 1
-source $::env(LVC_SDC_FILE)
-set_dont_use $::env(DONT_USE_CELLS)
 
 # Read the routed wires from the stage report's extraction. Extracting here would drop the
 # router's patches from the database that this script writes.
@@ -19,6 +16,15 @@ if { ![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR
 }
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+
+# The constraints after the wires: the port budgets count from the register nearest the
+# mean clock arrival, and that register is chosen when the constraints are read. Read
+# before the wires, the choice on the timing ECO's final fell on u_reg_file/pred_rdata[67]
+# where sign-off chose u_event_counters/u_triggers/value[24], and the probe inputs' hold
+# misses stayed hidden from the flow (-16.1 ps in sign-off, +2.8 ps in the flow's report).
+set ::clock_tree_built 1
+source $::env(LVC_SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc report_state { when } {
   puts "eco: $when, setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps,\

@@ -6,8 +6,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(LVC_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(LAYER_PARASITICS_FILE)
-set ::clock_tree_built 1
-source $::env(LVC_SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -27,7 +25,10 @@ if { [string match 4_* $stage] } {
   read_spef -corner fast $spef
   set parasitics extracted
 }
+# The constraints after the wires, so that the port budgets count from the register that
+# is nearest the mean clock arrival on these wires, as in sign-off
 set ::clock_tree_built 1
+source $::env(LVC_SDC_FILE)
 
 # Measure cells, utilization and threshold voltages
 set cell_area 0.0

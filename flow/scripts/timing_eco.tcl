@@ -14,9 +14,7 @@ set source_stage [expr {[info exists ::env(LVC_TIMING_ECO_SOURCE)] ? $::env(LVC_
 set target_stage [expr {[info exists ::env(LVC_TIMING_ECO_TARGET)] ? $::env(LVC_TIMING_ECO_TARGET) : "5_5_timing"}]
 read_db $::env(RESULTS_DIR)/$source_stage.odb
 source $::env(LAYER_PARASITICS_FILE)
-set ::clock_tree_built 1
-source $::env(LVC_SDC_FILE)
-set_dont_use $::env(DONT_USE_CELLS)
+source $::env(LVC_FLOW)/scripts/trunk_shapes.tcl
 
 set margin $::env(LVC_HOLD_MARGIN)
 set room $::env(LVC_HOLD_SETUP_ROOM)
@@ -44,6 +42,14 @@ set spef $::env(OBJECTS_DIR)/$source_stage.spef
 if { ![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/$source_stage.odb] } {
   utl::error FLW 972 "timing_eco: no extraction of $source_stage newer than its database; run its stage report first"
 }
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# The constraints after the wires, as in the threshold-voltage ECO (eco.tcl gives the
+# reason): the port budgets then count from the register that sign-off counts from
+set ::clock_tree_built 1
+source $::env(LVC_SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc report_state { when } {
   puts "timing_eco: $when, setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps\
@@ -382,6 +388,22 @@ foreach name $moved {
   }
 }
 puts "timing_eco: $neighbours nets on cells within $::env(LVC_HOLD_STRIP_REACH) um of them stripped"
+
+# Strip the signal nets with an M6 or M7 wire nearer a trunk wire than LVC_ECO_TRUNK_REACH
+# (um; 0 for none), which the route before this stage drew too near it (trunk_shapes.tcl)
+set trunk [trunk_nets $block]
+if { $::env(LVC_ECO_TRUNK_REACH) > 0 } {
+  set beside [nets_beside_trunk $block $trunk {M6 M7} [expr {round($::env(LVC_ECO_TRUNK_REACH) * $dbu)}]]
+  set trunk_stripped 0
+  foreach net $beside {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr trunk_stripped
+    }
+  }
+  puts "timing_eco: [llength $beside] signal nets within $::env(LVC_ECO_TRUNK_REACH) um of the trunk's M6 and M7 wires, $trunk_stripped of them stripped here"
+}
 net_rules 0
 global_route -end_incremental -allow_congestion -resistance_aware \
   -critical_nets_percentage $::env(LVC_GRT_CRITICAL_NETS)
@@ -404,8 +426,11 @@ if { $loss > $::env(LVC_ECO_GRT_SETUP_LOSS) } {
 }
 
 # Detailed route on the layers that the global router's script set (set_routing_layers)
+# The trunk keeps its wires, and the router reads them at their true width
 if { $::env(LVC_HOLD_ROUTE) } {
+  trunk_for_router $trunk 1
   detailed_route -output_drc $::env(REPORTS_DIR)/${target_stage}_drc.rpt -verbose 1
+  trunk_for_router $trunk 0
 }
 filler_placement $::env(FILL_CELLS)
 
