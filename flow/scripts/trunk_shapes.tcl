@@ -9,7 +9,8 @@
 # The router reads a special net's wires box by box, at their drawn width, and routes no
 # special net. So, for a detailed route that must not move the trunk, each trunk net is
 # made special for the call, with its wires copied into special wires; after the call the
-# copies go and the nets are ordinary again, with the wires they had.
+# copies go and the nets are ordinary again, with the wires they had; their global routes
+# are dropped for the call and not needed after it.
 
 # The nets under the trunk's rule
 proc trunk_nets { block } {
@@ -140,6 +141,9 @@ proc trunk_for_router { trunk on } {
         }
         incr boxes
       }
+      # The router reads the global routes of every net that has them and stops at a
+      # special net's (DRT-0218), which it does not route
+      $net clearGuides
       $net setSpecial
     } else {
       foreach swire [$net getSWires] {
