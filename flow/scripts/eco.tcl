@@ -68,23 +68,34 @@ proc swap_flavour { inst step } {
 source $::env(FASTROUTE_TCL)
 global_route
 
-# Speed up the drivers of nets over the slew limit
-with_output_to_variable report { report_check_types -max_slew -violators }
-set lines [split $report "\n"]
-set swapped 0
-foreach line $lines {
-  if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
-    continue
+# Speed up the drivers of nets over the slew limit, a flavour a round, where hold allows
+# it. One round (R to L) left 47 pins over the limit at SS on the first timing ECO's
+# final, long repeater nets that its detailed route drew again with more capacitance; the
+# second round takes their drivers on to SL.
+for { set round 0 } { $round < 2 } { incr round } {
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set swapped 0
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set hold [get_property $driver slack_min]
+      if { $hold != "" && $hold < 2 * $::env(LVC_ECO_HOLD_MARGIN) } {
+        continue
+      }
+      incr swapped [swap_flavour [sta::sta_to_db_inst [$driver instance]] -1]
+    }
   }
-  set pin [get_pins -quiet $name]
-  if { $pin == "" } {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    incr swapped [swap_flavour [sta::sta_to_db_inst [$driver instance]] -1]
+  puts "eco: slew round $round, $swapped drivers made faster"
+  if { !$swapped } {
+    break
   }
 }
-puts "eco: $swapped slew drivers made faster"
 
 # Speed up the gates of paths short of setup, where hold allows it. The resizer's own swap
 # is not used, because it strips the wires of the nets on every cell that it swaps.
