@@ -33,7 +33,7 @@ openroad_step = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2) R
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-report slice-views slice-check
 .PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds
-.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-timing-gate-bad top-vt top-timing2 top-vt2 top-trunk top-final
+.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-timing-gate-bad top-vt top-timing2 top-vt2 top-trunk top-trunk-restore top-final
 .PHONY: flow-clean-slice flow-clean-top
 
 # Slice
@@ -238,6 +238,16 @@ top-vt2: | $(TOP_RESULTS)/5_7_timing.odb
 
 $(TOP_RESULTS)/5_8_vt.odb:
 	$(MAKE) --no-print-directory top-vt2
+
+# The clock trunk's wires copied back from an earlier database onto a stage that lost them
+# (flow/scripts/trunk_restore.tcl), then the stage's report again; out of the default
+# chain: the second timing ECO's first run needed it, and trunk_shapes.tcl now keeps the
+# wires through the route
+TRUNK_RESTORE_SOURCE ?= 5_7_timing
+TRUNK_RESTORE_FROM ?= 5_6_vt
+top-trunk-restore:
+	$(call openroad_step,lvc_top,trunk_restore.tcl,$(TRUNK_RESTORE_SOURCE)_restore,LVC_TRUNK_RESTORE_SOURCE=$(TRUNK_RESTORE_SOURCE) LVC_TRUNK_RESTORE_FROM=$(TRUNK_RESTORE_FROM) LVC_TRUNK_RESTORE_TARGET=$(TRUNK_RESTORE_SOURCE))
+	$(call top_report,$(TRUNK_RESTORE_SOURCE))
 
 # Only the signal nets too near the clock trunk routed again, the trunk kept
 # (flow/scripts/trunk_repair.tcl); out of the default chain, since the second timing ECO

@@ -9,8 +9,9 @@
 # The router reads a special net's wires box by box, at their drawn width, and routes no
 # special net. So, for a detailed route that must not move the trunk, each trunk net is
 # made special for the call, with its wires copied into special wires; after the call the
-# copies go and the nets are ordinary again, with the wires they had; their global routes
-# are dropped for the call and not needed after it.
+# copies go and the nets are ordinary again, with the wires they had, which are detached
+# from them for the call; their global routes are dropped for the call and not needed
+# after it.
 
 # The nets under the trunk's rule
 proc trunk_nets { block } {
@@ -122,6 +123,7 @@ proc nets_beside_trunk { block trunk layers reach } {
 # Make the trunk special with a copy of its wires (on 1), or ordinary again (on 0). Each
 # copy is a box of the wire's own size, its ends cut square, so that the router reads
 # neither a narrower wire nor a longer one.
+set ::trunk_kept_wires [dict create]
 proc trunk_for_router { trunk on } {
   set boxes 0
   foreach net $trunk {
@@ -144,12 +146,31 @@ proc trunk_for_router { trunk on } {
       # The router reads the global routes of every net that has them and stops at a
       # special net's (DRT-0218), which it does not route
       $net clearGuides
+      # The router dropped the ordinary wires of the special nets in the second timing
+      # ECO's run (record "Top: second timing ECO with the clock trunk read at its
+      # width"), so the wire is detached from its net for the call and kept aside
+      set wire [$net getWire]
+      if { $wire == "NULL" } {
+        # A trunk net with one pin has no wires (clock_eastnnn_1_net on this top)
+        if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+          utl::error FLW 985 "trunk_shapes: trunk net [$net getName] has no wires"
+        }
+        continue
+      }
+      $wire detach
+      dict set ::trunk_kept_wires [$net getName] $wire
       $net setSpecial
     } else {
       foreach swire [$net getSWires] {
         odb::dbSWire_destroy $swire
       }
       $net clearSpecial
+      if { [$net getWire] != "NULL" } {
+        utl::error FLW 986 "trunk_shapes: trunk net [$net getName] got new wires while it was special"
+      }
+      if { [dict exists $::trunk_kept_wires [$net getName]] } {
+        [dict get $::trunk_kept_wires [$net getName]] attach $net
+      }
     }
   }
   if { $on } {
@@ -157,4 +178,152 @@ proc trunk_for_router { trunk on } {
   } else {
     puts "trunk_shapes: [llength $trunk] trunk nets ordinary again"
   }
+}
+
+# A routed net's wires as text that does not depend on the database: each wire segment as
+# {layer xmin ymin xmax ymax}, each via as {via name x y}, sorted
+proc wire_signature { net } {
+  set items {}
+  foreach shape [wire_shapes $net {} 1] {
+    if { [lindex $shape 0] == "via" } {
+      lassign $shape - via x y
+      lappend items [list via [$via getName] $x $y]
+    } else {
+      lappend items $shape
+    }
+  }
+  return [lsort $items]
+}
+
+# Copy the wires of net src (of another database) onto net, which must have none, path by
+# path through the wire codec; instances, terminals, layers, vias and the net's rule are
+# found again by name
+proc copy_wire { src net } {
+  set block [$net getBlock]
+  set tech [ord::get_db_tech]
+  set rule [$net getNonDefaultRule]
+  set wire [odb::dbWire_create $net]
+  set enc [odb::dbWireEncoder]
+  $enc begin $wire
+  set dec [odb::dbWireDecoder]
+  $dec begin [$src getWire]
+  set jids [dict create]
+  set rects [wire_rects [$src getWire]]
+  set rect 0
+  while { 1 } {
+    set op [$dec next]
+    if { $op == 12 } {
+      break
+    }
+    switch $op {
+      0 - 1 - 2 - 3 {
+        set type [$dec getWireType]
+        set layer_rule ""
+        if { $op != 1 } {
+          set layer [$tech findLayer [[$dec getLayer] getName]]
+        }
+        if { $op != 0 } {
+          set jct [dict get $jids [$dec getJunctionValue]]
+        }
+        if { [$dec peek] == 11 } {
+          $dec next
+          if { $rule == "NULL" } {
+            utl::error FLW 987 "copy_wire: [$net getName] has a rule in its wires and none on the net"
+          }
+          set rule_layer [$tech findLayer [[[$dec getRule] getLayer] getName]]
+          set layer_rule [$rule getLayerRule $rule_layer]
+          if { $layer_rule == "NULL" } {
+            utl::error FLW 988 "copy_wire: no layer rule for [$rule_layer getName] in [$rule getName]"
+          }
+        }
+        set args [expr {$layer_rule == "" ? {} : [list $layer_rule]}]
+        switch $op {
+          0 { $enc newPath $layer $type {*}$args }
+          1 { $enc newPath $jct $type {*}$args }
+          2 { $enc newPathShort $jct $layer $type {*}$args }
+          3 { $enc newPathVirtualWire $jct $layer $type {*}$args }
+        }
+      }
+      4 {
+        lassign [$dec getPoint] x y
+        dict set jids [$dec getJunctionId] [$enc addPoint $x $y]
+      }
+      5 {
+        lassign [$dec getPoint_ext] x y ext
+        dict set jids [$dec getJunctionId] [$enc addPoint $x $y $ext]
+      }
+      6 {
+        set via [$block findVia [[$dec getVia] getName]]
+        dict set jids [$dec getJunctionId] [$enc addVia $via]
+      }
+      7 {
+        set via [$tech findVia [[$dec getTechVia] getName]]
+        dict set jids [$dec getJunctionId] [$enc addTechVia $via]
+      }
+      8 {
+        # The decoder's getRect has no Tcl form: the k-th rectangle's four offsets are
+        # read from the wire's own data
+        lassign [lindex $rects $rect] x0 y0 x1 y1
+        incr rect
+        $enc addRect $x0 $y0 $x1 $y1
+      }
+      9 {
+        set iterm [$dec getITerm]
+        set inst [$block findInst [[$iterm getInst] getName]]
+        $enc addITerm [$inst findITerm [[$iterm getMTerm] getName]]
+      }
+      10 {
+        $enc addBTerm [$block findBTerm [[$dec getBTerm] getName]]
+      }
+      default {
+        utl::error FLW 989 "copy_wire: opcode $op not handled in [$net getName]"
+      }
+    }
+  }
+  $enc end
+  if { $rect != [llength $rects] } {
+    utl::error FLW 990 "copy_wire: [$net getName] has [llength $rects] rectangles in its data and $rect in its decoding"
+  }
+}
+
+# The offsets of each rectangle in a wire, in order, from its raw opcodes and data. The
+# opcode numbers of a rectangle and of its operands are learnt once from a wire encoded
+# here on a net made for it and removed again.
+proc wire_rects { wire } {
+  if { ![info exists ::wire_rect_codes] } {
+    set block [ord::get_db_block]
+    set probe [odb::dbNet_create $block lvc_wire_codec_probe]
+    set probe_wire [odb::dbWire_create $probe]
+    set enc [odb::dbWireEncoder]
+    $enc begin $probe_wire
+    $enc newPath [[ord::get_db_tech] findLayer M2] ROUTED
+    $enc addPoint 0 0
+    $enc addRect 11 22 33 44
+    $enc end
+    set found ""
+    set n [$probe_wire length]
+    for { set i 0 } { $i + 3 < $n } { incr i } {
+      if { [$probe_wire getData $i] == 11 && [$probe_wire getData [expr {$i + 1}]] == 22
+           && [$probe_wire getData [expr {$i + 2}]] == 33 && [$probe_wire getData [expr {$i + 3}]] == 44 } {
+        set found [list [expr {[$probe_wire getOpcode $i] & 31}] [expr {[$probe_wire getOpcode [expr {$i + 1}]] & 31}]]
+      }
+    }
+    odb::dbNet_destroy $probe
+    if { $found == "" } {
+      utl::error FLW 995 "wire_rects: no rectangle found in the probe wire"
+    }
+    set ::wire_rect_codes $found
+  }
+  lassign $::wire_rect_codes rect_code operand_code
+  set rects {}
+  set n [$wire length]
+  for { set i 0 } { $i < $n } { incr i } {
+    if { ([$wire getOpcode $i] & 31) == $rect_code && $i + 3 < $n
+         && ([$wire getOpcode [expr {$i + 1}]] & 31) == $operand_code } {
+      lappend rects [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+      incr i 3
+    }
+  }
+  return $rects
 }
