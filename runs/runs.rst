@@ -313,3 +313,19 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - --
      - 0
      - 36 trunk nets and 662 signal nets routed again; the clocks moved
+   * - ``2026-12-26-top-trunk-width``
+     - second timing ECO on ``5_6_vt`` (``5_7_timing``), trunk read at its width; trunk wires copied back
+     - -12.0
+     - -55
+     - +8.8
+     - --
+     - 0
+     - 1,121 delay cells; 260 nets beside the trunk routed again
+   * - ``2026-12-26-top-trunk-width``
+     - threshold-voltage ECO and final (``5_8_vt``, ``6_final``)
+     - -12.0
+     - -12
+     - +8.8
+     - --
+     - 0
+     - 50,055 cells, 7,316.9 um2; sign-off: routing and drc pass, hold passes, setup -12.0 ps at 1 endpoint, 50 slew misses

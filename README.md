@@ -14,21 +14,19 @@ units with two 128 x 64 two-port SRAM macros each, 64 macros in all.
 layouts and run through the full sign-off: `SIGNOFF OPEN`, 26 checks passed, one miss, the
 static drop on VSS (0.855% against the slice's 0.8%); `drc` passes (run record "Memory stand-in
 layout, and the top's fourth clock tree and fifth route"). The top is routed and streamed from
-its fourth clock tree and fifth route, then taken through a timing ECO (delay cells, slew
-and setup repair, a port buffer) and a threshold-voltage ECO on the routed database (run
-record "Top timing ECO with resistance-aware incremental routing"). Its scan ports are timed
-in shift alone, with the structure that this rests on proved on the final netlists. The
-sign-off of that final, stopped in `drc`: setup misses by 16.6 ps at SS (13 register-file
-reads), hold by 16.1 ps at FF (253 probe inputs), 47 pins break the slew limit, and `routing`
-fails on 452 spacing markers between the clock trunk's wide wires and signal wires that the
-ECO's detailed route drew beside them; every other check that reported passes. A stage that strips the trunk and
-the 662 signal nets beside it and routes them again (`make top-trunk`) routes clean in the
-router's count but moves the clocks, and hold in the flow's report falls to -33.2 ps, so
-`top-final` finishes from the threshold-voltage ECO (`5_6_vt`). Insertion
-across both levels is 737.5 ps against 595 on the fifth route. The misses are in
-`signoff/pending` with their figures. Scan shift and BIST pass on the routed netlists of
-both levels. CI (`make ci`) passes
-in a fresh checkout in about 20 minutes on three threads.
+its fourth clock tree and fifth route, then taken through two rounds of a timing ECO (delay
+cells, slew and setup repair, a port buffer) and a threshold-voltage ECO on the routed
+database; the second round routes again the signal nets that the first drew too near the
+clock trunk's wide wires, with the trunk given to the router at its width (run record "Top:
+second timing ECO with the clock trunk read at its width"). Its full sign-off
+(`signoff run -j 10 --record`, 55 minutes): `SIGNOFF FAIL`, where both failing checks fail
+only on pending rows that no longer fail (hold and the trunk's spacing markers; both rows
+are now removed); `routing`, `drc`, `lvs`, `ir` and the other checks pass; setup misses by
+12.0 ps at one endpoint (SS), 50 pins break the slew limit at SS, and `levels` is open on the
+slice's drop. Insertion across both levels is 733.6 ps against 595 and skew 246.2 ps against
+100. The misses are in `signoff/pending` with their figures. Scan shift, the scan port
+proof and BIST pass on the routed netlists of both levels. CI (`make ci`) passes in a fresh
+checkout in about 20 minutes on three threads.
 
 ## Targets and results
 
@@ -39,7 +37,7 @@ in a fresh checkout in about 20 minutes on three threads.
 | Slice after routing and ECO (SS setup, FF hold) | met | setup +5.3 ps, hold +4.5 ps in sign-off, 0 DRC, no overflow | `runs/2026-12-24-slice-margins.rst` |
 | Slice full sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 26 checks passed: ir (VSS) open; slack, electrical and drc pass, with the memories' stand-in layouts merged | `runs/2026-12-25-top-fifth-route.rst` |
 | Slice insertion delay (plan's split) | 220 ps | 279.1 ps at SS, late derates, after routing (open) | `runs/2026-12-24-slice-margins.rst` |
-| Insertion and skew across both levels | 595 ps, 100 ps | 737.5 ps, 250.9 ps on the fifth route with both levels' sign-off parasitics (open; fourth route 802.7 ps, 331.1 ps); slice flops 526.9 to 613.3 ps, top flops 486.6 to 737.5 ps | `runs/2026-12-25-top-fifth-route.rst` |
+| Insertion and skew across both levels | 595 ps, 100 ps | 733.6 ps, 246.2 ps on the second timing ECO's final with both levels' sign-off parasitics (open; fifth route 737.5 ps, 250.9 ps); slice flops 526.3 to 610.8 ps, top flops 487.4 to 733.6 ps | `runs/2026-12-26-top-trunk-width.rst` |
 | Slice static drop | 0.8% per rail | VDD passes, VSS 0.855% at the top's 972 feeds a rail (open) | `runs/2026-12-24-slice-margins.rst` |
 | Slice power (workload, TT) | -- | 46.5 mW, macros at 3 mW each | `runs/2026-12-24-slice-margins.rst` |
 | Slice utilization | 54% | 56.2% after the tree, 56.3% routed (open) | `runs/2026-12-24-slice-margins.rst` |
@@ -47,17 +45,18 @@ in a fresh checkout in about 20 minutes on three threads.
 | Slice cells | plan 26,000, ceiling 52,000 | 70,945 synthesised, 75,277 routed; the size check passes | `runs/2026-12-24-slice-margins.rst` |
 | Top channels | at most 12 um | 10.8 um, no rows or cells in them | `runs/2026-12-24-flat.rst` |
 | SLVT share | at most 35% of cells | 21.4% (routed slice), 12.8% (top after its clock tree), 20.8% whole design | `runs/2026-12-24-flat.rst` |
-| Scan chains | at most 400 flops | 32 chains of about 348 per slice, 275 chains of up to 361 at the top; shift simulation passes on the routed netlists of both levels (fifth route) | `runs/2026-12-25-top-fifth-route.rst` |
+| Scan chains | at most 400 flops | 32 chains of about 348 per slice, 275 chains of up to 361 at the top; shift simulation passes on the routed netlists of both levels (second timing ECO's final) | `runs/2026-12-26-top-trunk-width.rst` |
 | Allocations per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
 | Retirements per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
 | Stop latency | at most 10 cycles | 8 | `runs/2026-12-24-bench.rst` |
 | Mutants caught | 26 of 30, 14 of 20 | slice 28 of 30 (93.3%), control 20 of 20; survivors 14 and 29 need 2^18 and 0xFFFE00 fairness events | `runs/2026-12-24-slice-margins.rst` |
 | Coverage | 90% of lines and branches | 100% (1,087 lines, 392 branches) | `runs/2026-12-24-bench.rst` |
 | No unknown control output after reset | four-state RTL simulation | passes | `runs/2026-12-24-sim-xcheck.rst` |
-| BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the routed top (fifth route) with eight final slices; the fault run reports slice 4, memory 4, address 85 | `runs/2026-12-25-sim-bist.rst` |
+| BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the routed top (second timing ECO's final) with eight final slices; the fault case is found (slice 4, memory 4) | `runs/2026-12-26-sim-bist.rst` |
 | Flat timing across both levels | 610 ps top, 200 ps slice | fifth route's final top and final slice, both with sign-off parasitics, func SS: 518 paths over 610 ps (worst 795.5 ps), 2,686 over 200 ps (worst 309.1 ps), setup -72.0 ps, hold -43.3 ps at FF (open) | `runs/2026-12-25-top-timing-eco.rst` |
 | Top routing, GDS, IR drop, full sign-off | no overflow, 1.2% per rail, SIGNOFF PASS | fifth route: global overflow 1, 0 router violations, GDS merged; full sign-off with the scan ports' setup false outside shift: `SIGNOFF FAIL` on crossings (the scan inputs into the slices, since listed) and two pending rows that no longer fail (removed); setup -47.5 ps (SS, 24 endpoints), hold -49.2 ps (FF), 255 slew misses; port skew, output setup, drc, routing, grid, ir (0.98%), lvs, macros pass | `runs/2026-12-25-top-timing-eco.rst` |
 | Top after the timing ECO and the threshold-voltage ECO (`5_6_vt`) | SIGNOFF PASS | flow: setup -16.6 ps, hold +2.8 ps; sign-off stopped in drc: setup -16.6 ps (SS, 13 endpoints), hold -16.1 ps (FF, 253 probe inputs; TT and SS pass), 47 slew misses at SS, `reg_rst_n` buffered, routing fails on 452 spacing markers at the clock trunk (open) | `runs/2026-12-26-top-timing-eco-resistance.rst` |
+| Top after the second timing ECO and threshold-voltage ECO (`5_8_vt`) | SIGNOFF PASS | flow: setup -12.0 ps, hold +8.8 ps; full sign-off: `SIGNOFF FAIL` on two stale pending rows (removed); setup -12.0 ps (SS, 1 endpoint), hold passes at every corner (+8.8 ps at FF), 50 slew misses at SS, routing and drc pass (open) | `runs/2026-12-26-top-trunk-width.rst` |
 
 Figures that depend on the SRAM abstract are estimates: the project generates the macro's views
 from the platform's single-port fakeram figures.
@@ -83,7 +82,7 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make cases` | regenerates the directed cases in `tests/cases/` from the reference model |
 | `make slice-place`, `make slice-report` | the slice through placement, with its reports |
 | `make top-place`, `make top-report` | the top through placement |
-| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-timing`, `top-vt`, `top-trunk`, `top-final` | the top's back end, each stage from the database the one before saved; `top-grt` keeps its routes where a few edges still overflow |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-timing`, `top-vt`, `top-timing2`, `top-vt2`, `top-final` | the top's back end, each stage from the database the one before saved; `top-grt` keeps its routes where a few edges still overflow |
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | the slice's back end, each stage from the database the one before saved; `slice-final` first writes the memory's stand-in layout (`flow/macros/ram_layout.py`: its outline and M4 pin shapes, compared with its LEF) and merges it into the slice's GDS |
 | `make slice-views` | the slice's LEF and Liberty per corner, each corner in a session of its own (`LVC_VIEW_SOURCE`, default `6_final`) |
 | `make sim-scan`, `sim-xcheck`, `sim-bist`, `sim-bad` | scan shift, four-state reset and netlist BIST simulations, and each on its bad input (`SIM_STAGE`) |
@@ -93,7 +92,9 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make drc-recheck` | the flow's deck run again on the uncut top GDS round the markers of each rule that the top's drc failed, with markers of those rules that the list lacks reported as new (`RECHECK_GDS` for another layout, `RECHECK_OPTIONS=--groups N` for a sample, `--rules` for more rules) |
 | `make top-timing` | the top's timing ECO on the routed database (`flow/scripts/timing_eco.tcl`): a buffer at each input port that meets logic, slew and setup repair, delay cells at the pins short of hold, then the changed nets and those of the cells beside them routed again, with each layer's resistance in the global router's cost; it stops before detailed routing when its global routes lose more than 10 ps of setup (`tests/cases/timing_eco_gate_bad_test.sh` runs it on a bad input through `make top-timing-gate-bad`) |
 | `make top-vt` | the threshold-voltage ECO (`flow/scripts/eco.tcl`) again, on the timing ECO's database: faster flavours on the paths short of setup, slower ones on those short of hold, no new wires |
-| `make top-trunk` | the clock trunk's nets and every signal net with an M6 or M7 wire within 0.2 um of them stripped and routed again (`flow/scripts/trunk_repair.tcl`), since the timing ECO's detailed route drew signal wires too close to the trunk's wide wires; not in the default chain, since the new trunk routes undo the ECO's hold; `top-final` finishes from `TOP_FINAL_SOURCE` (`5_6_vt`) |
+| `make top-timing2`, `top-vt2` | the timing ECO and the threshold-voltage ECO again, on `5_6_vt` (stages `5_7_timing`, `5_8_vt`); the timing ECO also routes again the signal nets with an M6 or M7 wire within 0.08 um of the clock trunk, with the trunk kept and given to the router at its width (`flow/scripts/trunk_shapes.tcl`); `top-final` finishes from `TOP_FINAL_SOURCE` (`5_8_vt`) |
+| `make top-trunk` | only the signal nets with an M6 or M7 wire within 0.08 um of the clock trunk stripped and routed again, the trunk kept (`flow/scripts/trunk_repair.tcl`); not in the default chain |
+| `make top-trunk-restore` | the trunk's wires copied back from an earlier stage onto one whose route lost them, each copy checked shape by shape (`flow/scripts/trunk_restore.tcl`, `TRUNK_RESTORE_SOURCE`, `TRUNK_RESTORE_FROM`); not in the default chain |
 | `make scan-ports` | the proof behind the scan ports' false setup paths outside shift, on both levels' final netlists (`scripts/scan_ports.py`) |
 
 Link `build/` to a folder under `/var/cache` before a long run, since the flow's databases are
@@ -123,18 +124,22 @@ large.
   three times, and was stopped. It takes every non-default rule off while it routes, so it
   reserves no extra tracks for the trunk's wide wires; the detailed router drew them within
   the guides.
-- The timing ECO's detailed route (`make top-timing`) takes 2 h 09 min on 12 threads and
-  38.9 GB, as long as a full route: its first pass covers the whole top. It drew some long
-  repeater nets again with up to 40 fF more than before, and signal wires 32 nm from the
-  clock trunk's 160 nm wires, which kept their routes; the router counted no violation, and
-  sign-off's `routing` finds 452 (record "Top timing ECO with resistance-aware incremental
-  routing"). `make top-trunk`, which routes the trunk and its neighbours again, routes
-  clean in the router's count (1 h 25 min), but the trunk's new routes move the clocks and
-  hold falls from +2.8 ps to -33.2 ps at 386 endpoints in the flow's report; no sign-off
-  has judged its routing.
-- The probe inputs' hold budget counts from the mean clock arrival, and the probe stage's
-  registers on the west trunk are clocked later: 253 of them miss hold at FF by up to 16.1 ps
-  in sign-off, while the flow's own report, with both corners loaded, shows hold met.
+- The timing ECO's detailed route takes about two hours on 12 threads and 39 GB, as long as
+  a full route: its first pass covers the whole top. It draws some long repeater nets again
+  with more capacitance than before (record "Top timing ECO with resistance-aware incremental
+  routing"), and the slew repair, which works on estimated wires, does not mend them.
+- The detailed router reads a routed net's wires at the layer's default width whatever rule
+  the net has, so any route after the top's own takes the clock trunk's 160 nm wires for
+  32 nm ones. The ECO routes give it the trunk as special nets with copies of its wires, and
+  keep the trunk's own wires detached meanwhile (`flow/scripts/trunk_shapes.tcl`). In the
+  first run of that scheme the router dropped the special nets' wires; they were copied back
+  from the database before (`make top-trunk-restore`), and the detach was added afterwards,
+  so the detach itself has not yet been through a route (record "Top: second timing ECO
+  with the clock trunk read at its width").
+- The port budgets count from the register nearest the mean clock arrival, chosen when the
+  constraints are read. The flow's ECOs and stage report read them after the wires, as
+  sign-off does, but with two corners where sign-off has three, so the two may choose
+  different registers near the mean.
 - The scan ports' setup is false outside shift. For `scan_in` the proof is structural
   (`scripts/scan_ports.py`: every bit reaches only scan data inputs whose enable is
   `scan_en`); for `scan_out` it shows only that a chain's last flop drives each bit, and the
