@@ -200,3 +200,36 @@ Not run again after this record's changes: the timing ECO's guard test on its ba
 (``make top-timing-gate-bad``, last run in record "Top timing ECO with resistance-aware
 incremental routing"), and a detailed route with the trunk's wires detached, which only a
 clean rebuild or the next ECO route will make.
+
+``make flat-timing FLAT_OPTIONS='--jobs 2'`` on the same sign-off runs (six sessions of
+11 to 15 minutes, two at a time), ``FAIL (14 findings)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup worst (ps), failing endpoints
+     - Hold worst (ps), failing endpoints
+     - Boundary paths over 610 ps (top), over 200 ps (slice)
+   * - func and bist, SS
+     - -124.5, 78 (``g_slice[7].u_slice/bcast_pred_q[2]``)
+     - +31.1
+     - 417 (worst 772.4 ps, slice 7 ``cfg_rdata[21]``), 2,619 (worst 305.9 ps, ``bcast_vector[387]``)
+   * - func and bist, FF
+     - +138.8
+     - -4.9, 15 (``u_report_merge/g_buffer[3].g_slot[0].record[2]``)
+     - 1 (610.7 ps, ``u_probe_stage/g_group[0].group_pred[2]`` to slice 7 ``bcast_pred[2]``)
+   * - shift, SS
+     - +165.7
+     - +27.7
+     - 417, 2,618
+   * - shift, FF
+     - +468.1
+     - -4.9, 15
+     - 1
+
+Against the fifth route's final (record "Top timing ECO on the fifth route, and the scan
+ports outside shift"): flat hold at FF went from -43.3 ps at 144 endpoints (func) and
+-49.2 ps at 770 (shift) to -4.9 ps at 15; flat setup at SS went from -72.0 ps at 126
+endpoints to -124.5 ps at 78, its worst now on the broadcast predicate into slice 7 whose
+top-level part misses setup by 12.0 ps in sign-off.
