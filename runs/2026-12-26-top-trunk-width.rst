@@ -233,3 +233,7 @@ ports outside shift"): flat hold at FF went from -43.3 ps at 144 endpoints (func
 -49.2 ps at 770 (shift) to -4.9 ps at 15; flat setup at SS went from -72.0 ps at 126
 endpoints to -124.5 ps at 78, its worst now on the broadcast predicate into slice 7 whose
 top-level part misses setup by 12.0 ps in sign-off.
+
+``make targets-report`` on both levels' sign-off runs: 2 targets miss, none unjudged, as
+before (slice utilization 56.3%, slice static drop 0.86%); SLVT is 14.1% at the top
+(7,077 of 50,055 cells) and 20.8% over the whole design; the top's drop is 0.98%.

@@ -44,7 +44,7 @@ checkout in about 20 minutes on three threads.
 | Slice outline | about 2:1 | 233.28 x 114.48 um core (2.04:1) | `runs/2026-12-23-slice-synth.rst` |
 | Slice cells | plan 26,000, ceiling 52,000 | 70,945 synthesised, 75,277 routed; the size check passes | `runs/2026-12-24-slice-margins.rst` |
 | Top channels | at most 12 um | 10.8 um, no rows or cells in them | `runs/2026-12-24-flat.rst` |
-| SLVT share | at most 35% of cells | 21.4% (routed slice), 12.8% (top after its clock tree), 20.8% whole design | `runs/2026-12-24-flat.rst` |
+| SLVT share | at most 35% of cells | 21.3% (routed slice), 14.1% (top, second timing ECO's final), 20.8% whole design | `runs/2026-12-26-top-trunk-width.rst` |
 | Scan chains | at most 400 flops | 32 chains of about 348 per slice, 275 chains of up to 361 at the top; shift simulation passes on the routed netlists of both levels (second timing ECO's final) | `runs/2026-12-26-top-trunk-width.rst` |
 | Allocations per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
 | Retirements per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
