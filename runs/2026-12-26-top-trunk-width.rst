@@ -237,3 +237,28 @@ top-level part misses setup by 12.0 ps in sign-off.
 ``make targets-report`` on both levels' sign-off runs: 2 targets miss, none unjudged, as
 before (slice utilization 56.3%, slice static drop 0.86%); SLVT is 14.1% at the top
 (7,077 of 50,055 cells) and 20.8% over the whole design; the top's drop is 0.98%.
+
+Route with the trunk's wires detached (check, not finished)
+-----------------------------------------------------------
+
+To put the detach through a route, the trunk repair ran on ``5_8_vt`` into a stage of its
+own (``trunk_repair.tcl`` with ``LVC_TRUNK_REPAIR_SOURCE=5_8_vt``,
+``LVC_TRUNK_REPAIR_TARGET=5_9_trunk_check``, 12 threads). It found one signal net within
+0.08 um of the trunk and stripped it. The router's first iteration over the whole top (27
+minutes, peak 39.2 GB) counted 192 violations in its own view on a database whose sign-off
+``routing`` passes:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M4     M5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0      3      0
+   EOL                  0      0      1      0      0      0      0
+   Metal Spacing       46    127      1      0      0      0      0
+   Short                0      0      0      2      0      0      6
+   eolKeepOut           0      0      3      0      3      0      0
+
+Where these come from is not known: the M1 and M2 spacing markers may come from the
+threshold-voltage swaps, whose flavours the flow takes to share their pin shapes, and the
+M7 shorts and V6 cut spacing from the trunk's special copies; none of this was looked into.
+The run was still in its second iteration when this record was written, and the session
+ended before it finished, so the detach has still not been seen through a whole route.
