@@ -260,5 +260,5 @@ minutes, peak 39.2 GB) counted 192 violations in its own view on a database whos
 Where these come from is not known: the M1 and M2 spacing markers may come from the
 threshold-voltage swaps, whose flavours the flow takes to share their pin shapes, and the
 M7 shorts and V6 cut spacing from the trunk's special copies; none of this was looked into.
-The run was still in its second iteration when this record was written, and the session
-ended before it finished, so the detach has still not been seen through a whole route.
+The run was still in its second iteration when this record was committed, so the detach
+has not yet been seen through a whole route.
