@@ -238,15 +238,15 @@ top-level part misses setup by 12.0 ps in sign-off.
 before (slice utilization 56.3%, slice static drop 0.86%); SLVT is 14.1% at the top
 (7,077 of 50,055 cells) and 20.8% over the whole design; the top's drop is 0.98%.
 
-Route with the trunk's wires detached (check, not finished)
------------------------------------------------------------
+Route with the trunk's wires detached (check)
+---------------------------------------------
 
 To put the detach through a route, the trunk repair ran on ``5_8_vt`` into a stage of its
 own (``trunk_repair.tcl`` with ``LVC_TRUNK_REPAIR_SOURCE=5_8_vt``,
 ``LVC_TRUNK_REPAIR_TARGET=5_9_trunk_check``, 12 threads). It found one signal net within
-0.08 um of the trunk and stripped it. The router's first iteration over the whole top (27
-minutes, peak 39.2 GB) counted 192 violations in its own view on a database whose sign-off
-``routing`` passes:
+0.08 um of the trunk and stripped it. The route took 1 h 07 min, peak 40.0 GB; violations
+after each iteration 192, 173, 0. The first iteration's 192, counted in the router's own
+view on a database whose sign-off ``routing`` passes, were:
 
 .. code-block:: text
 
@@ -257,8 +257,16 @@ minutes, peak 39.2 GB) counted 192 violations in its own view on a database whos
    Short                0      0      0      2      0      0      6
    eolKeepOut           0      0      3      0      3      0      0
 
-Where these come from is not known: the M1 and M2 spacing markers may come from the
+Where these come from was not looked into: the M1 and M2 spacing markers may come from the
 threshold-voltage swaps, whose flavours the flow takes to share their pin shapes, and the
-M7 shorts and V6 cut spacing from the trunk's special copies; none of this was looked into.
-The run was still in its second iteration when this record was committed, so the detach
-has not yet been seen through a whole route.
+M7 shorts and V6 cut spacing from the trunk's special copies. The trunk nets came back
+ordinary with their own wires, and ``trunk_restore.tcl`` run on the result against
+``5_8_vt`` (``LVC_TRUNK_RESTORE_SOURCE=5_9_trunk_check``) found each trunk net's shapes
+and vias unchanged:
+
+.. code-block:: text
+
+   trunk_restore: 0 trunk nets given their wires from 5_8_vt, 35 kept theirs
+
+``5_9_trunk_check`` is a check only: no stage report, final or sign-off was run on it, and
+it is not in the chain.

@@ -134,11 +134,11 @@ large.
   keep the trunk's own wires detached meanwhile (`flow/scripts/trunk_shapes.tcl`). In the
   first run of that scheme the router dropped the special nets' wires; they were copied back
   from the database before (`make top-trunk-restore`), and the detach was added afterwards.
-  A check route with the detach on the final (one net stripped) had not finished when this
-  was committed; its first iteration counted 192 violations in the router's view (M1 and M2
-  spacing, 8 shorts on M5 and M7, 3 V6 cut spacing) on a database whose sign-off `routing`
-  passes, for reasons not yet looked into (record "Top: second timing ECO with the clock
-  trunk read at its width").
+  A check route with the detach on the final (one net stripped, 1 h 07 min) kept the trunk's
+  wires shape for shape and ended with no violation; its first iteration counted 192 in the
+  router's view (M1 and M2 spacing, 8 shorts on M5 and M7, 3 V6 cut spacing) on a database
+  whose sign-off `routing` passes, for reasons not yet looked into (record "Top: second
+  timing ECO with the clock trunk read at its width").
 - The port budgets count from the register nearest the mean clock arrival, chosen when the
   constraints are read. The flow's ECOs and stage report read them after the wires, as
   sign-off does, but with two corners where sign-off has three, so the two may choose
