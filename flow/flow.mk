@@ -33,7 +33,7 @@ openroad_step = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2) R
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-report slice-views slice-check
 .PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds
-.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-timing-gate-bad top-vt top-timing2 top-vt2 top-trunk top-trunk-restore top-final
+.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-timing-gate-bad top-vt top-timing2 top-vt2 top-split top-vt3 top-trunk top-trunk-restore top-final
 .PHONY: flow-clean-slice flow-clean-top
 
 # Slice
@@ -239,6 +239,24 @@ top-vt2: | $(TOP_RESULTS)/5_7_timing.odb
 $(TOP_RESULTS)/5_8_vt.odb:
 	$(MAKE) --no-print-directory top-vt2
 
+# The timing ECO a third time, with the slew split (flow/scripts/slew_split.tcl): a buffer
+# for the far loads of each net with a load over 280 ps at SS, the wide rule on the nets
+# across a slice, and delay cells where hold is short; no slew or setup repair on
+# estimated wires this time, since the split works on the extracted ones
+top-split: | $(TOP_RESULTS)/5_8_vt.odb
+	$(call openroad_step,lvc_top,timing_eco.tcl,5_9_split,LVC_TIMING_ECO_SOURCE=5_8_vt LVC_TIMING_ECO_TARGET=5_9_split LVC_ECO_SLEW_SPLIT=1 LVC_ECO_REPAIR_DESIGN=0 LVC_ECO_REPAIR_SETUP=0)
+	$(call top_report,5_9_split)
+
+$(TOP_RESULTS)/5_9_split.odb:
+	$(MAKE) --no-print-directory top-split
+
+top-vt3: | $(TOP_RESULTS)/5_9_split.odb
+	$(call openroad_step,lvc_top,eco.tcl,5_10_vt,LVC_ECO_SOURCE=5_9_split LVC_ECO_TARGET=5_10_vt)
+	$(call top_report,5_10_vt)
+
+$(TOP_RESULTS)/5_10_vt.odb:
+	$(MAKE) --no-print-directory top-vt3
+
 # The clock trunk's wires copied back from an earlier database onto a stage that lost them
 # (flow/scripts/trunk_restore.tcl), then the stage's report again; out of the default
 # chain: the second timing ECO's first run needed it, and trunk_shapes.tcl now keeps the
@@ -260,7 +278,7 @@ $(TOP_RESULTS)/5_7_trunk.odb:
 	$(MAKE) --no-print-directory top-trunk
 
 # Finish from the last ECO's database, with the routed slice's GDS merged in
-TOP_FINAL_SOURCE ?= 5_8_vt
+TOP_FINAL_SOURCE ?= 5_10_vt
 top-final: | $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).sdc $(TOP_RESULTS)/6_1_fill.sdc

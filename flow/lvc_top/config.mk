@@ -158,6 +158,21 @@ export LVC_HOLD_STRIP_REACH = 1.5
 export LVC_ECO_TRUNK_REACH ?= 0.08
 export LVC_TRUNK_REPAIR_REACH = 0.08
 
+# Slew split in the timing ECO (flow/scripts/slew_split.tcl), off but in the third run:
+# every net with a load over 280 ps at SS (40 ps inside the 320 ps limit, for the new
+# routes) gets a BUFx12f for its far loads, grouped 20 um across; a net with no row
+# between its far loads and its driver (across a slice) gets the trunk's width on M6 and
+# M7 (the layers' width table allows 32 nm and then 160 nm), at the spacing that their
+# table wants beside a wide wire
+export LVC_ECO_SLEW_SPLIT ?= 0
+export LVC_SPLIT_SLEW = 280
+export LVC_SPLIT_GROUP = 20
+export LVC_SPLIT_SNAP = 3
+export LVC_SPLIT_BUFFER = BUFx12f_ASAP7_75t_SL
+export LVC_SIGNAL_NDR = LVC_SIGNAL_WIDE
+export LVC_SIGNAL_NDR_WIDTH = M6:M7 0.16
+export LVC_SIGNAL_NDR_SPACING = M6:M7 0.072
+
 # GDS
 # Merge the routed slice, which holds the memories' stand-in layouts
 export ADDITIONAL_GDS = $(LVC_SLICE_VIEWS)/../results/6_final.gds

@@ -113,6 +113,7 @@ proc net_rules { on } {
 # went from the fast layers that it had been routed on to slower ones (388 ps a stage).
 remove_fillers
 source $::env(FASTROUTE_TCL)
+trunk_guides_from_wires $block [trunk_nets $block]
 net_rules 0
 global_route -allow_congestion -resistance_aware -critical_nets_percentage $::env(LVC_GRT_CRITICAL_NETS)
 net_rules 1
@@ -182,6 +183,21 @@ if { $::env(LVC_ECO_REPAIR_SETUP) } {
   repair_timing -setup -setup_margin $::env(LVC_ECO_SETUP_MARGIN) -skip_gate_cloning \
     -max_passes $::env(LVC_ECO_SETUP_PASSES)
   report_state "after the setup repair"
+}
+
+# Buffers at the far ends of long wires, and the wide rule on nets across a slice, timed with the extracted wires (slew_split.tcl gives the reasons)
+set widened {}
+if { $::env(LVC_ECO_SLEW_SPLIT) } {
+  source $::env(LVC_FLOW)/scripts/slew_split.tcl
+  set dbu [$block getDbUnitsPerMicron]
+  set plan [split_plan $block $::env(LVC_SPLIT_SLEW) [expr {round($::env(LVC_SPLIT_GROUP) * $dbu)}] \
+    [expr {round($::env(LVC_SPLIT_SNAP) * $dbu)}]]
+  set widened [split_apply $block $plan $::env(LVC_SPLIT_BUFFER)]
+  # The global routing calls take the new rule off as they take the others
+  foreach net $widened {
+    lappend ::ruled_nets [list $net [$net getNonDefaultRule]]
+  }
+  report_state "after the slew split"
 }
 
 # The pins short of hold: register pins, and the inputs of the hardened slices
@@ -337,6 +353,16 @@ foreach name [dict keys $strip] {
   }
 }
 puts "timing_eco: [llength $moved] cells added, resized or moved; [dict size $strip] nets changed, $stripped of them stripped"
+# The nets given the wide rule, routed again under it
+set widened_stripped 0
+foreach net $widened {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr widened_stripped
+  }
+}
+puts "timing_eco: [llength $widened] nets under the wide rule, $widened_stripped of them stripped here"
 
 # Strip the nets of the cells beside each new cell too. The router works out pin access
 # again for every cell next to a new one, and on the fourth route it stopped after 29

@@ -25,6 +25,18 @@ proc trunk_nets { block } {
       lappend nets $net
     }
   }
+  # Signal nets under the wide rule of the slew split (slew_split.tcl), once routed, are
+  # read by the router the same way, and are given to it the same way
+  if { [info exists ::env(LVC_SIGNAL_NDR)] } {
+    set signal_rule [$block findNonDefaultRule $::env(LVC_SIGNAL_NDR)]
+    if { $signal_rule != "NULL" } {
+      foreach net [$block getNets] {
+        if { [$net getNonDefaultRule] == $signal_rule && [$net getWire] != "NULL" } {
+          lappend nets $net
+        }
+      }
+    }
+  }
   if { ![llength $nets] } {
     utl::error FLW 982 "trunk_shapes: no net under the rule $::env(LVC_TRUNK_NDR)"
   }
@@ -124,6 +136,7 @@ proc nets_beside_trunk { block trunk layers reach } {
 # copy is a box of the wire's own size, its ends cut square, so that the router reads
 # neither a narrower wire nor a longer one.
 set ::trunk_kept_wires [dict create]
+set ::trunk_kept_guides [dict create]
 proc trunk_for_router { trunk on } {
   set boxes 0
   foreach net $trunk {
@@ -144,7 +157,17 @@ proc trunk_for_router { trunk on } {
         incr boxes
       }
       # The router reads the global routes of every net that has them and stops at a
-      # special net's (DRT-0218), which it does not route
+      # special net's (DRT-0218), which it does not route. They are kept aside and put
+      # back after the call: the global router loads the database's routes only when
+      # every net has some, and without the trunk's the next stage's estimate on the
+      # global routes stopped (EST-0005 on the second threshold-voltage ECO's database).
+      set guides {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+      }
+      dict set ::trunk_kept_guides [$net getName] $guides
       $net clearGuides
       # The router dropped the ordinary wires of the special nets in the second timing
       # ECO's run (record "Top: second timing ECO with the clock trunk read at its
@@ -171,6 +194,12 @@ proc trunk_for_router { trunk on } {
       if { [dict exists $::trunk_kept_wires [$net getName]] } {
         [dict get $::trunk_kept_wires [$net getName]] attach $net
       }
+      if { [dict exists $::trunk_kept_guides [$net getName]] && ![llength [$net getGuides]] } {
+        foreach guide [dict get $::trunk_kept_guides [$net getName]] {
+          lassign $guide layer via_layer x0 y0 x1 y1 congested
+          odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+        }
+      }
     }
   }
   if { $on } {
@@ -178,6 +207,44 @@ proc trunk_for_router { trunk on } {
   } else {
     puts "trunk_shapes: [llength $trunk] trunk nets ordinary again"
   }
+}
+
+# Global routes from the wires, for each trunk net that has none: a database written by a
+# stage before trunk_for_router kept the trunk's global routes has lost them, and the
+# global router then loads no net's routes from it. Each wire gives a route on its layer,
+# each via one from its lower layer (M2 at the lowest) to its upper one.
+proc trunk_guides_from_wires { block trunk } {
+  set tech [ord::get_db_tech]
+  set lowest [$tech findLayer $::env(MIN_ROUTING_LAYER)]
+  set made 0
+  foreach net $trunk {
+    if { [llength [$net getGuides]] || [$net getWire] == "NULL" } {
+      continue
+    }
+    foreach shape [wire_shapes $net {} 1] {
+      if { [lindex $shape 0] == "via" } {
+        lassign $shape - via x y
+        set bottom [$via getBottomLayer]
+        set top [$via getTopLayer]
+        if { [$bottom getRoutingLevel] < [$lowest getRoutingLevel] } {
+          set bottom $lowest
+        }
+        if { [$top getRoutingLevel] <= [$bottom getRoutingLevel] } {
+          continue
+        }
+        odb::dbGuide_create $net $bottom $top [odb::new_Rect $x $y $x $y] 0
+      } else {
+        lassign $shape layer x0 y0 x1 y1
+        set tech_layer [$tech findLayer $layer]
+        if { [$tech_layer getRoutingLevel] < [$lowest getRoutingLevel] } {
+          set tech_layer $lowest
+        }
+        odb::dbGuide_create $net $tech_layer $tech_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      }
+      incr made
+    }
+  }
+  puts "trunk_shapes: $made global route boxes made from the wires of trunk nets that had none"
 }
 
 # A routed net's wires as text that does not depend on the database: each wire segment as
