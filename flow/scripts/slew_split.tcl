@@ -11,20 +11,22 @@
 #
 # So each net with a load over the threshold gets a buffer for its far loads: the far
 # loads in groups 20 um across, a group of three or more driven from its centre, a smaller
-# one from halfway between the driver and it, each place drawn back toward the driver
-# until it lies on a row (the top has no rows over the slices or in the channels between
-# them; a place up to LVC_SPLIT_SNAP um beside a row's end moves onto it, since the pins of
-# the slices lie 1.5 um past the west strip's rows). A group with no row between it and its driver, a net across a slice, gets a wide
-# rule on M6 and M7 in place of a buffer, and is routed again. Drivers keep their size:
-# the buffer takes the far loads off them, and a cell resized here, outside the resizer's
-# own edits, leaves its estimator inconsistent for every later insertion (EST-0104 at the
-# first insert_buffer after 453 resizes in a trial on the second timing ECO's final).
+# one from halfway between the driver and it, each place drawn back toward the driver,
+# along the straight line or either L-shaped path, until it lies on a row. The top has no
+# rows over the slices or in the channels between them; a place up to LVC_SPLIT_SNAP um
+# beside a row's end moves onto it, since the slices' pins lie 1.5 um past the west
+# strip's rows. A group with no row between it and its driver, a net across a slice, gets
+# a wide rule on M6 and M7 in place of a buffer, and is routed again. Drivers keep their
+# size: the buffer takes the far loads off them, and a cell resized here, outside the
+# resizer's own edits, leaves its estimator inconsistent for every later insertion
+# (EST-0104 at the first insert_buffer after 453 resizes in a trial on the second timing
+# ECO's final).
 #
-# The threshold comes from LVC_SPLIT_SLEW (ps), the buffer from
-# LVC_SPLIT_BUFFER, the rule from LVC_SIGNAL_NDR, LVC_SIGNAL_NDR_WIDTH and
+# The threshold comes from LVC_SPLIT_SLEW (ps), the groups' size from LVC_SPLIT_GROUP, the
+# buffer from LVC_SPLIT_BUFFER, the rule from LVC_SIGNAL_NDR, LVC_SIGNAL_NDR_WIDTH and
 # LVC_SIGNAL_NDR_SPACING. The procedures leave placement and routing to the caller
-# (timing_eco.tcl), which legalizes the new and resized cells and routes again every net
-# whose pins changed and every net that split_widen_nets returns.
+# (timing_eco.tcl), which legalizes the new cells and routes again every net whose pins
+# changed and every net that split_apply returns.
 
 # The row boxes, for the test of a place
 proc split_rows { block } {
