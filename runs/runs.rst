@@ -329,3 +329,19 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - --
      - 0
      - 50,055 cells, 7,316.9 um2; sign-off: routing and drc pass, hold passes, setup -12.0 ps at 1 endpoint, 50 slew misses
+   * - ``2026-12-26-top-slew-split``
+     - third timing ECO on ``5_8_vt`` with the slew split (``5_9_split``)
+     - +6.0
+     - 0
+     - +10.5
+     - --
+     - 1
+     - 683 split buffers, 17 nets under the wide rule, 153 delay cells; route 3 h 33 min
+   * - ``2026-12-26-top-slew-split``
+     - threshold-voltage ECO and final (``5_10_vt``, ``6_final``)
+     - +12.9
+     - 0
+     - +10.5
+     - --
+     - 1
+     - 50,891 cells, 7,505.3 um2; sign-off: setup and hold pass, 2 slew misses, routing fails on 8 markers

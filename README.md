@@ -14,19 +14,18 @@ units with two 128 x 64 two-port SRAM macros each, 64 macros in all.
 layouts and run through the full sign-off: `SIGNOFF OPEN`, 26 checks passed, one miss, the
 static drop on VSS (0.855% against the slice's 0.8%); `drc` passes (run record "Memory stand-in
 layout, and the top's fourth clock tree and fifth route"). The top is routed and streamed from
-its fourth clock tree and fifth route, then taken through two rounds of a timing ECO (delay
-cells, slew and setup repair, a port buffer) and a threshold-voltage ECO on the routed
-database; the second round routes again the signal nets that the first drew too near the
-clock trunk's wide wires, with the trunk given to the router at its width (run record "Top:
-second timing ECO with the clock trunk read at its width"). Its full sign-off
-(`signoff run -j 10 --record`, 55 minutes): `SIGNOFF FAIL`, where both failing checks fail
-only on pending rows that no longer fail (hold and the trunk's spacing markers; both rows
-are now removed); `routing`, `drc`, `lvs`, `ir` and the other checks pass; setup misses by
-12.0 ps at one endpoint (SS), 50 pins break the slew limit at SS, and `levels` is open on the
-slice's drop. Insertion across both levels is 733.6 ps against 595 and skew 246.2 ps against
-100. The misses are in `signoff/pending` with their figures. Scan shift, the scan port
-proof and BIST pass on the routed netlists of both levels. CI (`make ci`) passes in a fresh
-checkout in about 20 minutes on three threads.
+its fourth clock tree and fifth route, then taken through three rounds of a timing ECO and
+a threshold-voltage ECO on the routed database. The third round splits the long wires that
+the extraction times over 280 ps with 683 buffers and gives 17 nets across a slice the
+trunk's width (run record "Top: slew split on the extracted wires"). Its full sign-off
+(`signoff run -j 10 --record`): setup and hold pass at every corner and mode; 2 pins break
+the slew limit (from 50); `routing` fails on 8 markers (one inside a new wide net, seven
+between the clock trunk's M4 and M5 wires and signal wires drawn beside them in this
+route), and `drc` on 2 M5 spacing markers at one of those, both now pending; `slack` failed
+only on its stale setup row (removed); `levels` is open on the slice's drop. Insertion across both levels is
+726.0 ps against 595 and skew 238.2 ps against 100. The misses are in `signoff/pending`
+with their figures. Scan shift, the scan port proof and BIST pass on the routed netlists of
+both levels. CI (`make ci`) passes in a fresh checkout in about 20 minutes on three threads.
 
 ## Targets and results
 
@@ -37,26 +36,27 @@ checkout in about 20 minutes on three threads.
 | Slice after routing and ECO (SS setup, FF hold) | met | setup +5.3 ps, hold +4.5 ps in sign-off, 0 DRC, no overflow | `runs/2026-12-24-slice-margins.rst` |
 | Slice full sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 26 checks passed: ir (VSS) open; slack, electrical and drc pass, with the memories' stand-in layouts merged | `runs/2026-12-25-top-fifth-route.rst` |
 | Slice insertion delay (plan's split) | 220 ps | 279.1 ps at SS, late derates, after routing (open) | `runs/2026-12-24-slice-margins.rst` |
-| Insertion and skew across both levels | 595 ps, 100 ps | 733.6 ps, 246.2 ps on the second timing ECO's final with both levels' sign-off parasitics (open; fifth route 737.5 ps, 250.9 ps); slice flops 526.3 to 610.8 ps, top flops 487.4 to 733.6 ps | `runs/2026-12-26-top-trunk-width.rst` |
+| Insertion and skew across both levels | 595 ps, 100 ps | 726.0 ps, 238.2 ps on the slew split's final with both levels' sign-off parasitics (open; second timing ECO's final 733.6 ps, 246.2 ps); slice flops 526.7 to 609.4 ps, top flops 487.8 to 726.0 ps | `runs/2026-12-26-top-slew-split.rst` |
 | Slice static drop | 0.8% per rail | VDD passes, VSS 0.855% at the top's 972 feeds a rail (open) | `runs/2026-12-24-slice-margins.rst` |
 | Slice power (workload, TT) | -- | 46.5 mW, macros at 3 mW each | `runs/2026-12-24-slice-margins.rst` |
 | Slice utilization | 54% | 56.2% after the tree, 56.3% routed (open) | `runs/2026-12-24-slice-margins.rst` |
 | Slice outline | about 2:1 | 233.28 x 114.48 um core (2.04:1) | `runs/2026-12-23-slice-synth.rst` |
 | Slice cells | plan 26,000, ceiling 52,000 | 70,945 synthesised, 75,277 routed; the size check passes | `runs/2026-12-24-slice-margins.rst` |
 | Top channels | at most 12 um | 10.8 um, no rows or cells in them | `runs/2026-12-24-flat.rst` |
-| SLVT share | at most 35% of cells | 21.3% (routed slice), 14.1% (top, second timing ECO's final), 20.8% whole design | `runs/2026-12-26-top-trunk-width.rst` |
-| Scan chains | at most 400 flops | 32 chains of about 348 per slice, 275 chains of up to 361 at the top; shift simulation passes on the routed netlists of both levels (second timing ECO's final) | `runs/2026-12-26-top-trunk-width.rst` |
+| SLVT share | at most 35% of cells | 21.3% (routed slice), 15.3% (top, slew split's final), 20.9% whole design | `runs/2026-12-26-top-slew-split.rst` |
+| Scan chains | at most 400 flops | 32 chains of about 348 per slice, 275 chains of up to 361 at the top; shift simulation passes on the routed netlists of both levels (slew split's final) | `runs/2026-12-26-top-slew-split.rst` |
 | Allocations per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
 | Retirements per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
 | Stop latency | at most 10 cycles | 8 | `runs/2026-12-24-bench.rst` |
 | Mutants caught | 26 of 30, 14 of 20 | slice 28 of 30 (93.3%), control 20 of 20; survivors 14 and 29 need 2^18 and 0xFFFE00 fairness events | `runs/2026-12-24-slice-margins.rst` |
 | Coverage | 90% of lines and branches | 100% (1,087 lines, 392 branches) | `runs/2026-12-24-bench.rst` |
 | No unknown control output after reset | four-state RTL simulation | passes | `runs/2026-12-24-sim-xcheck.rst` |
-| BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the routed top (second timing ECO's final) with eight final slices; the fault case is found (slice 4, memory 4) | `runs/2026-12-26-sim-bist.rst` |
+| BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the routed top (slew split's final) with eight final slices; the fault case is found (slice 4, memory 4) | `runs/2026-12-26-sim-bist.rst` |
 | Flat timing across both levels | 610 ps top, 200 ps slice | second timing ECO's final top and the fifth route's slice, both with sign-off parasitics: func SS setup -124.5 ps (78 endpoints), hold -4.9 ps at FF (15 endpoints); 417 paths over 610 ps (worst 772.4 ps), 2,619 over 200 ps (worst 305.9 ps); shift setup passes (open) | `runs/2026-12-26-top-trunk-width.rst` |
 | Top routing, GDS, IR drop, full sign-off | no overflow, 1.2% per rail, SIGNOFF PASS | fifth route: global overflow 1, 0 router violations, GDS merged; full sign-off with the scan ports' setup false outside shift: `SIGNOFF FAIL` on crossings (the scan inputs into the slices, since listed) and two pending rows that no longer fail (removed); setup -47.5 ps (SS, 24 endpoints), hold -49.2 ps (FF), 255 slew misses; port skew, output setup, drc, routing, grid, ir (0.98%), lvs, macros pass | `runs/2026-12-25-top-timing-eco.rst` |
 | Top after the timing ECO and the threshold-voltage ECO (`5_6_vt`) | SIGNOFF PASS | flow: setup -16.6 ps, hold +2.8 ps; sign-off stopped in drc: setup -16.6 ps (SS, 13 endpoints), hold -16.1 ps (FF, 253 probe inputs; TT and SS pass), 47 slew misses at SS, `reg_rst_n` buffered, routing fails on 452 spacing markers at the clock trunk (open) | `runs/2026-12-26-top-timing-eco-resistance.rst` |
 | Top after the second timing ECO and threshold-voltage ECO (`5_8_vt`) | SIGNOFF PASS | flow: setup -12.0 ps, hold +8.8 ps; full sign-off: `SIGNOFF FAIL` on two stale pending rows (removed); setup -12.0 ps (SS, 1 endpoint), hold passes at every corner (+8.8 ps at FF), 50 slew misses at SS, routing and drc pass (open) | `runs/2026-12-26-top-trunk-width.rst` |
+| Top after the slew split and its threshold-voltage ECO (`5_10_vt`) | SIGNOFF PASS | flow: setup +12.9 ps, hold +10.5 ps; full sign-off: `SIGNOFF FAIL` on routing (8 markers, pending), drc (2 M5.S.2 markers at one of them, pending) and a stale setup row (removed); setup +12.9 ps and hold +10.5 ps pass at every corner, 2 slew misses (from 50), power 396.5 mW, ir, lvs, clocks, crossings pass (open) | `runs/2026-12-26-top-slew-split.rst` |
 
 Figures that depend on the SRAM abstract are estimates: the project generates the macro's views
 from the platform's single-port fakeram figures.
@@ -92,7 +92,8 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make drc-recheck` | the flow's deck run again on the uncut top GDS round the markers of each rule that the top's drc failed, with markers of those rules that the list lacks reported as new (`RECHECK_GDS` for another layout, `RECHECK_OPTIONS=--groups N` for a sample, `--rules` for more rules) |
 | `make top-timing` | the top's timing ECO on the routed database (`flow/scripts/timing_eco.tcl`): a buffer at each input port that meets logic, slew and setup repair, delay cells at the pins short of hold, then the changed nets and those of the cells beside them routed again, with each layer's resistance in the global router's cost; it stops before detailed routing when its global routes lose more than 10 ps of setup (`tests/cases/timing_eco_gate_bad_test.sh` runs it on a bad input through `make top-timing-gate-bad`) |
 | `make top-vt` | the threshold-voltage ECO (`flow/scripts/eco.tcl`) again, on the timing ECO's database: faster flavours on the paths short of setup, slower ones on those short of hold, no new wires |
-| `make top-timing2`, `top-vt2` | the timing ECO and the threshold-voltage ECO again, on `5_6_vt` (stages `5_7_timing`, `5_8_vt`); the timing ECO also routes again the signal nets with an M6 or M7 wire within 0.08 um of the clock trunk, with the trunk kept and given to the router at its width (`flow/scripts/trunk_shapes.tcl`); `top-final` finishes from `TOP_FINAL_SOURCE` (`5_8_vt`) |
+| `make top-timing2`, `top-vt2` | the timing ECO and the threshold-voltage ECO again, on `5_6_vt` (stages `5_7_timing`, `5_8_vt`); the timing ECO also routes again the signal nets with an M6 or M7 wire within 0.08 um of the clock trunk, with the trunk kept and given to the router at its width (`flow/scripts/trunk_shapes.tcl`) |
+| `make top-split`, `top-vt3` | the timing ECO a third time, on `5_8_vt`, with the slew split (`flow/scripts/slew_split.tcl`): a buffer for the far loads of every net with a load over 280 ps at SS on the extracted wires, the trunk's width on the nets across a slice, delay cells where hold is short, no repair on estimated wires (stage `5_9_split`); then the threshold-voltage ECO (`5_10_vt`); `top-final` finishes from `TOP_FINAL_SOURCE` (`5_10_vt`) |
 | `make top-trunk` | only the signal nets with an M6 or M7 wire within 0.08 um of the clock trunk stripped and routed again, the trunk kept (`flow/scripts/trunk_repair.tcl`); not in the default chain |
 | `make top-trunk-restore` | the trunk's wires copied back from an earlier stage onto one whose route lost them, each copy checked shape by shape (`flow/scripts/trunk_restore.tcl`, `TRUNK_RESTORE_SOURCE`, `TRUNK_RESTORE_FROM`); not in the default chain |
 | `make scan-ports` | the proof behind the scan ports' false setup paths outside shift, on both levels' final netlists (`scripts/scan_ports.py`) |
@@ -124,10 +125,19 @@ large.
   three times, and was stopped. It takes every non-default rule off while it routes, so it
   reserves no extra tracks for the trunk's wide wires; the detailed router drew them within
   the guides.
-- The timing ECO's detailed route takes about two hours on 12 threads and 39 GB, as long as
-  a full route: its first pass covers the whole top. It draws some long repeater nets again
-  with more capacitance than before (record "Top timing ECO with resistance-aware incremental
-  routing"), and the slew repair, which works on estimated wires, does not mend them.
+- The timing ECO's detailed route takes two to three and a half hours on 12 threads and 39 to
+  42 GB, as long as a full route or longer: its first pass covers the whole top. In the third
+  run (slew split) its last 54 iterations spent over an hour on one spacing marker inside a
+  new wide net, which is still there (record "Top: slew split on the extracted wires").
+- The slew split's buffers are placed from the extracted wires, but the nets it creates are
+  timed on estimates until the next extraction; and the threshold-voltage ECO's own timing
+  after its swaps read setup -953.3 ps on `5_9_split` where the stage report's extraction
+  then read +12.9 ps. That ECO's decisions after its first swaps were taken on that reading;
+  the cause (most likely nets of swapped cells estimated again from the global routes, which
+  the trunk now keeps) is not yet found.
+- Signal nets under the wide rule (`LVC_SIGNAL_NDR`) are read by the detailed router at the
+  default width once routed, as the trunk is; `trunk_nets` now returns them with the trunk,
+  so later ECO routes give them to the router as special nets too. No route has run since.
 - The detailed router reads a routed net's wires at the layer's default width whatever rule
   the net has, so any route after the top's own takes the clock trunk's 160 nm wires for
   32 nm ones. The ECO routes give it the trunk as special nets with copies of its wires, and
