@@ -215,3 +215,23 @@ The first attempt beside the sign-off run was stopped by the kernel for memory (
 ``sta`` had the highest out-of-memory score); the second, with more memory free, finished.
 ``make targets-report``: the same two misses (slice utilization 56.3%, slice static drop
 0.86%); top SLVT 15.3%, whole design 20.9%, top drop 0.98%.
+
+``make flat-timing`` (``--jobs 2``) on the same copies, 8 findings (14 on the last record's
+final):
+
+.. code-block:: text
+
+   timing_func_SS: setup worst -42.7 ps at g_slice[7].u_slice/g_vector[0].vector_q[4]$_DFF_P_/D, total -400.6 ps, 19 failing endpoints
+   timing_func_SS: hold worst 30.0 ps at u_reg_file/g_pred[6].value[15]$_DFF_P_/D, 0 failing endpoints
+   timing_func_SS: FAIL 240 boundary paths over the top's 610 ps, worst 765.9 ps through g_slice[7].u_slice/cfg_rdata[17]
+   timing_func_SS: FAIL 2044 boundary paths over the slice's 200 ps, worst 249.4 ps through g_slice[2].u_slice/rpt_record[40]
+   timing_func_FF: setup worst 209.3 ps; hold worst 4.6 ps at u_report_merge/g_buffer[5].g_slot[3].record[68]$_DFF_P_/D, 0 failing endpoints
+   bist: as func; shift: setup and hold pass (SS +162.7 ps and +30.0 ps, FF +467.9 ps and +4.6 ps), the same boundary paths over budget
+
+Against the last record's final: setup at SS from -124.5 ps at 78 endpoints to -42.7 ps at
+19, hold at FF from -4.9 ps at 15 endpoints to +4.6 ps, paths over the top's budget from 417
+to 240, over the slice's from 2,619 to 2,044. The broadcast inputs' wires are shorter; the
+worst setup path is still a broadcast vector into slice 7, the farthest slice.
+
+With the new pending rows, ``signoff run -j 8 --only slack,routing,electrical`` (no
+sign-off) on the same final: slack PASS (45 of 45), electrical OPEN (10 of 19).

@@ -52,7 +52,7 @@ both levels. CI (`make ci`) passes in a fresh checkout in about 20 minutes on th
 | Coverage | 90% of lines and branches | 100% (1,087 lines, 392 branches) | `runs/2026-12-24-bench.rst` |
 | No unknown control output after reset | four-state RTL simulation | passes | `runs/2026-12-24-sim-xcheck.rst` |
 | BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the routed top (slew split's final) with eight final slices; the fault case is found (slice 4, memory 4) | `runs/2026-12-26-sim-bist.rst` |
-| Flat timing across both levels | 610 ps top, 200 ps slice | second timing ECO's final top and the fifth route's slice, both with sign-off parasitics: func SS setup -124.5 ps (78 endpoints), hold -4.9 ps at FF (15 endpoints); 417 paths over 610 ps (worst 772.4 ps), 2,619 over 200 ps (worst 305.9 ps); shift setup passes (open) | `runs/2026-12-26-top-trunk-width.rst` |
+| Flat timing across both levels | 610 ps top, 200 ps slice | slew split's final top and the fifth route's slice, both with sign-off parasitics: func SS setup -42.7 ps (19 endpoints, slice 7's g_vector[0].vector_q[4]), hold passes at SS and FF (+4.6 ps); 240 paths over 610 ps (worst 765.9 ps), 2,044 over 200 ps (worst 249.4 ps); shift setup and hold pass (open) | `runs/2026-12-26-top-slew-split.rst` |
 | Top routing, GDS, IR drop, full sign-off | no overflow, 1.2% per rail, SIGNOFF PASS | fifth route: global overflow 1, 0 router violations, GDS merged; full sign-off with the scan ports' setup false outside shift: `SIGNOFF FAIL` on crossings (the scan inputs into the slices, since listed) and two pending rows that no longer fail (removed); setup -47.5 ps (SS, 24 endpoints), hold -49.2 ps (FF), 255 slew misses; port skew, output setup, drc, routing, grid, ir (0.98%), lvs, macros pass | `runs/2026-12-25-top-timing-eco.rst` |
 | Top after the timing ECO and the threshold-voltage ECO (`5_6_vt`) | SIGNOFF PASS | flow: setup -16.6 ps, hold +2.8 ps; sign-off stopped in drc: setup -16.6 ps (SS, 13 endpoints), hold -16.1 ps (FF, 253 probe inputs; TT and SS pass), 47 slew misses at SS, `reg_rst_n` buffered, routing fails on 452 spacing markers at the clock trunk (open) | `runs/2026-12-26-top-timing-eco-resistance.rst` |
 | Top after the second timing ECO and threshold-voltage ECO (`5_8_vt`) | SIGNOFF PASS | flow: setup -12.0 ps, hold +8.8 ps; full sign-off: `SIGNOFF FAIL` on two stale pending rows (removed); setup -12.0 ps (SS, 1 endpoint), hold passes at every corner (+8.8 ps at FF), 50 slew misses at SS, routing and drc pass (open) | `runs/2026-12-26-top-trunk-width.rst` |
