@@ -234,4 +234,5 @@ to 240, over the slice's from 2,619 to 2,044. The broadcast inputs' wires are sh
 worst setup path is still a broadcast vector into slice 7, the farthest slice.
 
 With the new pending rows, ``signoff run -j 8 --only slack,routing,electrical`` (no
-sign-off) on the same final: slack PASS (45 of 45), electrical OPEN (10 of 19).
+sign-off) on the same final: slack PASS (45 of 45), electrical OPEN (10 of 19), routing OPEN
+(5 of 10; the eight markers fall under the new row).
