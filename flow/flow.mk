@@ -33,7 +33,7 @@ openroad_step = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2) R
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-report slice-views slice-check
 .PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds
-.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-timing-gate-bad top-vt top-timing2 top-vt2 top-split top-vt3 top-trunk top-trunk-restore top-final
+.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-timing-gate-bad top-timing-strip-bad top-vt top-timing2 top-vt2 top-split top-vt3 top-fix top-trunk top-trunk-restore top-final
 .PHONY: flow-clean-slice flow-clean-top
 
 # Slice
@@ -210,6 +210,11 @@ $(TOP_RESULTS)/5_5_timing.odb:
 top-timing-gate-bad: | $(TOP_RESULTS)/5_4_eco.odb
 	$(call openroad_step,lvc_top,timing_eco.tcl,5_5_gate_bad,LVC_TIMING_ECO_TARGET=5_5_gate_bad LVC_ECO_GRT_SETUP_LOSS=-1000)
 
+# The timing ECO's check of the nets that it is told to route again, on a bad input
+# (tests/cases/timing_eco_strip_bad_test.sh): a name that is not in the block
+top-timing-strip-bad: | $(TOP_RESULTS)/5_4_eco.odb
+	$(call openroad_step,lvc_top,timing_eco.tcl,5_5_strip_bad,LVC_TIMING_ECO_TARGET=5_5_strip_bad LVC_ECO_STRIP_NETS='net27457 lvc_no_such_net')
+
 # The threshold-voltage ECO again, on the timing ECO's routed database: the timing ECO's
 # detailed route drew some long nets again with more capacitance (run record "Top timing
 # ECO with resistance-aware incremental routing"), and only faster flavours on the paths
@@ -257,6 +262,21 @@ top-vt3: | $(TOP_RESULTS)/5_9_split.odb
 $(TOP_RESULTS)/5_10_vt.odb:
 	$(MAKE) --no-print-directory top-vt3
 
+# The timing ECO a fourth time, on the third threshold-voltage ECO's final: the slew
+# split again on its extraction, the nets at sign-off's routing markers routed again
+# (LVC_FIX_STRIP_NETS), with the trunk's via stacks read longer by the router, and delay
+# cells only where hold is under 10 ps. Nets beside the trunk's M6 and M7 wires are not
+# stripped: sign-off marked none there on 5_10_vt. The nets at its routing markers: three
+# signal nets drawn beside the trunk's via stacks in the west strip, and the wide net with
+# an M6 gap of its own.
+TOP_FIX_STRIP_NETS = net29043 u_reg_bridge/net32196 net27457 u_reg_bridge/net52467
+top-fix: | $(TOP_RESULTS)/5_10_vt.odb
+	$(call openroad_step,lvc_top,timing_eco.tcl,5_11_fix,LVC_TIMING_ECO_SOURCE=5_10_vt LVC_TIMING_ECO_TARGET=5_11_fix LVC_ECO_SLEW_SPLIT=1 LVC_ECO_REPAIR_DESIGN=0 LVC_ECO_REPAIR_SETUP=0 LVC_ECO_TRUNK_REACH=0 LVC_HOLD_MARGIN=10 LVC_ECO_STRIP_NETS='$(TOP_FIX_STRIP_NETS)')
+	$(call top_report,5_11_fix)
+
+$(TOP_RESULTS)/5_11_fix.odb:
+	$(MAKE) --no-print-directory top-fix
+
 # The clock trunk's wires copied back from an earlier database onto a stage that lost them
 # (flow/scripts/trunk_restore.tcl), then the stage's report again; out of the default
 # chain: the second timing ECO's first run needed it, and trunk_shapes.tcl now keeps the
@@ -278,7 +298,7 @@ $(TOP_RESULTS)/5_7_trunk.odb:
 	$(MAKE) --no-print-directory top-trunk
 
 # Finish from the last ECO's database, with the routed slice's GDS merged in
-TOP_FINAL_SOURCE ?= 5_10_vt
+TOP_FINAL_SOURCE ?= 5_11_fix
 top-final: | $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).sdc $(TOP_RESULTS)/6_1_fill.sdc

@@ -144,7 +144,7 @@ export LVC_ECO_REPAIR_SETUP ?= 1
 export LVC_ECO_SETUP_PASSES = 10
 export LVC_ECO_GRT_SETUP_LOSS ?= 10
 export LVC_HOLD_CELLS = HB4xp67_ASAP7_75t_R:35:75 HB2xp67_ASAP7_75t_R:21:46 HB1xp67_ASAP7_75t_R:12:25
-export LVC_HOLD_MARGIN = 20
+export LVC_HOLD_MARGIN ?= 20
 export LVC_HOLD_SETUP_ROOM = 30
 export LVC_HOLD_ROUNDS = 6
 export LVC_HOLD_ROUTE ?= 1
@@ -157,6 +157,11 @@ export LVC_HOLD_STRIP_REACH = 1.5
 # finds the 260 nets that sign-off marked.
 export LVC_ECO_TRUNK_REACH ?= 0.08
 export LVC_TRUNK_REPAIR_REACH = 0.08
+
+# The trunk's copies for the detailed router are 60 nm longer at both ends on M4 and M5
+# (trunk_shapes.tcl gives the reason)
+export LVC_TRUNK_COPY_GROW_LAYERS = M4 M5
+export LVC_TRUNK_COPY_GROW = 0.06
 
 # Slew split in the timing ECO (flow/scripts/slew_split.tcl), off but in the third run:
 # every net with a load over 280 ps at SS (40 ps inside the 320 ps limit, for the new

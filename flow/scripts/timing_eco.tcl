@@ -16,6 +16,18 @@ read_db $::env(RESULTS_DIR)/$source_stage.odb
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(LVC_FLOW)/scripts/trunk_shapes.tcl
 
+# Nets to route again whatever the edits, named in LVC_ECO_STRIP_NETS: those at the
+# markers that sign-off's routing check found on the source stage. A name that is not in
+# the block stops the stage here, before any work.
+set named_nets {}
+foreach name [expr {[info exists ::env(LVC_ECO_STRIP_NETS)] ? $::env(LVC_ECO_STRIP_NETS) : {}}] {
+  set net [[ord::get_db_block] findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 974 "timing_eco: no net $name, which LVC_ECO_STRIP_NETS names"
+  }
+  lappend named_nets $net
+}
+
 set margin $::env(LVC_HOLD_MARGIN)
 set room $::env(LVC_HOLD_SETUP_ROOM)
 set rounds $::env(LVC_HOLD_ROUNDS)
@@ -363,6 +375,16 @@ foreach net $widened {
   }
 }
 puts "timing_eco: [llength $widened] nets under the wide rule, $widened_stripped of them stripped here"
+# The nets named in LVC_ECO_STRIP_NETS (found at the start), routed again
+set named_stripped 0
+foreach net $named_nets {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr named_stripped
+  }
+}
+puts "timing_eco: $named_stripped named nets stripped"
 
 # Strip the nets of the cells beside each new cell too. The router works out pin access
 # again for every cell next to a new one, and on the fourth route it stopped after 29

@@ -134,11 +134,23 @@ proc nets_beside_trunk { block trunk layers reach } {
 
 # Make the trunk special with a copy of its wires (on 1), or ordinary again (on 0). Each
 # copy is a box of the wire's own size, its ends cut square, so that the router reads
-# neither a narrower wire nor a longer one.
+# neither a narrower wire nor a longer one. On the layers in LVC_TRUNK_COPY_GROW_LAYERS the
+# copies are longer by LVC_TRUNK_COPY_GROW (um) at both ends along the layer's direction:
+# the router's own check reads the short M4 and M5 pieces of the trunk's via stacks
+# longer when they are ordinary wires of a ruled net than as special boxes (the end of the
+# M5 piece at a tap of clock_westnn_1_net 45 nm further out, an M4 one 37 nm), and the
+# slew split's route drew seven signal wire ends beside such pieces that the router
+# passed and sign-off's routing check did not.
 set ::trunk_kept_wires [dict create]
 set ::trunk_kept_guides [dict create]
 proc trunk_for_router { trunk on } {
   set boxes 0
+  set grown 0
+  set grow_layers [expr {[info exists ::env(LVC_TRUNK_COPY_GROW_LAYERS)] ? $::env(LVC_TRUNK_COPY_GROW_LAYERS) : {}}]
+  set grow 0
+  if { [llength $grow_layers] } {
+    set grow [expr {round($::env(LVC_TRUNK_COPY_GROW) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  }
   foreach net $trunk {
     if { $on } {
       if { [$net isSpecial] || [llength [$net getSWires]] } {
@@ -152,6 +164,16 @@ proc trunk_for_router { trunk on } {
         } else {
           lassign $shape layer x0 y0 x1 y1
           set tech_layer [[ord::get_db_tech] findLayer $layer]
+          if { $layer in $grow_layers } {
+            if { [$tech_layer getDirection] == "HORIZONTAL" } {
+              set x0 [expr {$x0 - $grow}]
+              set x1 [expr {$x1 + $grow}]
+            } else {
+              set y0 [expr {$y0 - $grow}]
+              set y1 [expr {$y1 + $grow}]
+            }
+            incr grown
+          }
           odb::dbSBox_create $swire $tech_layer $x0 $y0 $x1 $y1 STRIPE
         }
         incr boxes
@@ -203,7 +225,7 @@ proc trunk_for_router { trunk on } {
     }
   }
   if { $on } {
-    puts "trunk_shapes: [llength $trunk] trunk nets special for the router, $boxes boxes copied"
+    puts "trunk_shapes: [llength $trunk] trunk nets special for the router, $boxes boxes copied, $grown of them grown by $grow database units on [join $grow_layers {, }]"
   } else {
     puts "trunk_shapes: [llength $trunk] trunk nets ordinary again"
   }
