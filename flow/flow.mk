@@ -262,16 +262,18 @@ top-vt3: | $(TOP_RESULTS)/5_9_split.odb
 $(TOP_RESULTS)/5_10_vt.odb:
 	$(MAKE) --no-print-directory top-vt3
 
-# The timing ECO a fourth time, on the third threshold-voltage ECO's final: the slew
-# split again on its extraction, the nets at sign-off's routing markers routed again
-# (LVC_FIX_STRIP_NETS), with the trunk's via stacks read longer by the router, and delay
-# cells only where hold is under 10 ps. Nets beside the trunk's M6 and M7 wires are not
-# stripped: sign-off marked none there on 5_10_vt. The nets at its routing markers: three
+# The timing ECO a fourth time, on the third threshold-voltage ECO's final, kept small: the
+# slew split again on its extraction but only for loads over the 320 ps limit (at 280 ps it
+# placed 67 buffers and stripped 2,780 nets, and the detailed route ran out of memory in its
+# fifth iteration at 12 threads), the nets at sign-off's routing markers routed again, with
+# the trunk's via stacks read longer by the router, delay cells only where hold is under 10
+# ps, and at most 16 router iterations on 10 threads. Nets beside the trunk's M6 and M7
+# wires are not stripped: sign-off marked none there on 5_10_vt. The nets at its routing markers: three
 # signal nets drawn beside the trunk's via stacks in the west strip, and the wide net with
 # an M6 gap of its own.
 TOP_FIX_STRIP_NETS = net29043 u_reg_bridge/net32196 net27457 u_reg_bridge/net52467
 top-fix: | $(TOP_RESULTS)/5_10_vt.odb
-	$(call openroad_step,lvc_top,timing_eco.tcl,5_11_fix,LVC_TIMING_ECO_SOURCE=5_10_vt LVC_TIMING_ECO_TARGET=5_11_fix LVC_ECO_SLEW_SPLIT=1 LVC_ECO_REPAIR_DESIGN=0 LVC_ECO_REPAIR_SETUP=0 LVC_ECO_TRUNK_REACH=0 LVC_HOLD_MARGIN=10 LVC_ECO_STRIP_NETS='$(TOP_FIX_STRIP_NETS)')
+	$(call openroad_step,lvc_top,timing_eco.tcl,5_11_fix,LVC_TIMING_ECO_SOURCE=5_10_vt LVC_TIMING_ECO_TARGET=5_11_fix LVC_ECO_SLEW_SPLIT=1 LVC_ECO_REPAIR_DESIGN=0 LVC_ECO_REPAIR_SETUP=0 LVC_ECO_TRUNK_REACH=0 LVC_HOLD_MARGIN=10 LVC_SPLIT_SLEW=320 LVC_DROUTE_END_ITER=16 LVC_ECO_STRIP_NETS='$(TOP_FIX_STRIP_NETS)')
 	$(call top_report,5_11_fix)
 
 $(TOP_RESULTS)/5_11_fix.odb:

@@ -170,7 +170,7 @@ export LVC_TRUNK_COPY_GROW = 0.06
 # M7 (the layers' width table allows 32 nm and then 160 nm), at the spacing that their
 # table wants beside a wide wire
 export LVC_ECO_SLEW_SPLIT ?= 0
-export LVC_SPLIT_SLEW = 280
+export LVC_SPLIT_SLEW ?= 280
 export LVC_SPLIT_GROUP = 20
 export LVC_SPLIT_SNAP = 3
 export LVC_SPLIT_BUFFER = BUFx12f_ASAP7_75t_SL

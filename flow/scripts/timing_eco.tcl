@@ -477,7 +477,10 @@ if { $loss > $::env(LVC_ECO_GRT_SETUP_LOSS) } {
 # The trunk keeps its wires, and the router reads them at their true width
 if { $::env(LVC_HOLD_ROUTE) } {
   trunk_for_router $trunk 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/${target_stage}_drc.rpt -verbose 1
+  # LVC_DROUTE_END_ITER, when set, bounds the router's iterations: on the slew split's
+  # route the last 50 of 64 took 1 to 10 minutes each on one marker that none of them mended
+  set end_iter [expr {[info exists ::env(LVC_DROUTE_END_ITER)] ? [list -droute_end_iter $::env(LVC_DROUTE_END_ITER)] : {}}]
+  detailed_route -output_drc $::env(REPORTS_DIR)/${target_stage}_drc.rpt -verbose 1 {*}$end_iter
   trunk_for_router $trunk 0
 }
 filler_placement $::env(FILL_CELLS)
