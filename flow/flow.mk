@@ -33,7 +33,7 @@ openroad_step = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2) R
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-report slice-views slice-check
 .PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds
-.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-timing-gate-bad top-timing-strip-bad top-vt top-timing2 top-vt2 top-split top-vt3 top-fix top-trunk top-trunk-restore top-final
+.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-timing-gate-bad top-timing-strip-bad top-vt top-timing2 top-vt2 top-split top-vt3 top-fix top-notch top-trunk top-trunk-restore top-final
 .PHONY: flow-clean-slice flow-clean-top
 
 # Slice
@@ -279,6 +279,17 @@ top-fix: | $(TOP_RESULTS)/5_10_vt.odb
 $(TOP_RESULTS)/5_11_fix.odb:
 	$(MAKE) --no-print-directory top-fix
 
+# Same-net gaps under 72 nm between the wide pieces of a ruled net filled with metal of
+# that net (flow/scripts/notch_fill.tcl), on the fourth timing ECO's route, which left one
+# such gap in u_reg_bridge/net52467 as the route before it had; no cell or wire moves, so
+# the constraints are copied
+top-notch: | $(TOP_RESULTS)/5_11_fix.odb
+	$(call openroad_step,lvc_top,notch_fill.tcl,5_12_notch,LVC_NOTCH_SOURCE=5_11_fix LVC_NOTCH_TARGET=5_12_notch)
+	cp $(TOP_RESULTS)/5_11_fix.sdc $(TOP_RESULTS)/5_12_notch.sdc
+
+$(TOP_RESULTS)/5_12_notch.odb:
+	$(MAKE) --no-print-directory top-notch
+
 # The clock trunk's wires copied back from an earlier database onto a stage that lost them
 # (flow/scripts/trunk_restore.tcl), then the stage's report again; out of the default
 # chain: the second timing ECO's first run needed it, and trunk_shapes.tcl now keeps the
@@ -300,7 +311,7 @@ $(TOP_RESULTS)/5_7_trunk.odb:
 	$(MAKE) --no-print-directory top-trunk
 
 # Finish from the last ECO's database, with the routed slice's GDS merged in
-TOP_FINAL_SOURCE ?= 5_11_fix
+TOP_FINAL_SOURCE ?= 5_12_notch
 top-final: | $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).sdc $(TOP_RESULTS)/6_1_fill.sdc

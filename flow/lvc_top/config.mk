@@ -163,6 +163,11 @@ export LVC_TRUNK_REPAIR_REACH = 0.08
 export LVC_TRUNK_COPY_GROW_LAYERS = M4 M5
 export LVC_TRUNK_COPY_GROW = 0.06
 
+# Gaps under 72 nm between wires of one ruled net on M6 and M7 are filled
+# (flow/scripts/notch_fill.tcl): the spacing table wants 72 nm beside a wire wider than 32 nm
+export LVC_NOTCH_LAYERS = M6 M7
+export LVC_NOTCH_GAP = 0.072
+
 # Slew split in the timing ECO (flow/scripts/slew_split.tcl), off but in the third run:
 # every net with a load over 280 ps at SS (40 ps inside the 320 ps limit, for the new
 # routes) gets a BUFx12f for its far loads, grouped 20 um across; a net with no row
