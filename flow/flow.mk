@@ -282,7 +282,10 @@ $(TOP_RESULTS)/5_11_fix.odb:
 # Same-net gaps under 72 nm between the wide pieces of a ruled net filled with metal of
 # that net (flow/scripts/notch_fill.tcl), on the fourth timing ECO's route, which left one
 # such gap in u_reg_bridge/net52467 as the route before it had; no cell or wire moves, so
-# the constraints are copied
+# the constraints are copied. Out of the default chain: M6 and M7 allow rectangles only
+# (LEF58_RECTONLY), and sign-off's routing check marked the filled step four times
+# (Rect_Only/M6) where it had marked the gap once (record "Top: fourth timing ECO on the
+# sign-off markers, and a notch fill").
 top-notch: | $(TOP_RESULTS)/5_11_fix.odb
 	$(call openroad_step,lvc_top,notch_fill.tcl,5_12_notch,LVC_NOTCH_SOURCE=5_11_fix LVC_NOTCH_TARGET=5_12_notch)
 	cp $(TOP_RESULTS)/5_11_fix.sdc $(TOP_RESULTS)/5_12_notch.sdc
@@ -311,7 +314,7 @@ $(TOP_RESULTS)/5_7_trunk.odb:
 	$(MAKE) --no-print-directory top-trunk
 
 # Finish from the last ECO's database, with the routed slice's GDS merged in
-TOP_FINAL_SOURCE ?= 5_12_notch
+TOP_FINAL_SOURCE ?= 5_11_fix
 top-final: | $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).sdc $(TOP_RESULTS)/6_1_fill.sdc

@@ -9,6 +9,11 @@
 # each pair of its wires on a layer of LVC_NOTCH_LAYERS that face each other across a gap
 # narrower than LVC_NOTCH_GAP (um), along a run where both are present, gets a patch over
 # that run and gap. A net whose wires cannot be read stops the stage.
+#
+# This does not serve on M6 and M7 as they are: both layers allow rectangles only
+# (LEF58_RECTONLY), the two pieces and the patch make a stepped shape, and sign-off's
+# routing check marked it four times (Rect_Only/M6) on the fourth timing ECO's final,
+# where it had marked the gap once. The stage is out of the default chain (flow.mk).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set source_stage $::env(LVC_NOTCH_SOURCE)
