@@ -22,7 +22,7 @@ Verilator starts every flop and memory word of a netlist at random values (seed 
    bist: bist_pass 1, 0 of 64 memories fail
    BIST PASS
 
-Verilator build 703 s, simulation 2 s.
+Verilator build 616 s, simulation 2 s.
 
 The March run took 2660 cycles of ``clk`` from the acknowledge
 of ``bist_start`` to the ``STATUS`` read that showed ``bist_done``, which
@@ -373,6 +373,6 @@ Results by macro (memory 2u is unit u's tag memory, 2u + 1 its age queue):
      - yes
      - --
 
-The top's ``6_final`` in this run is the final of the slew split and its threshold-voltage
-ECO (``5_10_vt``, record "Top: slew split on the extracted wires"); the slice's is the fifth
-route's.
+The top's ``6_final`` in this run is the final of the fourth timing ECO and its notch fill
+(``5_12_notch``, record "Top: fourth timing ECO on the sign-off markers, and a notch
+fill"); the slice's is the fifth route's.

@@ -345,3 +345,19 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - --
      - 1
      - 50,891 cells, 7,505.3 um2; sign-off: setup and hold pass, 2 slew misses, routing fails on 8 markers
+   * - ``2026-12-26-top-fix``
+     - fourth timing ECO on ``5_10_vt``: split over 320 ps, marker nets routed again (``5_11_fix``)
+     - +12.8
+     - 0
+     - +10.6
+     - --
+     - 1
+     - 8 split buffers, 1 net under the wide rule, 4 named nets; route 1 h 15 min, 10 threads; a first run at 280 ps was killed for memory
+   * - ``2026-12-26-top-fix``
+     - notch fill and final (``5_12_notch``, ``6_final``)
+     - +12.8
+     - 0
+     - +10.6
+     - --
+     - 0
+     - 50,899 cells, 7,507.4 um2; sign-off: setup, hold and slew pass; routing 9 markers (4 the fill's), drc 2 (the fill's)

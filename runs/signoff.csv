@@ -17,16 +17,16 @@ lvc_slice,wire_length_um,545488
 lvc_top,bench_alloc_per_cycle,32
 lvc_top,bench_retire_per_cycle,32
 lvc_top,bench_stop_latency_cycles,8
-lvc_top,cell_area_um2,7505.26
+lvc_top,cell_area_um2,7507.36
 lvc_top,core_area_um2,304806
 lvc_top,die_area_um2,310634
 lvc_top,excepted_endpoints,1622
 lvc_top,exceptions,16
-lvc_top,hold_slack_ns,0.010461
+lvc_top,hold_slack_ns,0.0106
 lvc_top,max_delays_ns,1
 lvc_top,period_ns,1
-lvc_top,power_mw,396.474
-lvc_top,setup_slack_ns,0.012909
+lvc_top,power_mw,396.483
+lvc_top,setup_slack_ns,0.01283
 lvc_top,synth_cells,21064
 lvc_top,timed_endpoints,53557
-lvc_top,wire_length_um,1.74652e+06
+lvc_top,wire_length_um,1.7464e+06

@@ -14,17 +14,19 @@ units with two 128 x 64 two-port SRAM macros each, 64 macros in all.
 layouts and run through the full sign-off: `SIGNOFF OPEN`, 26 checks passed, one miss, the
 static drop on VSS (0.855% against the slice's 0.8%); `drc` passes (run record "Memory stand-in
 layout, and the top's fourth clock tree and fifth route"). The top is routed and streamed from
-its fourth clock tree and fifth route, then taken through three rounds of a timing ECO and
-a threshold-voltage ECO on the routed database. The third round splits the long wires that
-the extraction times over 280 ps with 683 buffers and gives 17 nets across a slice the
-trunk's width (run record "Top: slew split on the extracted wires"). Its full sign-off
-(`signoff run -j 10 --record`): setup and hold pass at every corner and mode; 2 pins break
-the slew limit (from 50); `routing` fails on 8 markers (one inside a new wide net, seven
-between the clock trunk's M4 and M5 wires and signal wires drawn beside them in this
-route), and `drc` on 2 M5 spacing markers at one of those, both now pending; `slack` failed
-only on its stale setup row (removed); `levels` is open on the slice's drop. Insertion across both levels is
-726.0 ps against 595 and skew 238.2 ps against 100. The misses are in `signoff/pending`
-with their figures. Scan shift, the scan port proof and BIST pass on the routed netlists of
+its fourth clock tree and fifth route, then taken through four rounds of a timing ECO and,
+after the first three, a threshold-voltage ECO on the routed database. The third round
+splits the long wires that the extraction times over 280 ps (run record "Top: slew split on
+the extracted wires"); the fourth splits those still over the 320 ps limit and routes again
+the nets at sign-off's markers (run record "Top: fourth timing ECO on the sign-off markers,
+and a notch fill"). The full sign-off of that round's final (`signoff run -j 10 --record`,
+with a notch fill since taken out of the chain): setup (+12.8 ps) and hold (+10.6 ps) pass at
+every corner and mode, no pin breaks the slew limit, power 396.5 mW, ir 0.98%, lvs and the
+rest pass; `levels` is open on the slice's drop. On the final without the fill (`--only
+routing,drc`), `routing` fails on 6 markers (four corner spacings at the clock trunk's via
+stacks, one between two signal nets, one gap inside a wide net), now pending, and `drc` passes. Insertion across
+both levels is 726.2 ps against 595 and skew 238.4 ps against 100. The misses are in
+`signoff/pending` with their figures. Scan shift, the scan port proof and BIST pass on the routed netlists of
 both levels. CI (`make ci`) passes in a fresh checkout in about 20 minutes on three threads.
 
 ## Targets and results
@@ -36,7 +38,7 @@ both levels. CI (`make ci`) passes in a fresh checkout in about 20 minutes on th
 | Slice after routing and ECO (SS setup, FF hold) | met | setup +5.3 ps, hold +4.5 ps in sign-off, 0 DRC, no overflow | `runs/2026-12-24-slice-margins.rst` |
 | Slice full sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 26 checks passed: ir (VSS) open; slack, electrical and drc pass, with the memories' stand-in layouts merged | `runs/2026-12-25-top-fifth-route.rst` |
 | Slice insertion delay (plan's split) | 220 ps | 279.1 ps at SS, late derates, after routing (open) | `runs/2026-12-24-slice-margins.rst` |
-| Insertion and skew across both levels | 595 ps, 100 ps | 726.0 ps, 238.2 ps on the slew split's final with both levels' sign-off parasitics (open; second timing ECO's final 733.6 ps, 246.2 ps); slice flops 526.7 to 609.4 ps, top flops 487.8 to 726.0 ps | `runs/2026-12-26-top-slew-split.rst` |
+| Insertion and skew across both levels | 595 ps, 100 ps | 726.2 ps, 238.4 ps on the fourth timing ECO's final with both levels' sign-off parasitics (open; slew split's final 726.0 ps, 238.2 ps); slice flops 526.6 to 609.4 ps, top flops 487.8 to 726.2 ps | `runs/2026-12-26-top-fix.rst` |
 | Slice static drop | 0.8% per rail | VDD passes, VSS 0.855% at the top's 972 feeds a rail (open) | `runs/2026-12-24-slice-margins.rst` |
 | Slice power (workload, TT) | -- | 46.5 mW, macros at 3 mW each | `runs/2026-12-24-slice-margins.rst` |
 | Slice utilization | 54% | 56.2% after the tree, 56.3% routed (open) | `runs/2026-12-24-slice-margins.rst` |
@@ -51,11 +53,12 @@ both levels. CI (`make ci`) passes in a fresh checkout in about 20 minutes on th
 | Mutants caught | 26 of 30, 14 of 20 | slice 28 of 30 (93.3%), control 20 of 20; survivors 14 and 29 need 2^18 and 0xFFFE00 fairness events | `runs/2026-12-24-slice-margins.rst` |
 | Coverage | 90% of lines and branches | 100% (1,087 lines, 392 branches) | `runs/2026-12-24-bench.rst` |
 | No unknown control output after reset | four-state RTL simulation | passes | `runs/2026-12-24-sim-xcheck.rst` |
-| BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the routed top (slew split's final) with eight final slices; the fault case is found (slice 4, memory 4) | `runs/2026-12-26-sim-bist.rst` |
+| BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the routed top (the fourth timing ECO's final, with its notch fill) with eight final slices; the fault case is found (slice 4, memory 4) | `runs/2026-12-26-sim-bist.rst` |
 | Flat timing across both levels | 610 ps top, 200 ps slice | slew split's final top and the fifth route's slice, both with sign-off parasitics: func SS setup -42.7 ps (19 endpoints, slice 7's g_vector[0].vector_q[4]), hold passes at SS and FF (+4.6 ps); 240 paths over 610 ps (worst 765.9 ps), 2,044 over 200 ps (worst 249.4 ps); shift setup and hold pass (open) | `runs/2026-12-26-top-slew-split.rst` |
 | Top routing, GDS, IR drop, full sign-off | no overflow, 1.2% per rail, SIGNOFF PASS | fifth route: global overflow 1, 0 router violations, GDS merged; full sign-off with the scan ports' setup false outside shift: `SIGNOFF FAIL` on crossings (the scan inputs into the slices, since listed) and two pending rows that no longer fail (removed); setup -47.5 ps (SS, 24 endpoints), hold -49.2 ps (FF), 255 slew misses; port skew, output setup, drc, routing, grid, ir (0.98%), lvs, macros pass | `runs/2026-12-25-top-timing-eco.rst` |
 | Top after the timing ECO and the threshold-voltage ECO (`5_6_vt`) | SIGNOFF PASS | flow: setup -16.6 ps, hold +2.8 ps; sign-off stopped in drc: setup -16.6 ps (SS, 13 endpoints), hold -16.1 ps (FF, 253 probe inputs; TT and SS pass), 47 slew misses at SS, `reg_rst_n` buffered, routing fails on 452 spacing markers at the clock trunk (open) | `runs/2026-12-26-top-timing-eco-resistance.rst` |
 | Top after the second timing ECO and threshold-voltage ECO (`5_8_vt`) | SIGNOFF PASS | flow: setup -12.0 ps, hold +8.8 ps; full sign-off: `SIGNOFF FAIL` on two stale pending rows (removed); setup -12.0 ps (SS, 1 endpoint), hold passes at every corner (+8.8 ps at FF), 50 slew misses at SS, routing and drc pass (open) | `runs/2026-12-26-top-trunk-width.rst` |
+| Top after the fourth timing ECO (`5_11_fix`) | SIGNOFF PASS | flow: setup +12.8 ps, hold +10.6 ps; full sign-off of its notch-fill final: `SIGNOFF FAIL` on routing and drc (9 and 2 markers, 4 and 2 of them the fill's step), setup and hold pass at every corner, no slew miss, power 396.5 mW, ir 0.98%, lvs pass; without the fill, routing 6 markers (pending) and drc passes (open) | `runs/2026-12-26-top-fix.rst` |
 | Top after the slew split and its threshold-voltage ECO (`5_10_vt`) | SIGNOFF PASS | flow: setup +12.9 ps, hold +10.5 ps; full sign-off: `SIGNOFF FAIL` on routing (8 markers, pending), drc (2 M5.S.2 markers at one of them, pending) and a stale setup row (removed); setup +12.9 ps and hold +10.5 ps pass at every corner, 2 slew misses (from 50), power 396.5 mW, ir, lvs, clocks, crossings pass (open) | `runs/2026-12-26-top-slew-split.rst` |
 
 Figures that depend on the SRAM abstract are estimates: the project generates the macro's views
@@ -127,9 +130,16 @@ large.
   reserves no extra tracks for the trunk's wide wires; the detailed router drew them within
   the guides.
 - The timing ECO's detailed route takes two to three and a half hours on 12 threads and 39 to
-  42 GB, as long as a full route or longer: its first pass covers the whole top. In the third
-  run (slew split) its last 54 iterations spent over an hour on one spacing marker inside a
-  new wide net, which is still there (record "Top: slew split on the extracted wires").
+  42 GB, as long as a full route or longer: its first two passes cover the whole top (about 27
+  minutes each, however few nets were stripped). The fourth run's first try, with 2,780 nets
+  stripped, was killed for memory at 12 threads (45.6 GB reported, 49 GB resident); its
+  second, with 190, took 1 h 15 min at 10 threads and 40.4 GB (record "Top: fourth timing
+  ECO on the sign-off markers, and a notch fill").
+- The router draws the wide net `u_reg_bridge/net52467` with a jog between M6 tracks 192 nm
+  apart, which leaves a 32 nm gap between its two 160 nm pieces, on every route so far; none
+  of its iterations mends it. Filling the gap (`flow/scripts/notch_fill.tcl`) makes a stepped
+  shape, which M6's rectangles-only rule forbids (4 routing and 2 drc markers); the fill is
+  out of the chain and the gap stays, one routing marker.
 - The slew split's buffers are placed from the extracted wires, but the nets it creates are
   timed on estimates until the next extraction; and the threshold-voltage ECO's own timing
   after its swaps read setup -953.3 ps on `5_9_split` where the stage report's extraction
@@ -137,8 +147,19 @@ large.
   the cause (most likely nets of swapped cells estimated again from the global routes, which
   the trunk now keeps) is not yet found.
 - Signal nets under the wide rule (`LVC_SIGNAL_NDR`) are read by the detailed router at the
-  default width once routed, as the trunk is; `trunk_nets` now returns them with the trunk,
-  so later ECO routes give them to the router as special nets too. No route has run since.
+  default width once routed, as the trunk is; `trunk_nets` returns them with the trunk, so
+  the ECO routes give them to the router as special nets too (16 of them in the fourth run,
+  with no marker at them in its sign-off).
+- The router's own check reads the short M4 and M5 pieces of the trunk's via stacks longer
+  as ordinary wires of the ruled net than as the special copies of their drawn size that the
+  ECO routes give it (34 to 45 nm further out at the three places checked), so it drew signal
+  wire ends beside them that sign-off's routing check marks (7 markers in the third run).
+  Copies 60 nm longer (`LVC_TRUNK_COPY_GROW`) cleared those but let the router put wires on
+  the next track beside the real pieces' corners, which it took for a parallel run (4 corner
+  markers on M5 in the fourth run). The pieces checked are under the layers' minimum area
+  (54 and 58 nm long where 83.3 nm are needed at 24 nm) and read 88 and 84 nm long; copies
+  drawn to those lengths gave the check exactly the ordinary reading's markers, so the copies
+  need that minimum-area extension. Which end it grows from is not worked out.
 - The detailed router reads a routed net's wires at the layer's default width whatever rule
   the net has, so any route after the top's own takes the clock trunk's 160 nm wires for
   32 nm ones. The ECO routes give it the trunk as special nets with copies of its wires, and
