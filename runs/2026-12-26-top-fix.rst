@@ -95,8 +95,9 @@ The run (``make top-fix FLOW_THREADS=10``, stage ``5_11_fix``)
    timing_eco: setup on the global routes -65.9 ps before the edits, -65.9 ps after
    trunk_shapes: 52 trunk nets special for the router, 4561 boxes copied, 740 of them grown by 60 database units on M4, M5
 
-The flow's extraction counts nine loads over 320 ps where sign-off counted two; seven of
-the eight buffers went to repeater nets in the west strip. The detailed route took 1 h 15
+The flow's extraction counts nine loads over 320 ps where sign-off counted two; all eight
+buffers sit in the west strip, on repeater nets along it and on ``net33137`` from the south
+strip (the second miss of the last record). The detailed route took 1 h 15
 min on 10 threads, peak 40.4 GB. Violations after the iterations that the router reports
 (0 to 8, 10, 11, 15 and 16): 2,557, 458, 431, 20, 5, 5, then 1 from the sixth to the last. The first two iterations each take
 about 27 minutes over the whole top, however few nets were stripped. Wire 1,737,883 um,
