@@ -32,8 +32,8 @@ endef
 openroad_step = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3),$(4))
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-report slice-views slice-check
-.PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds
-.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-timing-gate-bad top-timing-strip-bad top-vt top-timing2 top-vt2 top-split top-vt3 top-fix top-notch top-trunk top-trunk-restore top-final
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-rail-vias slice-rail-vias-bad slice-final slice-gds
+.PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-timing-gate-bad top-timing-strip-bad top-vt top-timing2 top-vt2 top-split top-vt3 top-fix top-notch top-narrow top-narrow-bad top-fix2 top-trunk top-trunk-restore top-final
 .PHONY: flow-clean-slice flow-clean-top
 
 # Slice
@@ -109,17 +109,33 @@ slice-eco: | $(SLICE_RESULTS)/5_route.odb
 $(SLICE_RESULTS)/5_4_eco.odb:
 	$(MAKE) --no-print-directory slice-eco
 
+# Via stacks from the M2 rails to the M5 straps at the crossings where the grid drew none
+# (flow/scripts/rail_vias.tcl): 40 on the VSS rails along the upper edge of the memories'
+# grid halo, where the slice's worst static drop was
+slice-rail-vias: | $(SLICE_RESULTS)/5_4_eco.odb
+	$(call openroad_step,lvc_slice,rail_vias.tcl,5_5_rail_vias,LVC_RAIL_VIA_SOURCE=5_4_eco LVC_RAIL_VIA_TARGET=5_5_rail_vias)
+	cp $(SLICE_RESULTS)/5_4_eco.sdc $(SLICE_RESULTS)/5_5_rail_vias.sdc
+
+$(SLICE_RESULTS)/5_5_rail_vias.odb:
+	$(MAKE) --no-print-directory slice-rail-vias
+
+# The stacks on a bad input (tests/cases/rail_vias_bad_test.sh): with 2 um of clearance
+# every crossing is blocked, which must stop the stage
+slice-rail-vias-bad: | $(SLICE_RESULTS)/5_4_eco.odb
+	$(call openroad_step,lvc_slice,rail_vias.tcl,5_5_rail_vias_bad,LVC_RAIL_VIA_SOURCE=5_4_eco LVC_RAIL_VIA_TARGET=5_5_rail_vias_bad LVC_RAIL_VIA_CLEARANCE=2)
+
 # The memory's stand-in layout (its outline and M4 pin shapes), merged into the slice's GDS
 # so that the grid's via arrays land on the stripes that they connect to
 RAM_LAYOUT = $(FLOW_BUILD)/lvc_slice/ram_128x64_1r1w.gds
 $(RAM_LAYOUT): $(FLOW_ROOT)/flow/macros/ram_layout.py $(FLOW_ROOT)/flow/macros/ram_gen.py $(FLOW_ROOT)/views/ram_128x64_1r1w.lef
 	$(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/flow/macros/ram_layout.py $@ --lef $(FLOW_ROOT)/views/ram_128x64_1r1w.lef
 
-# Finish from the ECO's database, which the flow's final report and GDS merge read as
+# Finish from the rail vias' database, which the flow's final report and GDS merge read as
 # 6_1_fill
-slice-final: $(RAM_LAYOUT) | $(SLICE_RESULTS)/5_4_eco.odb
-	cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/6_1_fill.odb
-	cp $(SLICE_RESULTS)/5_4_eco.sdc $(SLICE_RESULTS)/6_1_fill.sdc
+SLICE_FINAL_SOURCE ?= 5_5_rail_vias
+slice-final: $(RAM_LAYOUT) | $(SLICE_RESULTS)/$(SLICE_FINAL_SOURCE).odb
+	cp $(SLICE_RESULTS)/$(SLICE_FINAL_SOURCE).odb $(SLICE_RESULTS)/6_1_fill.odb
+	cp $(SLICE_RESULTS)/$(SLICE_FINAL_SOURCE).sdc $(SLICE_RESULTS)/6_1_fill.sdc
 	$(call orfs,lvc_slice,do-6_final.sdc do-6_report do-gds)
 	$(call openroad_step,lvc_slice,report_stage.tcl,report_6_final,LVC_STAGE=6_final LVC_IMAGE=600)
 
@@ -293,6 +309,37 @@ top-notch: | $(TOP_RESULTS)/5_11_fix.odb
 $(TOP_RESULTS)/5_12_notch.odb:
 	$(MAKE) --no-print-directory top-notch
 
+# Same-net gaps under 72 nm on M6 and M7 mended by drawing the shorter of the two pieces at
+# the layer's width (flow/scripts/narrow_jog.tcl), on the fourth timing ECO's route: it
+# narrows the 4.2 um M6 piece of u_reg_bridge/net52467 west of its jog, and the gap to the
+# wide piece becomes 96 nm; the router's check on that region then marks nothing. No cell
+# moves, so the constraints are copied.
+top-narrow: | $(TOP_RESULTS)/5_11_fix.odb
+	$(call openroad_step,lvc_top,narrow_jog.tcl,5_12_narrow,LVC_NARROW_SOURCE=5_11_fix LVC_NARROW_TARGET=5_12_narrow)
+	cp $(TOP_RESULTS)/5_11_fix.sdc $(TOP_RESULTS)/5_12_narrow.sdc
+	$(call top_report,5_12_narrow)
+
+$(TOP_RESULTS)/5_12_narrow.odb:
+	$(MAKE) --no-print-directory top-narrow
+
+# The narrowing on a bad input (tests/cases/narrow_jog_bad_test.sh): a gap limit of 200 nm,
+# which no piece narrowed to the layer's width clears, must stop the stage
+top-narrow-bad: | $(TOP_RESULTS)/5_11_fix.odb
+	$(call openroad_step,lvc_top,narrow_jog.tcl,5_12_narrow_bad,LVC_NARROW_SOURCE=5_11_fix LVC_NARROW_TARGET=5_12_narrow_bad LVC_NARROW_GAP=0.2)
+
+# The nets at the fourth timing ECO's remaining routing markers routed again, with the
+# trunk given to the router with its patches (trunk_shapes.tcl): four signal nets beside
+# the trunk's via stacks and the two nets of the M4 corner. No cell is added or moved: no
+# slew split, no repair, no port buffers, no delay cells (hold margin 0 ps), at most 10
+# router iterations on 10 threads.
+TOP_FIX2_STRIP_NETS = {bcast_vector\[40\]} net30794 u_reg_bridge/net30054 net25753 net34969 u_reg_file/net46038
+top-fix2: | $(TOP_RESULTS)/5_12_narrow.odb
+	$(call openroad_step,lvc_top,timing_eco.tcl,5_13_fix,LVC_TIMING_ECO_SOURCE=5_12_narrow LVC_TIMING_ECO_TARGET=5_13_fix LVC_ECO_SLEW_SPLIT=0 LVC_ECO_REPAIR_DESIGN=0 LVC_ECO_REPAIR_SETUP=0 LVC_ECO_PORT_BUFFERS=0 LVC_ECO_TRUNK_REACH=0 LVC_HOLD_MARGIN=0 LVC_DROUTE_END_ITER=10 LVC_ECO_STRIP_NETS='$(TOP_FIX2_STRIP_NETS)')
+	$(call top_report,5_13_fix)
+
+$(TOP_RESULTS)/5_13_fix.odb:
+	$(MAKE) --no-print-directory top-fix2
+
 # The clock trunk's wires copied back from an earlier database onto a stage that lost them
 # (flow/scripts/trunk_restore.tcl), then the stage's report again; out of the default
 # chain: the second timing ECO's first run needed it, and trunk_shapes.tcl now keeps the
@@ -314,7 +361,7 @@ $(TOP_RESULTS)/5_7_trunk.odb:
 	$(MAKE) --no-print-directory top-trunk
 
 # Finish from the last ECO's database, with the routed slice's GDS merged in
-TOP_FINAL_SOURCE ?= 5_11_fix
+TOP_FINAL_SOURCE ?= 5_13_fix
 top-final: | $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).sdc $(TOP_RESULTS)/6_1_fill.sdc

@@ -75,3 +75,11 @@ export LVC_VIEW_LIBS = $(LVC_VIEWS)/ram_128x64_1r1w_CORNER.lib
 # Rerun a stage when its hook changes
 $(RESULTS_DIR)/2_1_floorplan.odb: $(LVC_FLOW)/scripts/edge_pins.tcl
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(LVC_FLOW)/scripts/scan_stitch.tcl
+
+# Via stacks from the M2 rails to the M5 straps where the grid left none
+# (flow/scripts/rail_vias.tcl): clearance to other nets' shapes (24 nm, the M4 and M5
+# spacing; at 50 nm only 2 of the 40 cleared), and how many crossings may stay without one:
+# on the fifth route's slice 19 are blocked by signal wires on the next track, which would
+# have to be routed again
+export LVC_RAIL_VIA_CLEARANCE ?= 0.024
+export LVC_RAIL_VIA_BLOCKED_MAX ?= 19

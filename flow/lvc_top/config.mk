@@ -158,15 +158,15 @@ export LVC_HOLD_STRIP_REACH = 1.5
 export LVC_ECO_TRUNK_REACH ?= 0.08
 export LVC_TRUNK_REPAIR_REACH = 0.08
 
-# The trunk's copies for the detailed router are 60 nm longer at both ends on M4 and M5
-# (trunk_shapes.tcl gives the reason)
-export LVC_TRUNK_COPY_GROW_LAYERS = M4 M5
-export LVC_TRUNK_COPY_GROW = 0.06
-
 # Gaps under 72 nm between wires of one ruled net on M6 and M7 are filled
 # (flow/scripts/notch_fill.tcl): the spacing table wants 72 nm beside a wire wider than 32 nm
 export LVC_NOTCH_LAYERS = M6 M7
 export LVC_NOTCH_GAP = 0.072
+
+# The same gaps mended by drawing the shorter piece at the layer's width instead
+# (flow/scripts/narrow_jog.tcl)
+export LVC_NARROW_LAYERS = M6 M7
+export LVC_NARROW_GAP ?= 0.072
 
 # Slew split in the timing ECO (flow/scripts/slew_split.tcl), off but in the third run:
 # every net with a load over 280 ps at SS (40 ps inside the 320 ps limit, for the new

@@ -75,7 +75,60 @@ proc wire_shapes { net layers { vias 0 } } {
       }
     }
   }
+  foreach patch [wire_patches $wire] {
+    if { ![llength $layers] || [lindex $patch 0] in $layers } {
+      lappend shapes $patch
+    }
+  }
   return $shapes
+}
+
+# The rectangles that the router adds to a wire (its minimum-area patches, RECT in DEF) as
+# {layer xmin ymin xmax ymax}: the path iterator of wire_shapes does not return them. Each
+# rectangle's offsets are from the point before it, on the layer the decoder is on there.
+proc wire_patches { wire } {
+  set rects [wire_rects $wire]
+  if { ![llength $rects] } {
+    return {}
+  }
+  set patches {}
+  set dec [odb::dbWireDecoder]
+  $dec begin $wire
+  set points [dict create]
+  set x ""
+  set y ""
+  set rect 0
+  while { 1 } {
+    set op [$dec next]
+    if { $op == 12 } {
+      break
+    }
+    switch $op {
+      1 - 2 - 3 {
+        lassign [dict get $points [$dec getJunctionValue]] x y
+      }
+      4 - 5 {
+        lassign [$dec getPoint] x y
+        dict set points [$dec getJunctionId] [list $x $y]
+      }
+      6 - 7 {
+        dict set points [$dec getJunctionId] [list $x $y]
+      }
+      8 {
+        if { $x == "" } {
+          utl::error FLW 1005 "wire_patches: a rectangle before any point in [[$wire getNet] getName]"
+        }
+        lassign [lindex $rects $rect] x0 y0 x1 y1
+        incr rect
+        lappend patches [list [[$dec getLayer] getName] [expr {$x + $x0}] [expr {$y + $y0}] \
+          [expr {$x + $x1}] [expr {$y + $y1}]]
+      }
+    }
+  }
+  if { $rect != [llength $rects] } {
+    utl::error FLW 1006 "wire_patches: [[$wire getNet] getName] has [llength $rects] rectangles in its data and $rect in its decoding"
+  }
+  return $patches
 }
 
 # Signal nets with a wire on the given layers within reach (database units) of a trunk wire
@@ -134,23 +187,15 @@ proc nets_beside_trunk { block trunk layers reach } {
 
 # Make the trunk special with a copy of its wires (on 1), or ordinary again (on 0). Each
 # copy is a box of the wire's own size, its ends cut square, so that the router reads
-# neither a narrower wire nor a longer one. On the layers in LVC_TRUNK_COPY_GROW_LAYERS the
-# copies are longer by LVC_TRUNK_COPY_GROW (um) at both ends along the layer's direction:
-# the router's own check reads the short M4 and M5 pieces of the trunk's via stacks
-# longer when they are ordinary wires of a ruled net than as special boxes (the end of the
-# M5 piece at a tap of clock_westnn_1_net 45 nm further out, an M4 one 37 nm), and the
-# slew split's route drew seven signal wire ends beside such pieces that the router
-# passed and sign-off's routing check did not.
+# neither a narrower wire nor a longer one, and the router's own patches in the wire (its
+# minimum-area rectangles) are copied as boxes too. Without them the router read the short
+# M4 and M5 pieces of the trunk's via stacks 34 to 45 nm shorter than sign-off's routing
+# check does, and drew signal wires beside the patched ends; with the patches copied its
+# own check marks the trunk's special copies exactly where it marks the ordinary wires.
 set ::trunk_kept_wires [dict create]
 set ::trunk_kept_guides [dict create]
 proc trunk_for_router { trunk on } {
   set boxes 0
-  set grown 0
-  set grow_layers [expr {[info exists ::env(LVC_TRUNK_COPY_GROW_LAYERS)] ? $::env(LVC_TRUNK_COPY_GROW_LAYERS) : {}}]
-  set grow 0
-  if { [llength $grow_layers] } {
-    set grow [expr {round($::env(LVC_TRUNK_COPY_GROW) * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  }
   foreach net $trunk {
     if { $on } {
       if { [$net isSpecial] || [llength [$net getSWires]] } {
@@ -163,18 +208,7 @@ proc trunk_for_router { trunk on } {
           odb::dbSBox_create $swire $via $x $y STRIPE
         } else {
           lassign $shape layer x0 y0 x1 y1
-          set tech_layer [[ord::get_db_tech] findLayer $layer]
-          if { $layer in $grow_layers } {
-            if { [$tech_layer getDirection] == "HORIZONTAL" } {
-              set x0 [expr {$x0 - $grow}]
-              set x1 [expr {$x1 + $grow}]
-            } else {
-              set y0 [expr {$y0 - $grow}]
-              set y1 [expr {$y1 + $grow}]
-            }
-            incr grown
-          }
-          odb::dbSBox_create $swire $tech_layer $x0 $y0 $x1 $y1 STRIPE
+          odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
         }
         incr boxes
       }
@@ -225,7 +259,7 @@ proc trunk_for_router { trunk on } {
     }
   }
   if { $on } {
-    puts "trunk_shapes: [llength $trunk] trunk nets special for the router, $boxes boxes copied, $grown of them grown by $grow database units on [join $grow_layers {, }]"
+    puts "trunk_shapes: [llength $trunk] trunk nets special for the router, $boxes boxes copied"
   } else {
     puts "trunk_shapes: [llength $trunk] trunk nets ordinary again"
   }
@@ -288,16 +322,25 @@ proc wire_signature { net } {
 # path through the wire codec; instances, terminals, layers, vias and the net's rule are
 # found again by name
 proc copy_wire { src net } {
-  set block [$net getBlock]
-  set tech [ord::get_db_tech]
-  set rule [$net getNonDefaultRule]
-  set wire [odb::dbWire_create $net]
-  set enc [odb::dbWireEncoder]
-  $enc begin $wire
+  if { [$net getWire] != "NULL" } {
+    utl::error FLW 1007 "copy_wire: [$net getName] has wires already"
+  }
+  encode_wire $net [wire_ops [$src getWire]]
+}
+
+# A wire's codec operations as a list that holds names, not objects, so that it can be
+# encoded again on a net of this or another database: {path layer type rule} for a new
+# path ({path - type rule} from a junction, with the junction's index in the list as
+# junction), {point x y}, {point_ext x y ext}, {via name} and {tech_via name},
+# {rect x0 y0 x1 y1}, {iterm instance pin} and {bterm name}. Each path and point item
+# carries at its end the index of the item whose junction it starts from or -1.
+proc wire_ops { wire } {
+  set net [$wire getNet]
+  set ops {}
   set dec [odb::dbWireDecoder]
-  $dec begin [$src getWire]
-  set jids [dict create]
-  set rects [wire_rects [$src getWire]]
+  $dec begin $wire
+  set items [dict create]
+  set rects [wire_rects $wire]
   set rect 0
   while { 1 } {
     set op [$dec next]
@@ -306,73 +349,120 @@ proc copy_wire { src net } {
     }
     switch $op {
       0 - 1 - 2 - 3 {
-        set type [$dec getWireType]
-        set layer_rule ""
-        if { $op != 1 } {
-          set layer [$tech findLayer [[$dec getLayer] getName]]
-        }
-        if { $op != 0 } {
-          set jct [dict get $jids [$dec getJunctionValue]]
-        }
+        set kind [lindex {path junction short virtual} $op]
+        set layer [expr {$op == 1 ? "-" : [[$dec getLayer] getName]}]
+        set from [expr {$op == 0 ? -1 : [dict get $items [$dec getJunctionValue]]}]
+        set rule ""
         if { [$dec peek] == 11 } {
           $dec next
-          if { $rule == "NULL" } {
-            utl::error FLW 987 "copy_wire: [$net getName] has a rule in its wires and none on the net"
-          }
-          set rule_layer [$tech findLayer [[[$dec getRule] getLayer] getName]]
-          set layer_rule [$rule getLayerRule $rule_layer]
-          if { $layer_rule == "NULL" } {
-            utl::error FLW 988 "copy_wire: no layer rule for [$rule_layer getName] in [$rule getName]"
-          }
+          set rule [[[$dec getRule] getLayer] getName]
         }
-        set args [expr {$layer_rule == "" ? {} : [list $layer_rule]}]
-        switch $op {
-          0 { $enc newPath $layer $type {*}$args }
-          1 { $enc newPath $jct $type {*}$args }
-          2 { $enc newPathShort $jct $layer $type {*}$args }
-          3 { $enc newPathVirtualWire $jct $layer $type {*}$args }
-        }
+        lappend ops [list $kind $layer [$dec getWireType] $rule $from]
       }
       4 {
-        lassign [$dec getPoint] x y
-        dict set jids [$dec getJunctionId] [$enc addPoint $x $y]
+        dict set items [$dec getJunctionId] [llength $ops]
+        lappend ops [list point {*}[$dec getPoint]]
       }
       5 {
-        lassign [$dec getPoint_ext] x y ext
-        dict set jids [$dec getJunctionId] [$enc addPoint $x $y $ext]
+        dict set items [$dec getJunctionId] [llength $ops]
+        lappend ops [list point_ext {*}[$dec getPoint_ext]]
       }
       6 {
-        set via [$block findVia [[$dec getVia] getName]]
-        dict set jids [$dec getJunctionId] [$enc addVia $via]
+        dict set items [$dec getJunctionId] [llength $ops]
+        lappend ops [list via [[$dec getVia] getName]]
       }
       7 {
-        set via [$tech findVia [[$dec getTechVia] getName]]
-        dict set jids [$dec getJunctionId] [$enc addTechVia $via]
+        dict set items [$dec getJunctionId] [llength $ops]
+        lappend ops [list tech_via [[$dec getTechVia] getName]]
       }
       8 {
         # The decoder's getRect has no Tcl form: the k-th rectangle's four offsets are
         # read from the wire's own data
-        lassign [lindex $rects $rect] x0 y0 x1 y1
+        lappend ops [list rect {*}[lindex $rects $rect]]
         incr rect
-        $enc addRect $x0 $y0 $x1 $y1
       }
       9 {
         set iterm [$dec getITerm]
-        set inst [$block findInst [[$iterm getInst] getName]]
-        $enc addITerm [$inst findITerm [[$iterm getMTerm] getName]]
+        lappend ops [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
       }
       10 {
-        $enc addBTerm [$block findBTerm [[$dec getBTerm] getName]]
+        lappend ops [list bterm [[$dec getBTerm] getName]]
       }
       default {
-        utl::error FLW 989 "copy_wire: opcode $op not handled in [$net getName]"
+        utl::error FLW 989 "wire_ops: opcode $op not handled in [$net getName]"
       }
     }
   }
-  $enc end
   if { $rect != [llength $rects] } {
-    utl::error FLW 990 "copy_wire: [$net getName] has [llength $rects] rectangles in its data and $rect in its decoding"
+    utl::error FLW 990 "wire_ops: [$net getName] has [llength $rects] rectangles in its data and $rect in its decoding"
   }
+  return $ops
+}
+
+# Encode a list from wire_ops as the wire of net, which must have none; a path's rule is
+# the net's rule on the path's layer
+proc encode_wire { net ops } {
+  set block [$net getBlock]
+  set tech [ord::get_db_tech]
+  set rule [$net getNonDefaultRule]
+  set wire [odb::dbWire_create $net]
+  set enc [odb::dbWireEncoder]
+  $enc begin $wire
+  set jids [dict create]
+  set i 0
+  foreach item $ops {
+    switch [lindex $item 0] {
+      path - junction - short - virtual {
+        lassign $item kind layer_name type rule_layer from
+        set args {}
+        if { $rule_layer != "" } {
+          if { $rule == "NULL" } {
+            utl::error FLW 987 "encode_wire: [$net getName] has a rule in its wires and none on the net"
+          }
+          set layer_rule [$rule getLayerRule [$tech findLayer $rule_layer]]
+          if { $layer_rule == "NULL" } {
+            utl::error FLW 988 "encode_wire: no layer rule for $rule_layer in [$rule getName]"
+          }
+          lappend args $layer_rule
+        }
+        if { $kind != "junction" } {
+          set layer [$tech findLayer $layer_name]
+        }
+        if { $kind != "path" } {
+          set jct [dict get $jids $from]
+        }
+        switch $kind {
+          path { $enc newPath $layer $type {*}$args }
+          junction { $enc newPath $jct $type {*}$args }
+          short { $enc newPathShort $jct $layer $type {*}$args }
+          virtual { $enc newPathVirtualWire $jct $layer $type {*}$args }
+        }
+      }
+      point {
+        dict set jids $i [$enc addPoint [lindex $item 1] [lindex $item 2]]
+      }
+      point_ext {
+        dict set jids $i [$enc addPoint {*}[lrange $item 1 3]]
+      }
+      via {
+        dict set jids $i [$enc addVia [$block findVia [lindex $item 1]]]
+      }
+      tech_via {
+        dict set jids $i [$enc addTechVia [$tech findVia [lindex $item 1]]]
+      }
+      rect {
+        $enc addRect {*}[lrange $item 1 4]
+      }
+      iterm {
+        $enc addITerm [[$block findInst [lindex $item 1]] findITerm [lindex $item 2]]
+      }
+      bterm {
+        $enc addBTerm [$block findBTerm [lindex $item 1]]
+      }
+    }
+    incr i
+  }
+  $enc end
 }
 
 # The offsets of each rectangle in a wire, in order, from its raw opcodes and data. The
