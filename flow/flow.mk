@@ -281,9 +281,11 @@ $(TOP_RESULTS)/5_10_vt.odb:
 # The timing ECO a fourth time, on the third threshold-voltage ECO's final, kept small: the
 # slew split again on its extraction but only for loads over the 320 ps limit (at 280 ps it
 # placed 67 buffers and stripped 2,780 nets, and the detailed route ran out of memory in its
-# fifth iteration at 12 threads), the nets at sign-off's routing markers routed again, with
-# the trunk's via stacks read longer by the router, delay cells only where hold is under 10
-# ps, and at most 16 router iterations on 10 threads. Nets beside the trunk's M6 and M7
+# fifth iteration at 12 threads), the nets at sign-off's routing markers routed again,
+# delay cells only where hold is under 10 ps, and at most 16 router iterations on 10
+# threads. Its run gave the router the trunk's copies 60 nm longer on M4 and M5;
+# trunk_shapes.tcl now copies the router's own patches instead, so a rebuild of this stage
+# is not that run. Nets beside the trunk's M6 and M7
 # wires are not stripped: sign-off marked none there on 5_10_vt. The nets at its routing markers: three
 # signal nets drawn beside the trunk's via stacks in the west strip, and the wide net with
 # an M6 gap of its own.

@@ -361,3 +361,19 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - --
      - 0
      - 50,899 cells, 7,507.4 um2; sign-off: setup, hold and slew pass; routing 9 markers (4 the fill's), drc 2 (the fill's)
+   * - ``2026-12-27-top-markers``
+     - slice rail vias and final (``5_5_rail_vias``, ``6_final``)
+     - +5.3
+     - 0
+     - +4.5
+     - --
+     - 0
+     - 21 VSS via stacks added, 19 blocked; sign-off: ``SIGNOFF PASS``, VSS drop 0.69%, VDD 0.79%
+   * - ``2026-12-27-top-markers``
+     - narrowed jog and the marker nets routed again (``5_12_narrow``, ``5_13_fix``)
+     - +12.9
+     - 0
+     - +10.7
+     - --
+     - 0
+     - 1 piece narrowed, 6 nets stripped, no cell edit; route 1 h 18 min, 10 threads, 37.9 GB

@@ -22,11 +22,11 @@ lvc_top,core_area_um2,304806
 lvc_top,die_area_um2,310634
 lvc_top,excepted_endpoints,1622
 lvc_top,exceptions,16
-lvc_top,hold_slack_ns,0.0106
+lvc_top,hold_slack_ns,0.010684
 lvc_top,max_delays_ns,1
 lvc_top,period_ns,1
 lvc_top,power_mw,396.483
-lvc_top,setup_slack_ns,0.01283
+lvc_top,setup_slack_ns,0.012949
 lvc_top,synth_cells,21064
 lvc_top,timed_endpoints,53557
-lvc_top,wire_length_um,1.7464e+06
+lvc_top,wire_length_um,1.74643e+06

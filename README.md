@@ -10,24 +10,24 @@ units with two 128 x 64 two-port SRAM macros each, 64 macros in all.
 
 ![lvc_slice after global placement](runs/images/lvc_slice_place.png)
 
-**Status: not signed off.** The slice is routed, streamed with its memories' stand-in
-layouts and run through the full sign-off: `SIGNOFF OPEN`, 26 checks passed, one miss, the
-static drop on VSS (0.855% against the slice's 0.8%); `drc` passes (run record "Memory stand-in
-layout, and the top's fourth clock tree and fifth route"). The top is routed and streamed from
-its fourth clock tree and fifth route, then taken through four rounds of a timing ECO and,
-after the first three, a threshold-voltage ECO on the routed database. The third round
-splits the long wires that the extraction times over 280 ps (run record "Top: slew split on
-the extracted wires"); the fourth splits those still over the 320 ps limit and routes again
-the nets at sign-off's markers (run record "Top: fourth timing ECO on the sign-off markers,
-and a notch fill"). The full sign-off of that round's final (`signoff run -j 10 --record`,
-with a notch fill since taken out of the chain): setup (+12.8 ps) and hold (+10.6 ps) pass at
-every corner and mode, no pin breaks the slew limit, power 396.5 mW, ir 0.98%, lvs and the
-rest pass; `levels` is open on the slice's drop. On the final without the fill (`--only
-routing,drc`), `routing` fails on 6 markers (four corner spacings at the clock trunk's via
-stacks, one between two signal nets, one gap inside a wide net), now pending, and `drc` passes. Insertion across
-both levels is 726.2 ps against 595 and skew 238.4 ps against 100. The misses are in
-`signoff/pending` with their figures. Scan shift, the scan port proof and BIST pass on the routed netlists of
-both levels. CI (`make ci`) passes in a fresh checkout in about 20 minutes on three threads.
+**Status: both levels pass their sign-off (`SIGNOFF PASS`); the project's own targets below are not all met.** The slice, routed, streamed with its memories' stand-in layouts and
+given 21 VSS via stacks where its grid had none (`make slice-rail-vias`), passes its full
+sign-off: `SIGNOFF PASS`, 27 checks, static drop 0.69% VSS and 0.79% VDD against 0.8%. The
+top is routed and streamed from its fourth clock tree and fifth route, then taken through four
+rounds of a timing ECO (with a threshold-voltage ECO after the first three), one same-net gap
+mended by a narrowed piece (`make top-narrow`) and the nets at the last six routing markers
+routed again with the clock trunk given to the router with its own patches (`make top-fix2`;
+run record "Top: the last routing markers; slice: via stacks on the halo rails"). The top's full sign-off on that final (`signoff run
+signoff/lvc_top.toml -j 10 --record`): `SIGNOFF PASS`, 29 checks, with setup +12.9 ps and
+hold +10.7 ps at every corner and mode, no slew miss, power 396.5 mW, drop 0.98%, routing
+with no violation, drc, lvs and `levels` (the slice's run) passing.
+Still open, in `signoff/pending` with their figures: insertion across both levels
+(INSERTION_FIGURES against 595 and 100 ps), flat timing across both levels (setup and the
+boundary budgets), and two targets that the project's report measures. Scan shift, the scan
+port proof and BIST passed on the fourth timing ECO's netlist, which the final's equals
+line for line (fillers and taps aside); they were not run again. `make signoff` has not been
+run from a clean checkout. CI (`make ci`) passes in a fresh checkout in about 20 minutes on
+three threads.
 
 ## Targets and results
 
@@ -36,10 +36,10 @@ both levels. CI (`make ci`) passes in a fresh checkout in about 20 minutes on th
 | Slice setup at placement (SS, 5% derates, 30 ps) | WNS no worse than -50 ps | +4.2 ps | `runs/2026-12-24-slice-place.rst` |
 | Top setup at placement | WNS no worse than -50 ps | -184.3 ps on register-file reads in this rebuild (open); the bridge hook brings the tree's WNS to -65.4 ps, on slice 7's scan outputs | `runs/2026-12-24-top-route.rst` |
 | Slice after routing and ECO (SS setup, FF hold) | met | setup +5.3 ps, hold +4.5 ps in sign-off, 0 DRC, no overflow | `runs/2026-12-24-slice-margins.rst` |
-| Slice full sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 26 checks passed: ir (VSS) open; slack, electrical and drc pass, with the memories' stand-in layouts merged | `runs/2026-12-25-top-fifth-route.rst` |
+| Slice full sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, on the final with the rail via stacks (`5_5_rail_vias`); setup +5.3 ps, hold +4.5 ps | `runs/2026-12-27-top-markers.rst` |
 | Slice insertion delay (plan's split) | 220 ps | 279.1 ps at SS, late derates, after routing (open) | `runs/2026-12-24-slice-margins.rst` |
 | Insertion and skew across both levels | 595 ps, 100 ps | 726.2 ps, 238.4 ps on the fourth timing ECO's final with both levels' sign-off parasitics (open; slew split's final 726.0 ps, 238.2 ps); slice flops 526.6 to 609.4 ps, top flops 487.8 to 726.2 ps | `runs/2026-12-26-top-fix.rst` |
-| Slice static drop | 0.8% per rail | VDD passes, VSS 0.855% at the top's 972 feeds a rail (open) | `runs/2026-12-24-slice-margins.rst` |
+| Slice static drop | 0.8% per rail | VSS 0.69% (from 0.855%, with 21 via stacks added on the halo rails), VDD 0.793%, at the top's 972 feeds a rail | `runs/2026-12-27-top-markers.rst` |
 | Slice power (workload, TT) | -- | 46.5 mW, macros at 3 mW each | `runs/2026-12-24-slice-margins.rst` |
 | Slice utilization | 54% | 56.2% after the tree, 56.3% routed (open) | `runs/2026-12-24-slice-margins.rst` |
 | Slice outline | about 2:1 | 233.28 x 114.48 um core (2.04:1) | `runs/2026-12-23-slice-synth.rst` |
@@ -58,6 +58,7 @@ both levels. CI (`make ci`) passes in a fresh checkout in about 20 minutes on th
 | Top routing, GDS, IR drop, full sign-off | no overflow, 1.2% per rail, SIGNOFF PASS | fifth route: global overflow 1, 0 router violations, GDS merged; full sign-off with the scan ports' setup false outside shift: `SIGNOFF FAIL` on crossings (the scan inputs into the slices, since listed) and two pending rows that no longer fail (removed); setup -47.5 ps (SS, 24 endpoints), hold -49.2 ps (FF), 255 slew misses; port skew, output setup, drc, routing, grid, ir (0.98%), lvs, macros pass | `runs/2026-12-25-top-timing-eco.rst` |
 | Top after the timing ECO and the threshold-voltage ECO (`5_6_vt`) | SIGNOFF PASS | flow: setup -16.6 ps, hold +2.8 ps; sign-off stopped in drc: setup -16.6 ps (SS, 13 endpoints), hold -16.1 ps (FF, 253 probe inputs; TT and SS pass), 47 slew misses at SS, `reg_rst_n` buffered, routing fails on 452 spacing markers at the clock trunk (open) | `runs/2026-12-26-top-timing-eco-resistance.rst` |
 | Top after the second timing ECO and threshold-voltage ECO (`5_8_vt`) | SIGNOFF PASS | flow: setup -12.0 ps, hold +8.8 ps; full sign-off: `SIGNOFF FAIL` on two stale pending rows (removed); setup -12.0 ps (SS, 1 endpoint), hold passes at every corner (+8.8 ps at FF), 50 slew misses at SS, routing and drc pass (open) | `runs/2026-12-26-top-trunk-width.rst` |
+| Top after the narrowed jog and the marker nets' route (`5_13_fix`) | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks: setup +12.9 ps (SS), hold +10.7 ps (FF), no slew miss, 396.5 mW, drop 0.98% (VSS), routing 0 violations, drc (642 of 3,210 windows), lvs, levels pass; the run before it failed only on the routing row left in `signoff/pending` | `runs/2026-12-27-top-markers.rst` |
 | Top after the fourth timing ECO (`5_11_fix`) | SIGNOFF PASS | flow: setup +12.8 ps, hold +10.6 ps; full sign-off of its notch-fill final: `SIGNOFF FAIL` on routing and drc (9 and 2 markers, 4 and 2 of them the fill's step), setup and hold pass at every corner, no slew miss, power 396.5 mW, ir 0.98%, lvs pass; without the fill, routing 6 markers (pending) and drc passes (open) | `runs/2026-12-26-top-fix.rst` |
 | Top after the slew split and its threshold-voltage ECO (`5_10_vt`) | SIGNOFF PASS | flow: setup +12.9 ps, hold +10.5 ps; full sign-off: `SIGNOFF FAIL` on routing (8 markers, pending), drc (2 M5.S.2 markers at one of them, pending) and a stale setup row (removed); setup +12.9 ps and hold +10.5 ps pass at every corner, 2 slew misses (from 50), power 396.5 mW, ir, lvs, clocks, crossings pass (open) | `runs/2026-12-26-top-slew-split.rst` |
 
@@ -85,8 +86,8 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make cases` | regenerates the directed cases in `tests/cases/` from the reference model |
 | `make slice-place`, `make slice-report` | the slice through placement, with its reports |
 | `make top-place`, `make top-report` | the top through placement |
-| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-timing`, `top-vt`, `top-timing2`, `top-vt2`, `top-final` | the top's back end, each stage from the database the one before saved; `top-grt` keeps its routes where a few edges still overflow |
-| `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | the slice's back end, each stage from the database the one before saved; `slice-final` first writes the memory's stand-in layout (`flow/macros/ram_layout.py`: its outline and M4 pin shapes, compared with its LEF) and merges it into the slice's GDS |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-timing`, `top-vt`, `top-timing2`, `top-vt2`, `top-split`, `top-vt3`, `top-fix`, `top-narrow`, `top-fix2`, `top-final` | the top's back end, each stage from the database the one before saved; `top-grt` keeps its routes where a few edges still overflow |
+| `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-rail-vias`, `slice-final` | the slice's back end, each stage from the database the one before saved; `slice-final` first writes the memory's stand-in layout (`flow/macros/ram_layout.py`: its outline and M4 pin shapes, compared with its LEF) and merges it into the slice's GDS |
 | `make slice-views` | the slice's LEF and Liberty per corner, each corner in a session of its own (`LVC_VIEW_SOURCE`, default `6_final`) |
 | `make sim-scan`, `sim-xcheck`, `sim-bist`, `sim-bad` | scan shift, four-state reset and netlist BIST simulations, and each on its bad input (`SIM_STAGE`) |
 | `make signoff` | both levels from a clean checkout, the sign-off command at both, and the project's scripts; it goes on past a failing step. No run of it from a clean checkout has been made; its steps were run one by one |
@@ -97,7 +98,9 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make top-vt` | the threshold-voltage ECO (`flow/scripts/eco.tcl`) again, on the timing ECO's database: faster flavours on the paths short of setup, slower ones on those short of hold, no new wires |
 | `make top-timing2`, `top-vt2` | the timing ECO and the threshold-voltage ECO again, on `5_6_vt` (stages `5_7_timing`, `5_8_vt`); the timing ECO also routes again the signal nets with an M6 or M7 wire within 0.08 um of the clock trunk, with the trunk kept and given to the router at its width (`flow/scripts/trunk_shapes.tcl`) |
 | `make top-split`, `top-vt3` | the timing ECO a third time, on `5_8_vt`, with the slew split (`flow/scripts/slew_split.tcl`): a buffer for the far loads of every net with a load over 280 ps at SS on the extracted wires, the trunk's width on the nets across a slice, delay cells where hold is short, no repair on estimated wires (stage `5_9_split`); then the threshold-voltage ECO (`5_10_vt`) |
-| `make top-fix` | the timing ECO a fourth time, on `5_10_vt` (stage `5_11_fix`): the slew split again but only for loads over the 320 ps limit, delay cells only where hold is under 10 ps, at most 16 router iterations, and the nets at sign-off's routing markers on `5_10_vt` routed again (`LVC_ECO_STRIP_NETS`, a name not in the block stops the stage: `tests/cases/timing_eco_strip_bad_test.sh` through `make top-timing-strip-bad`), with the trunk's M4 and M5 via-stack pieces given to the router 60 nm longer at both ends; `top-final` finishes from `TOP_FINAL_SOURCE` (`5_11_fix`). `make top-notch` (out of the chain) fills each gap under 72 nm between two M6 or M7 wires of one ruled net with that net's metal (`flow/scripts/notch_fill.tcl`, stage `5_12_notch`); the filled step breaks the layers' rectangles-only rule, which sign-off marked |
+| `make top-fix` | the timing ECO a fourth time, on `5_10_vt` (stage `5_11_fix`): the slew split again but only for loads over the 320 ps limit, delay cells only where hold is under 10 ps, at most 16 router iterations, and the nets at sign-off's routing markers on `5_10_vt` routed again (`LVC_ECO_STRIP_NETS`, a name not in the block stops the stage: `tests/cases/timing_eco_strip_bad_test.sh` through `make top-timing-strip-bad`); `make top-notch` (out of the chain) fills each gap under 72 nm between two M6 or M7 wires of one ruled net with that net's metal (`flow/scripts/notch_fill.tcl`, stage `5_12_notch`); the filled step breaks the layers' rectangles-only rule, which sign-off marked |
+| `make top-narrow`, `top-fix2` | a same-net gap under 72 nm between two M6 or M7 pieces of a ruled net mended by drawing the shorter piece at the layer's width (`flow/scripts/narrow_jog.tcl`, stage `5_12_narrow` from `5_11_fix`; a gap it cannot clear stops it: `tests/cases/narrow_jog_bad_test.sh` through `make top-narrow-bad`); then the timing ECO with no edit, only the six nets at the remaining routing markers routed again, with the trunk given to the router with its own patches (`5_13_fix`); `top-final` finishes from `TOP_FINAL_SOURCE` (`5_13_fix`) |
+| `make slice-rail-vias` | M2 to M5 via stacks at the slice's rail and strap crossings where the grid drew none (`flow/scripts/rail_vias.tcl`, stage `5_5_rail_vias` from `5_4_eco`), each kept 24 nm from other nets' shapes and checked by the router's check; more blocked crossings than allowed stop it (`tests/cases/rail_vias_bad_test.sh` through `make slice-rail-vias-bad`); `slice-final` finishes from it |
 | `make top-trunk` | only the signal nets with an M6 or M7 wire within 0.08 um of the clock trunk stripped and routed again, the trunk kept (`flow/scripts/trunk_repair.tcl`); not in the default chain |
 | `make top-trunk-restore` | the trunk's wires copied back from an earlier stage onto one whose route lost them, each copy checked shape by shape (`flow/scripts/trunk_restore.tcl`, `TRUNK_RESTORE_SOURCE`, `TRUNK_RESTORE_FROM`); not in the default chain |
 | `make scan-ports` | the proof behind the scan ports' false setup paths outside shift, on both levels' final netlists (`scripts/scan_ports.py`) |
@@ -136,10 +139,10 @@ large.
   second, with 190, took 1 h 15 min at 10 threads and 40.4 GB (record "Top: fourth timing
   ECO on the sign-off markers, and a notch fill").
 - The router draws the wide net `u_reg_bridge/net52467` with a jog between M6 tracks 192 nm
-  apart, which leaves a 32 nm gap between its two 160 nm pieces, on every route so far; none
-  of its iterations mends it. Filling the gap (`flow/scripts/notch_fill.tcl`) makes a stepped
-  shape, which M6's rectangles-only rule forbids (4 routing and 2 drc markers); the fill is
-  out of the chain and the gap stays, one routing marker.
+  apart, which leaves a 32 nm gap between its two 160 nm pieces, on every route so far. A
+  fill breaks M6's rectangles-only rule; `flow/scripts/narrow_jog.tcl` instead draws the
+  4.2 um piece west of the jog at 32 nm, so that 4.2 um of the 250 um net lose the wide
+  rule's lower resistance. The stage handles a piece drawn by one path of one segment only.
 - The slew split's buffers are placed from the extracted wires, but the nets it creates are
   timed on estimates until the next extraction; and the threshold-voltage ECO's own timing
   after its swaps read setup -953.3 ps on `5_9_split` where the stage report's extraction
@@ -150,16 +153,12 @@ large.
   default width once routed, as the trunk is; `trunk_nets` returns them with the trunk, so
   the ECO routes give them to the router as special nets too (16 of them in the fourth run,
   with no marker at them in its sign-off).
-- The router's own check reads the short M4 and M5 pieces of the trunk's via stacks longer
-  as ordinary wires of the ruled net than as the special copies of their drawn size that the
-  ECO routes give it (34 to 45 nm further out at the three places checked), so it drew signal
-  wire ends beside them that sign-off's routing check marks (7 markers in the third run).
-  Copies 60 nm longer (`LVC_TRUNK_COPY_GROW`) cleared those but let the router put wires on
-  the next track beside the real pieces' corners, which it took for a parallel run (4 corner
-  markers on M5 in the fourth run). The pieces checked are under the layers' minimum area
-  (54 and 58 nm long where 83.3 nm are needed at 24 nm) and read 88 and 84 nm long; copies
-  drawn to those lengths gave the check exactly the ordinary reading's markers, so the copies
-  need that minimum-area extension. Which end it grows from is not worked out.
+- The ECO routes before `5_13_fix` gave the router copies of the trunk without the
+  router's own minimum-area patches (`RECT` in a wire), which the path iterator that drew
+  the copies skips; the router then drew signal wires beside patched via-stack pieces that
+  sign-off's routing check marks (7 markers in the third run, 4 in the fourth, where the
+  copies were drawn 60 nm longer instead). The copies now carry the patches (record "Top:
+  the last routing markers; slice: via stacks on the halo rails").
 - The detailed router reads a routed net's wires at the layer's default width whatever rule
   the net has, so any route after the top's own takes the clock trunk's 160 nm wires for
   32 nm ones. The ECO routes give it the trunk as special nets with copies of its wires, and
@@ -190,7 +189,12 @@ large.
 - The sign-off's drc at the top checks 642 of 3,210 windows, a fifth of the die.
 - The top's static drop in sign-off (0.93% VDD, 0.98% VSS at TT, limit 1.2%) counts each
   slice's power from its own run, with ideal supplies at the bump points of
-  `power.sources`; the IR split adds the slice's own 0.86% (1.84% of 2.0%).
+  `power.sources`; the IR split adds the slice's own 0.79% (1.77% of 2.0%).
+- The slice's grid drew no via stack at 40 VSS rail crossings on the upper edge of the
+  memories' grid halo; `flow/scripts/rail_vias.tcl` adds 21 on the routed slice, and 19
+  stay without one, blocked by signal wires that would have to be routed again. The cause
+  inside pdngen is not looked into; a new grid run should be checked for the same gaps. The
+  slice's VDD drop is 0.793% against 0.8%, with 0.01% to spare.
 
 ## Tools
 
