@@ -188,6 +188,39 @@ Its figures equal the first run's: setup +12.9 ps, hold +10.7 ps, 396.5 mW, drop
 1,746,433 um of wire, 687,895 vias. The extracted parasitics of the two runs differ only in
 their date line.
 
+The project's scripts on both sign-off runs
+-------------------------------------------
+
+Flat timing (``make flat-timing``, one session at a time, read the first top run's
+parasitics, which equal the second's but for their date line) and clock insertion
+(``scripts/flat.py insertion``, its own work folder):
+
+.. code-block:: text
+
+   timing_func_SS: setup worst -42.9 ps at g_slice[7].u_slice/g_vector[0].vector_q[4]$_DFF_P_/D, total -401.8 ps, 19 failing endpoints
+   timing_func_SS: hold worst 29.8 ps at u_reg_file/g_pred[6].value[15]$_DFF_P_/D
+   timing_func_FF: setup worst 209.3 ps; hold worst 4.7 ps at u_report_merge/g_buffer[5].g_slot[3].record[68]$_DFF_P_/D
+   timing_bist_SS, timing_bist_FF: as func
+   timing_shift_SS: setup worst 161.2 ps, hold worst 29.8 ps
+   FAIL 238 boundary paths over the top's 610 ps, worst 766.1 ps from g_slice[7].u_slice/u_regs/cfg_rdata[17]
+   FAIL 2031 boundary paths over the slice's 200 ps, worst 249.4 ps through g_slice[2].u_slice/rpt_record[40]
+   bist_FF, cfg_ pins: hold slack at least -19.4 ps (g_slice[3].u_slice/cfg_rdata[0], without pessimism removal)
+   timing_shift_FF: setup worst 466.5 ps, hold worst 4.7 ps
+   flat_timing: FAIL (8 findings)
+
+   clock_insertion: top   flop    6496 sinks, late arrival  487.8 to  726.3 ps, mean  588.1 ps
+   clock_insertion: slice flop   89152 sinks, late arrival  526.6 to  609.4 ps, mean  574.6 ps
+   clock_insertion: slice macro    128 sinks, late arrival  517.5 to  569.4 ps, mean  551.5 ps
+   clock_insertion: insertion delay 726.3 ps (at most 595), skew 238.5 ps (at most 100) over 95776 sinks
+
+   targets_report: FAIL slice utilization 56.3% (15035 of 26706 um2; target 54 +/- 2)
+   targets_report: ok   slice static drop 0.79% (its share 0.8%); top 0.98% (1.2%); both 1.77% (2.0%)
+   targets_report: FAIL (1 targets missed, 0 not judged)
+
+The flat setup miss inside slice 7 and the boundary budgets are those of the earlier finals
+(within 0.2 ps); neither the narrowed piece nor the six nets routed again touch them. The
+slice's drop is no longer a miss.
+
 Layout
 ------
 

@@ -22,8 +22,8 @@ signoff/lvc_top.toml -j 10 --record`): `SIGNOFF PASS`, 29 checks, with setup +12
 hold +10.7 ps at every corner and mode, no slew miss, power 396.5 mW, drop 0.98%, routing
 with no violation, drc, lvs and `levels` (the slice's run) passing.
 Still open, in `signoff/pending` with their figures: insertion across both levels
-(INSERTION_FIGURES against 595 and 100 ps), flat timing across both levels (setup and the
-boundary budgets), and two targets that the project's report measures. Scan shift, the scan
+(726.3 and 238.5 ps against 595 and 100 ps), flat timing across both levels (setup and the
+boundary budgets), and one target that the project's report measures (slice utilization 56.3% against 54 +/- 2%). Scan shift, the scan
 port proof and BIST passed on the fourth timing ECO's netlist, which the final's equals
 line for line (fillers and taps aside); they were not run again. `make signoff` has not been
 run from a clean checkout. CI (`make ci`) passes in a fresh checkout in about 20 minutes on
@@ -38,7 +38,7 @@ three threads.
 | Slice after routing and ECO (SS setup, FF hold) | met | setup +5.3 ps, hold +4.5 ps in sign-off, 0 DRC, no overflow | `runs/2026-12-24-slice-margins.rst` |
 | Slice full sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, on the final with the rail via stacks (`5_5_rail_vias`); setup +5.3 ps, hold +4.5 ps | `runs/2026-12-27-top-markers.rst` |
 | Slice insertion delay (plan's split) | 220 ps | 279.1 ps at SS, late derates, after routing (open) | `runs/2026-12-24-slice-margins.rst` |
-| Insertion and skew across both levels | 595 ps, 100 ps | 726.2 ps, 238.4 ps on the fourth timing ECO's final with both levels' sign-off parasitics (open; slew split's final 726.0 ps, 238.2 ps); slice flops 526.6 to 609.4 ps, top flops 487.8 to 726.2 ps | `runs/2026-12-26-top-fix.rst` |
+| Insertion and skew across both levels | 595 ps, 100 ps | 726.3 ps, 238.5 ps on the final from `5_13_fix` with both levels' sign-off parasitics (open); slice flops 526.6 to 609.4 ps, top flops 487.8 to 726.3 ps | `runs/2026-12-27-top-markers.rst` |
 | Slice static drop | 0.8% per rail | VSS 0.69% (from 0.855%, with 21 via stacks added on the halo rails), VDD 0.793%, at the top's 972 feeds a rail | `runs/2026-12-27-top-markers.rst` |
 | Slice power (workload, TT) | -- | 46.5 mW, macros at 3 mW each | `runs/2026-12-24-slice-margins.rst` |
 | Slice utilization | 54% | 56.2% after the tree, 56.3% routed (open) | `runs/2026-12-24-slice-margins.rst` |
@@ -54,7 +54,7 @@ three threads.
 | Coverage | 90% of lines and branches | 100% (1,087 lines, 392 branches) | `runs/2026-12-24-bench.rst` |
 | No unknown control output after reset | four-state RTL simulation | passes | `runs/2026-12-24-sim-xcheck.rst` |
 | BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the routed top (the fourth timing ECO's final, with its notch fill) with eight final slices; the fault case is found (slice 4, memory 4) | `runs/2026-12-26-sim-bist.rst` |
-| Flat timing across both levels | 610 ps top, 200 ps slice | slew split's final top and the fifth route's slice, both with sign-off parasitics: func SS setup -42.7 ps (19 endpoints, slice 7's g_vector[0].vector_q[4]), hold passes at SS and FF (+4.6 ps); 240 paths over 610 ps (worst 765.9 ps), 2,044 over 200 ps (worst 249.4 ps); shift setup and hold pass (open) | `runs/2026-12-26-top-slew-split.rst` |
+| Flat timing across both levels | 610 ps top, 200 ps slice | the final from `5_13_fix` and the slice with its rail via stacks, both with sign-off parasitics: func SS setup -42.9 ps (19 endpoints, slice 7's g_vector[0].vector_q[4]), hold passes at SS and FF (+4.7 ps); 238 paths over 610 ps (worst 766.1 ps), 2,031 over 200 ps (worst 249.4 ps); shift setup and hold pass (open) | `runs/2026-12-27-top-markers.rst` |
 | Top routing, GDS, IR drop, full sign-off | no overflow, 1.2% per rail, SIGNOFF PASS | fifth route: global overflow 1, 0 router violations, GDS merged; full sign-off with the scan ports' setup false outside shift: `SIGNOFF FAIL` on crossings (the scan inputs into the slices, since listed) and two pending rows that no longer fail (removed); setup -47.5 ps (SS, 24 endpoints), hold -49.2 ps (FF), 255 slew misses; port skew, output setup, drc, routing, grid, ir (0.98%), lvs, macros pass | `runs/2026-12-25-top-timing-eco.rst` |
 | Top after the timing ECO and the threshold-voltage ECO (`5_6_vt`) | SIGNOFF PASS | flow: setup -16.6 ps, hold +2.8 ps; sign-off stopped in drc: setup -16.6 ps (SS, 13 endpoints), hold -16.1 ps (FF, 253 probe inputs; TT and SS pass), 47 slew misses at SS, `reg_rst_n` buffered, routing fails on 452 spacing markers at the clock trunk (open) | `runs/2026-12-26-top-timing-eco-resistance.rst` |
 | Top after the second timing ECO and threshold-voltage ECO (`5_8_vt`) | SIGNOFF PASS | flow: setup -12.0 ps, hold +8.8 ps; full sign-off: `SIGNOFF FAIL` on two stale pending rows (removed); setup -12.0 ps (SS, 1 endpoint), hold passes at every corner (+8.8 ps at FF), 50 slew misses at SS, routing and drc pass (open) | `runs/2026-12-26-top-trunk-width.rst` |
@@ -137,7 +137,8 @@ large.
   minutes each, however few nets were stripped). The fourth run's first try, with 2,780 nets
   stripped, was killed for memory at 12 threads (45.6 GB reported, 49 GB resident); its
   second, with 190, took 1 h 15 min at 10 threads and 40.4 GB (record "Top: fourth timing
-  ECO on the sign-off markers, and a notch fill").
+  ECO on the sign-off markers, and a notch fill"); the route of six nets for `5_13_fix` took
+  1 h 18 min at 10 threads and 37.9 GB, its first two passes 33 minutes each.
 - The router draws the wide net `u_reg_bridge/net52467` with a jog between M6 tracks 192 nm
   apart, which leaves a 32 nm gap between its two 160 nm pieces, on every route so far. A
   fill breaks M6's rectangles-only rule; `flow/scripts/narrow_jog.tcl` instead draws the
