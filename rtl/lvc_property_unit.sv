@@ -123,36 +123,49 @@ module lvc_property_unit (
 
   // Count fairness events and place the overdue window
   // An obligation is overdue when its stored fairness lies between the count plus one and
-  // window_high (the count minus the bound minus one), and it becomes overdue with the next
-  // fairness event when it equals threshold (the count minus the bound). The window registers
-  // follow the count one cycle late after a clear, while the flush hides every entry.
+  // window_high (the count minus the effective bound minus one). The effective bound keeps an
+  // obligation overdue once it has been: it follows the count up with every fairness event
+  // and is cut back to the configured bound whenever that is lower, so a raised bound, or a
+  // bound of 0xFFFFFF, takes no obligation out of the window. It reaches 0xFFFFFF only where
+  // no obligation can be overdue, which switches the check off. An obligation becomes
+  // overdue with the next fairness event when it equals threshold (the count minus the
+  // effective bound), which holds only while the effective bound equals the configured one
+  // (threshold_live). The window registers follow the count one cycle late after a clear,
+  // while the flush hides every entry.
   logic [23:0] fairness;
   logic [23:0] fairness_plus_one;
   logic [23:0] threshold;
+  logic        threshold_live;
   logic [23:0] window_high;
   logic        window_wrapped;
   logic [23:0] fairness_after;
-  logic [23:0] high_now;
-  logic [23:0] high_next;
-  logic [23:0] threshold_next;
   logic        restart;
   logic        bound_off;
+  logic [23:0] bound_q;
+  logic [23:0] effective;
+  logic [23:0] effective_up;
+  logic [23:0] effective_same;
+  logic [23:0] effective_next;
+  logic [23:0] effective_after;
 
   assign restart = rst | clear;
   assign fairness_after = s5_fairness ? fairness_plus_one : fairness;
-  assign high_now = fairness + ~cfg_bound;
-  assign high_next = fairness_plus_one + ~cfg_bound;
-  assign threshold_next = fairness_plus_one - cfg_bound;
+  assign effective_up = &effective ? effective : effective + 24'd1;
+  assign effective_same = (effective < cfg_bound) ? effective : cfg_bound;
+  assign effective_next = (effective_up < cfg_bound) ? effective_up : cfg_bound;
+  assign effective_after = s5_fairness ? effective_next : effective_same;
   assign window_wrapped = window_high < fairness_plus_one;
 
   always_ff @(posedge clk) begin
     fairness <= restart ? 24'd0 : fairness_after;
     fairness_plus_one <= restart ? 24'd1 : (s5_fairness ? fairness_plus_one + 24'd1 : fairness_plus_one);
-    window_high <= s5_fairness ? high_next : high_now;
-    threshold <= s5_fairness ? threshold_next : high_next;
-    bound_off <= &cfg_bound;
+    effective <= restart ? cfg_bound : effective_after;
+    window_high <= s5_fairness ? fairness_plus_one + ~effective_next : fairness + ~effective_same;
+    threshold <= s5_fairness ? fairness_plus_one - effective_next : fairness - effective_same;
+    threshold_live <= restart | (effective_after == cfg_bound);
+    bound_off <= restart ? &cfg_bound : &effective_after;
+    bound_q <= cfg_bound;
   end
-
   // Flush after an until failure or a clear
   // The failing beat's own updates are written, and the state is read as empty in the next
   // cycle, which keeps the until check out of the pending-bit loop.
@@ -220,6 +233,7 @@ module lvc_property_unit (
   logic [23:0]  lookup_low;
   logic [23:0]  lookup_high;
   logic         lookup_wrapped;
+  logic         lookup_off;
   logic [6:0]   lookup_tail;
   logic         decide_valid;
   logic [6:0]   decide_tag;
@@ -250,7 +264,7 @@ module lvc_property_unit (
     .window_high       (window_high),
     .window_wrapped    (window_wrapped),
     .threshold         (threshold),
-    .fairness_event    (s5_fairness),
+    .fairness_event    (s5_fairness & threshold_live & (cfg_bound == bound_q)),
     .allocate          (allocate),
     .allocate_tag      (s5_alloc_tag),
     .allocate_beat     (s5_beat),
@@ -319,10 +333,11 @@ module lvc_property_unit (
     lookup_low <= fairness_plus_one;
     lookup_high <= window_high;
     lookup_wrapped <= window_wrapped;
+    lookup_off <= bound_off;
     lookup_tail <= tail;
     decide_tag <= lookup_tag;
     decide_queued <= lookup_queued;
-    decide_owed <= word_age;
+    decide_owed <= word_age & ~lookup_off;
     decide_beat <= tag_read_data[63:31];
     decide_fairness <= tag_read_data[30:7];
     decide_slot <= tag_read_data[6:0];
@@ -331,7 +346,8 @@ module lvc_property_unit (
         | (allocate & (tag_read_data[6:0] == tail));
   end
 
-  // Check the word against the window of the count before the retiring beat
+  // Check the word against the window of the count before the retiring beat, and against the
+  // check's state in that same cycle
   lvc_unit_overdue u_word_check (
     .stored  (tag_read_data[30:7]),
     .low     (lookup_low),
@@ -351,7 +367,7 @@ module lvc_property_unit (
   // Issue a late record even after a flush
   // The obligation was retired ahead of the until failure or clear of its beat, so the flush
   // must not take its record, which the interface owes to a discharge while waiting.
-  assign late = decide_valid & decide_owed & ~bound_off & ~hold;
+  assign late = decide_valid & decide_owed & ~hold;
 
   // Drain in tag order
   typedef enum logic [2:0] {

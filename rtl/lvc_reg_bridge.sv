@@ -58,6 +58,7 @@ module lvc_reg_bridge (
   logic [7:0]  slice_select;
   logic [31:0] answer_merge;
   logic [31:0] answer_data;
+  logic        outstanding;
 
   lvc_sync u_request_sync (
     .clk (clk),
@@ -68,9 +69,24 @@ module lvc_reg_bridge (
   // Decode the slice windows; a read of the broadcast window stays local and returns 0
   assign slice_access = access_addr[15:11] == 5'b00010 || (access_addr[15:8] == 8'h18 && access_write);
   assign slice_select = access_addr[11] ? 8'hFF : 8'h01 << access_addr[10:8];
-  assign issue = state == DECODE && !rst && rst_history == 2'b00 && slice_access && !bist_claim;
+  assign issue = state == DECODE && !rst && rst_history == 2'b00 && slice_access && !bist_claim
+      && !outstanding;
   assign local_strobe = state == DECODE && !rst && !slice_access;
-  assign slice_busy = state == WAIT;
+  assign slice_busy = state == WAIT || outstanding;
+
+  // Keep the slice buses busy from an issued access until its answer returns. A reg_rst_n
+  // returns the sequence to IDLE but does not stop the answer, which must not be taken by
+  // the BIST controller or by the next access. A clk reset resets the slices, and their
+  // answer is lost.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outstanding <= 1'b0;
+    end else if (issue) begin
+      outstanding <= 1'b1;
+    end else if (answer_valid) begin
+      outstanding <= 1'b0;
+    end
+  end
 
   // Hold slice accesses for two cycles after the reset. The slices leave reset two edges
   // after rst falls (slice_rst_n in the top and their own input register), and an access

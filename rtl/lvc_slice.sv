@@ -229,8 +229,10 @@ module lvc_slice (
   assign unit_clear = ctl_clear_q | bist_entry;
   assign unit_drain = ctl_drain_q & running & ~bist_select_q & ~ctl_clear_q;
 
-  // Check a beat only while running, and never in the cycle of a command
-  assign beat_valid = bcast_valid_q & running & ~bist_select_q & ~ctl_drain_q & ~ctl_clear_q;
+  // Check a beat while running, never in BIST or in the cycle of a drain command. A beat in
+  // the cycle of a clear is the first beat of the new run: the units take it after their
+  // restart, and it is checked even where the clear ends a drain.
+  assign beat_valid = bcast_valid_q & (running | ctl_clear_q) & ~bist_select_q & ~ctl_drain_q;
 
   // Finish the drain once the units are done and every record has left
   assign drain_complete = (&unit_drain_done)

@@ -141,7 +141,9 @@ module lvc_slice_regs (
     end
   end
 
-  // Count checked beats; a write wins over a beat in the same cycle
+  // Count checked beats. A write of BEAT_LO loads bits 31:0 and wins over a beat in the same
+  // cycle; a write of BEAT_HI loads bit 32 alone, and the beat of its cycle is still counted in
+  // bits 31:0.
   always_comb begin
     beat_middle_source = beat_middle;
     beat_top_source = beat_top;
@@ -175,19 +177,24 @@ module lvc_slice_regs (
       beat_low <= '0;
       beat_middle <= '0;
       beat_top <= '0;
-    end else if (write_beat_low || write_beat_high) begin
-      if (write_beat_low) begin
-        beat_low <= write_data[7:0];
-      end
+    end else if (write_beat_low) begin
+      beat_low <= write_data[7:0];
       beat_middle <= beat_middle_source;
       beat_top <= beat_top_source;
-    end else if (beat_advance) begin
-      beat_low <= beat_low + 8'd1;
+    end else begin
+      if (beat_advance) begin
+        beat_low <= beat_low + 8'd1;
+      end
       if (beat_low_carry) begin
         beat_middle <= beat_middle_incremented;
       end
       if (beat_low_carry && beat_middle_full) begin
-        beat_top <= beat_top_incremented;
+        beat_top[11:0] <= beat_top_incremented[11:0];
+      end
+      if (write_beat_high) begin
+        beat_top[12] <= write_data[0];
+      end else if (beat_low_carry && beat_middle_full) begin
+        beat_top[12] <= beat_top_incremented[12];
       end
     end
   end
@@ -196,9 +203,10 @@ module lvc_slice_regs (
 
   // Check that the precomputed values are current when a carry uses them
   assert property (@(posedge clk) disable iff (rst)
-    !(beat_low_carry && !write_beat_low && !write_beat_high)
+    !(beat_low_carry && !write_beat_low)
     || (beat_middle_incremented == beat_middle + 12'd1
-        && beat_top_incremented == beat_top + 13'd1
+        && (write_beat_high ? beat_top_incremented[11:0] == beat_top[11:0] + 12'd1
+                            : beat_top_incremented == beat_top + 13'd1)
         && beat_middle_full == (&beat_middle)));
 
   // Hold the request for the read

@@ -189,11 +189,24 @@ module lvc_top (
   assign unused_scan_in = ^scan_in[274:256];
   assign scan_out[274:256] = '0;
 
-  // Count a beat as not checked where the slices drop it: while draining, drained or
-  // in BIST, and in the cycle of a clear, which reaches them together with the beat
+  // Count a beat as not checked where the slices drop it: in the cycle of a drain command,
+  // while draining or drained, and in BIST. The slices stay drained until a clear reaches
+  // them or they enter BIST, which comes a few cycles after an accepted BIST start has
+  // ended the drain in the register file; drain_held follows that state. A beat in the
+  // cycle of a clear reaches the slices together with it and is checked as the first beat
+  // of the new run.
   logic beat_not_checked;
+  logic drain_held;
 
-  assign beat_not_checked = bcast_valid && (drain_active || bist_select || ctl_clear);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_held <= 1'b0;
+    end else begin
+      drain_held <= (drain_held || ctl_drain) && !ctl_clear && !bist_select;
+    end
+  end
+
+  assign beat_not_checked = bcast_valid && (bist_select || ((ctl_drain || drain_held) && !ctl_clear));
 
   // Event counting
   lvc_event_counters u_event_counters (
