@@ -58,7 +58,8 @@ Top-level ports
    * - ``reg_clk``
      - in
      -
-     - Register port clock, 4.0 ns, asynchronous to ``clk``
+     - Register port clock, 4.0 ns, asynchronous to ``clk``. It may stop between transfers
+       once ``reg_ack`` is low, but must run while ``rst_n`` is low.
    * - ``reg_rst_n``
      - in
      - async
@@ -106,6 +107,8 @@ Probe input
 
 ``probe_data`` is sampled in every cycle in which ``probe_valid`` is high. There is no
 back-pressure. A beat is ignored, and not counted anywhere, while the ``clk`` domain is in reset.
+Because ``rst_n`` is synchronized into ``clk``, beats at the first two rising edges of ``clk``
+after ``rst_n`` rises are ignored too, and the beat at the third is the first checked.
 A beat that arrives while the checker is draining, drained or in BIST is not checked and is
 counted in ``NOT_CHECKED``.
 
@@ -124,12 +127,20 @@ A transfer is a four-phase handshake on ``reg_clk``:
 Every request gets exactly one acknowledge. The register ``RSTAT`` lives in the ``reg_clk``
 domain and is answered without crossing into ``clk``; every other register lives in the ``clk``
 domain. An access to an address that holds no register reads 0, ignores the write, and is
-acknowledged normally. From the edge at which ``reg_req`` is first seen high to the edge at
-which ``reg_ack`` rises, an access to ``RSTAT`` takes 1 cycle of ``reg_clk``, an access to a top
-register 5 cycles and an access to a slice register 6 cycles. While the BIST controller reads
-the results at the end of a run, an access waits for up to about 50 cycles of ``clk``. A slice
-register access that meets that reading returns its normal data and leaves the results
-unchanged.
+acknowledged normally.
+
+Access times are given in cycles of ``reg_clk``, from the edge at which ``reg_req`` is first
+seen high, which counts as cycle 1, to the edge at which ``reg_ack`` rises. An access to
+``RSTAT`` takes 1 cycle (its ``reg_ack`` rises at the edge that first sees ``reg_req``). An
+access to a top register, or to any other address outside the slice windows (a read of the
+broadcast window included), takes 5 cycles, and an access in a slice window or a write to the
+broadcast window takes 6 cycles. These times hold when ``reg_req`` rises two or more cycles
+after ``reg_ack`` fell. A request raised sooner after an access to a ``clk`` register can take
+up to two cycles more.
+
+While the BIST controller reads the results at the end of a run, an access in a slice window or
+a write to the broadcast window waits for up to 60 cycles of ``clk``, and top registers do not
+wait. Such an access returns its normal data and leaves the results unchanged.
 
 Report record
 -------------
@@ -222,14 +233,18 @@ beat. Then ``F' = F + fair`` modulo 2^24, and the beat is processed in four step
    discharge, a clear or the drain.
 
 The fairness count becomes ``F'``. A disabled unit ignores its predicates, keeps its
-fairness count, and keeps its pending obligations, which are still watched.
+fairness count, and keeps its pending obligations, which are still watched. A new bound
+applies to watched obligations without waiting for a beat, in a disabled unit too. Those
+already past it get their ``OVERDUE`` records, the first within 10 cycles of ``clk`` after the
+write of ``UNIT_BOUND`` is acknowledged.
 
 Records of the overdue check are issued one a cycle per unit. Where several obligations of
 one unit fall overdue in the same beat, the oldest is issued within the latency below and the
 others follow in allocation order, long-lived obligations first. An obligation that is
-discharged while it waits its turn still gets its ``OVERDUE`` record. An obligation that a
-clear (an until failure, ``CLEAR_RUN`` or BIST entry) removes while it waits its turn may lose
-its record; this can only happen within 140 cycles of the beat that made it overdue.
+discharged while it waits its turn still gets its ``OVERDUE`` record, issued at its discharge
+ahead of the others. An obligation that a clear (an until failure, ``CLEAR_RUN`` or BIST entry)
+removes while it waits its turn may lose its record; this can only happen within 140 cycles of
+the beat that made it overdue.
 
 Record delivery and drops
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,8 +257,9 @@ dropped. Each lane of each unit feeds a report queue of four records in its slic
 that finds its queue full is dropped. ``UNRESOLVED`` records wait for space and are never
 dropped. Every dropped record is counted in its slice's ``DROP_*`` counter of its kind, so that
 for each kind the records received at ``viol_record`` plus the drops counted equal the records
-made. The slice's output takes its queues round-robin, violation lanes ahead of beat lanes;
-the top takes the eight slices round-robin, one record a cycle.
+made. The slice's output sends from a beat lane only when no violation lane holds a record,
+and takes the lanes of each class round-robin. The top takes the eight slices round-robin, one
+record a cycle.
 
 ``evt_trigger``, ``evt_discharge``, ``evt_violation`` (``UNTIL`` issued) and ``evt_overdue``
 (``OVERDUE`` issued) are counted by the top's statistic counters whether or not the record
@@ -259,8 +275,9 @@ set issues an ``UNTIL`` or ``OVERDUE`` record. It stays high until software writ
 Latency
 ~~~~~~~
 
-Latency is counted in ``clk`` cycles from the rising edge that samples the beat at the pins to
-the rising edge after which ``stop_req`` is high.
+Latency is the number of the rising edge of ``clk`` after which ``stop_req`` is high, counting
+the edge that samples the beat at the pins as edge 1, as in the table of the specification,
+section "Pipeline".
 
 .. list-table::
    :header-rows: 1
@@ -305,11 +322,15 @@ Top registers
      - ``COMMAND``
      - WO
      - Write 1 to act, reads 0: [0] ``clear_stop``, [1] ``drain``, [2] ``clear_run``,
-       [3] ``bist_start``, [4] ``snapshot``
+       [3] ``bist_start``, [4] ``snapshot``. Bits written together act together, but ``drain``
+       is ignored when written with ``clear_run`` or with an accepted ``bist_start``, while
+       ``drain_active`` is set, and during a BIST. ``clear_run`` during a BIST clears the units,
+       and the BIST runs on.
    * - ``0x0003``
      - ``STATUS``
      - RO
-     - [0] ``stop_req``, [1] ``drain_active``, [2] ``drain_done``, [3] ``bist_active``,
+     - [0] ``stop_req``, [1] ``drain_active`` (set from an accepted drain until ``clear_run``,
+       an accepted ``bist_start`` or reset), [2] ``drain_done``, [3] ``bist_active``,
        [4] ``bist_done``, [5] ``bist_pass``, [6] ``bist_refused`` (sticky until the next
        accepted ``bist_start``)
    * - ``0x0004``
@@ -365,10 +386,12 @@ Top registers
      - Write of local address ``a`` in all eight slices; reads 0
 
 The statistic counters are 48 bits wide, count from 0 after reset, and wrap. Events are counted
-four cycles after the flags reach the top, eleven cycles after the beat. A counter can
-be preset, for example to test a read across bit 32: a write to ``_HI`` stores bits 47:32, and
-the following write to ``_LO`` loads the whole counter with them and the written low word. A
-preset in a cycle with events loses that cycle's events.
+at edge 11, four cycles after the flags reach the top, and ``BEATS`` and ``NOT_CHECKED`` count a
+beat at edge 5, six cycles before its events (edges numbered as in section "Latency"). A
+counter can be preset, for example to test a read across bit 32: a write to ``_HI`` stores bits
+47:32, and the following write to ``_LO`` loads the whole counter with them and the written low
+word. A preset in a cycle with events loses that cycle's events. A read of ``_HI`` returns the
+bits latched by the last read of ``_LO``, not bits written for a preset.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -405,7 +428,8 @@ memory, ``m = 2u + 1`` its age queue):
    * - ``0x08u + 4``
      - ``UNIT_STATUS``
      - RO
-     - [0] any tag pending, [3:1] long-lived registers in use (0 to 4)
+     - [0] any tag pending, [3:1] long-lived registers in use (0 to 4). A register is freed
+       when its obligation is retired or falls overdue.
    * - ``0x20``
      - ``DROP_UNTIL``
      - RO
@@ -425,7 +449,8 @@ memory, ``m = 2u + 1`` its age queue):
    * - ``0x28``
      - ``SLICE_STATUS``
      - RO
-     - [0] ``drain_done``, [1] ``draining``, [2] ``bist_select``
+     - [0] ``drain_done``, [1] ``draining`` (falls when ``drain_done`` rises),
+       [2] ``bist_select``
    * - ``0x2A``
      - ``BEAT_LO``
      - RW
@@ -489,8 +514,9 @@ Resets
      - 32 cycles of ``clk``
      - Resets the ``clk`` domain: configuration, units, slices, counters, BIST results and
        ``stop_req``. Beats are ignored. An access to a ``clk`` register is held and is
-       performed and acknowledged after the reset ends. A write acknowledged before the reset
-       started is undone by it, which ``RSTAT.clk_reset_seen`` shows.
+       performed and acknowledged after the reset ends. A write acknowledged two or more
+       ``clk`` cycles before the reset started is undone by it, which
+       ``RSTAT.clk_reset_seen`` shows.
    * - ``reg_rst_n``
      - 8 cycles of ``reg_clk``
      - Resets the ``reg_clk`` domain and the ``clk`` side of the handshake. A transfer in
@@ -539,7 +565,8 @@ Collision outcomes
      - ``stop_req`` stays high.
    * - ``rst_n`` at any cycle of a transfer
      - Exactly one acknowledge. A write not yet acknowledged takes effect after the reset, and so
-       does a write whose acknowledge rose less than one ``clk`` cycle before ``rst_n`` fell. A
+       does a write whose acknowledge rose less than one ``clk`` cycle before ``rst_n`` fell. One
+       whose acknowledge rose one to two ``clk`` cycles before may or may not take effect. A
        read returns the register's value after the reset, except where ``rst_n`` falls in the
        last 3.5 cycles of ``reg_clk`` before the acknowledge: the read data is then already held
        for the crossing and is the value from before the reset.

@@ -138,7 +138,8 @@ on arrival of a fetched word by a window compare on the read data. Because alloc
 order and the count only rises, the oldest entry is the oldest watched obligation. One
 ``OVERDUE`` record a cycle is issued, oldest first, tracked by an order matrix; an issued
 obligation leaves the watchdog. When ``UNIT_BOUND`` is written, a scrubber compares one entry a
-cycle again, so a new bound applies within about ten cycles.
+cycle again, so the first ``OVERDUE`` record under a new bound is issued within 10 cycles of the
+write's acknowledge.
 
 When the tail reaches a slot whose obligation is still held in an entry, the entry becomes
 long-lived, or, with four long-lived entries already in use, leaves the watchdog with an
