@@ -110,7 +110,8 @@ back-pressure. A beat is ignored, and not counted anywhere, while the ``clk`` do
 Because ``rst_n`` is synchronized into ``clk``, beats at the first two rising edges of ``clk``
 after ``rst_n`` rises are ignored too, and the beat at the third is the first checked.
 A beat that arrives while the checker is draining, drained or in BIST is not checked and is
-counted in ``NOT_CHECKED``.
+counted in ``NOT_CHECKED``. A beat that arrives with a ``clear_run`` is checked, in the run
+before the clear or as the first beat of the run after it.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -230,7 +231,8 @@ beat. Then ``F' = F + fair`` modulo 2^24, and the beat is processed in four step
 4. Overdue check. Unless the bound is ``0xFFFFFF``, every watched pending obligation whose
    age ``(F' - stored fairness) mod 2^24`` exceeds the bound is *overdue*: it gets exactly one
    ``OVERDUE`` record (``evt_overdue``) and is no longer watched. It stays pending until its
-   discharge, a clear or the drain.
+   discharge, a clear or the drain. An overdue obligation stays overdue when the bound is
+   later raised or set to ``0xFFFFFF``.
 
 The fairness count becomes ``F'``. A disabled unit ignores its predicates, keeps its
 fairness count, and keeps its pending obligations, which are still watched. A new bound
@@ -458,7 +460,8 @@ memory, ``m = 2u + 1`` its age queue):
    * - ``0x2B``
      - ``BEAT_HI``
      - RW
-     - [0] beat counter bit 32; a write sets it
+     - [0] beat counter bit 32; a write sets it, and a beat in the cycle of the write is
+       still counted in bits 31:0
    * - ``0x30 + m``
      - ``BIST_RESULT``
      - RO

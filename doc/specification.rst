@@ -132,9 +132,17 @@ and fills a free entry, one slot a cycle. A new allocation fills an entry direct
 read, when no queued slot is waiting to be copied, so that an obligation is watched from the
 cycle after its allocation.
 
+The overdue window is placed from an effective bound rather than from ``UNIT_BOUND`` itself. The
+effective bound rises by one with each fairness event and is cut back to ``UNIT_BOUND`` whenever
+that is lower, so an obligation that has fallen overdue stays inside the window when the bound
+is raised or set to ``0xFFFFFF``. The check is off only while the effective bound is
+``0xFFFFFF``. Every overdue decision (on arrival, in the scrubber, by a fairness event and at a
+retirement) reads this window.
+
 Each entry keeps an overdue bit. It is set when a fairness event moves the count past the
-entry's bound (the stored fairness equals ``F - bound`` and the beat has a fairness event), and
-on arrival of a fetched word by a window compare on the read data. Because allocations enter in
+entry's bound (the stored fairness equals ``F`` minus the effective bound, the effective bound
+equals ``UNIT_BOUND``, and the beat has a fairness event), and on arrival of a fetched word by a
+window compare on the read data. Because allocations enter in
 order and the count only rises, the oldest entry is the oldest watched obligation. One
 ``OVERDUE`` record a cycle is issued, oldest first, tracked by an order matrix; an issued
 obligation leaves the watchdog. When ``UNIT_BOUND`` is written, a scrubber compares one entry a
@@ -149,8 +157,8 @@ An entry already overdue by ``F`` gets its ``OVERDUE`` record instead.
 
 A retirement drops a watched entry with the discharged tag in stage 6. Two cycles later the
 tag memory's word frees the obligation's slot, if it is still queued, and cancels a fetch of
-that slot in flight. If the retired obligation was still watched and its age by ``F`` exceeded
-the bound, the unit issues its ``OVERDUE`` record then, ahead of the watchdog, whose own record
+that slot in flight. If the retired obligation was still watched and lay in the window of its
+retiring beat, with the check on in that same cycle, the unit issues its ``OVERDUE`` record then, ahead of the watchdog, whose own record
 waits a cycle. An until failure or ``clear`` sets a registered flush, so the next cycle sees all
 the unit's state empty; this keeps the until check out of the pending-bit loop.
 
