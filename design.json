@@ -78,8 +78,8 @@
       "+test=resets",
       "+test=wrap",
       "+test=cases",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1,2",
+      "+test=repairs"
     ]
   },
   "spec": "doc/specification.rst",

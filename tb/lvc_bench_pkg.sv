@@ -7,8 +7,12 @@ package lvc_bench_pkg;
 
     real clk_period = 1.0;
 
+    // Cycle at which this bench took over; its watchdog counts from there
+    int start_cycle;
+
     function new(virtual lvc_tb_if bus);
       vif = bus;
+      start_cycle = bus.cycle;
     endfunction
 
     lvc_model model = new();
@@ -19,6 +23,7 @@ package lvc_bench_pkg;
     int errors = 0;
     string first_error = "";
     int watchdog_cycles = 100000;
+    int error_limit = 30;
     int stop_latency_max = -1;
 
     function void finish_run();
@@ -36,7 +41,7 @@ package lvc_bench_pkg;
       if (errors == 1)
         first_error = message;
       $display("ERROR [%s cycle %0d] %s", test_name, vif.cycle, message);
-      if (errors >= 30)
+      if (errors >= error_limit)
         finish_run();
     endfunction
 
@@ -1099,6 +1104,62 @@ package lvc_bench_pkg;
       stop_cleared = 1;
     endtask
 
+    // UNIT_BOUND lowered on one until unit with twelve obligations watched, eight in entries
+    // and four in the queue. Before that, an until failure empties the watchdog while a word
+    // fetched from the age queue is on its way, and the next beat allocates.
+    task bound_on_one_unit(int p);
+      int made_before[8];
+      real rise_time;
+      real latency;
+      set_unit(p, 1, BOUND_OFF);
+      made_before = model.made_count;
+
+      // Until failure with a fetch in flight
+      for (int i = 0; i < 10; i++)
+        unit_beat(p, 1, 10 + i, 0, 0, 1, 1);
+      unit_beat(p, 0, 0, 1, 10, 1, 0);
+      unit_beat(p, 0, 0, 0, 0, 1, 0);
+      unit_beat(p, 0, 0, 0, 0, 0, 0);
+      for (int i = 0; i < 12; i++)
+        unit_beat(p, 1, 50 + i, 0, 0, 1, 1);
+      repeat (4)
+        unit_beat(p, 0, 0, 0, 0, 1, 1);
+      idle(20);
+      expect_made("until failure with a fetch in flight", KIND_UNTIL, made_before[KIND_UNTIL], 1);
+      clear_stop();
+
+      // Tags 50 to 56 are past a bound of 8
+      rise_time = -1.0;
+      fork
+        write_register(unit_address(p, LOC_UNIT_BOUND), 8);
+        begin
+          wait_access_started();
+          for (int i = 0; i < 80 && !vif.stop_req; i++)
+            @(negedge vif.clk);
+          if (vif.stop_req)
+            rise_time = vif.time_ns() - clk_period / 2.0;
+        end
+      join
+      latency = (rise_time - access_ack_time) / clk_period;
+      if (rise_time < 0)
+        fail($sformatf("UNIT_BOUND of property %0d lowered: stop_req did not rise", p));
+      else if (latency > 10.0)
+        fail($sformatf("UNIT_BOUND of property %0d lowered: stop_req rose %0.1f cycles after the acknowledge, expected 10 at most",
+                       p, latency));
+      else
+        $display("[watchdog] UNIT_BOUND of property %0d lowered: stop_req rose %0.1f cycles %s the acknowledge", p,
+                 latency < 0 ? -latency : latency, latency < 0 ? "before" : "after");
+
+      // Tags 57 to 61 fall overdue with later fairness events
+      idle(20);
+      repeat (6)
+        unit_beat(p, 0, 0, 0, 0, 1, 1);
+      idle(20);
+      expect_made("bound lowered on one unit", KIND_OVERDUE, made_before[KIND_OVERDUE], 12);
+      end_scenario($sformatf("bound lowered on property %0d", p));
+      disable_unit(p);
+    endtask
+
     task test_watchdog();
       int made_before[8];
       int last;
@@ -1433,6 +1494,11 @@ package lvc_bench_pkg;
       expect_made("bound written", KIND_OVERDUE, made_before[KIND_OVERDUE], 12 * 32);
       end_scenario("bound written with obligations pending");
       disable_all_units();
+
+      $display("[watchdog] bound lowered on one unit after an until failure with a fetch in flight, cycle %0d", vif.cycle);
+      bound_on_one_unit(1);
+      bound_on_one_unit(23);
+      bound_on_one_unit(30);
 
       $display("[watchdog] review item R2: one fairness event makes ten obligations overdue, cycle %0d", vif.cycle);
       set_unit(16, 0, 0);
@@ -3182,6 +3248,434 @@ package lvc_bench_pkg;
     endtask
 
     // ---------------------------------------------------------------------------------------
+    // Test: bound changes, clear_run and BEAT_HI among beats, reg_rst_n at the end of BIST
+    // ---------------------------------------------------------------------------------------
+
+    int case_errors;
+
+    task case_begin(string name);
+      case_errors = errors;
+      $display("[repairs] %s, cycle %0d", name, vif.cycle);
+    endtask
+
+    task case_end(string name);
+      if (errors == case_errors)
+        $display("[repairs] %s: PASS", name);
+      else
+        $display("[repairs] %s: FAIL, %0d error(s)", name, errors - case_errors);
+    endtask
+
+    // Each trial starts from rst_n, so that no trial inherits another's outcome
+    task fresh_start();
+      clk_reset_at(vif.cycle + 2);
+      write_register(ADDR_RSTAT, 1);
+      directed_predicates();
+      write_register(ADDR_CONTROL, 1);
+    endtask
+
+    // Reports one failure for all the records that differ from the model, and forgets them.
+    // Only for records that are never dropped (UNRESOLVED).
+    function void compare_records_briefly(string label);
+      int unexpected;
+      int missing;
+      int made;
+      int got;
+      string first_unexpected;
+      string first_missing;
+      unexpected = 0;
+      missing = 0;
+      first_unexpected = "none";
+      first_missing = "none";
+      foreach (model.received[record]) begin
+        made = model.expected.exists(record) ? model.expected[record] : 0;
+        if (model.received[record] > made) begin
+          if (unexpected == 0)
+            first_unexpected = record_text(record);
+          unexpected += model.received[record] - made;
+        end
+      end
+      foreach (model.expected[record]) begin
+        got = model.received.exists(record) ? model.received[record] : 0;
+        if (model.expected[record] > got) begin
+          if (missing == 0)
+            first_missing = record_text(record);
+          missing += model.expected[record] - got;
+        end
+      end
+      if (unexpected == 0 && missing == 0)
+        return;
+      fail($sformatf("%s: %0d records not made by the model (first: %s), %0d of the model's missing (first: %s)",
+                     label, unexpected, first_unexpected, missing, first_missing));
+      model.expected.delete();
+      model.optional.delete();
+      model.received.delete();
+    endfunction
+
+    // Beat counters of all slices against the model, one failure for all of them
+    task check_beat_counters(string label, int shown = 0);
+      bit [31:0] low;
+      bit [31:0] high;
+      string wrong;
+      wrong = "";
+      for (int s = 0; s < SLICES; s++) begin
+        read_register(slice_address(s, LOC_BEAT_LO), low);
+        read_register(slice_address(s, LOC_BEAT_HI), high);
+        if ({high, low} != 64'(model.beat_number[s]))
+          wrong = {wrong, $sformatf(" slice %0d reads %0d_%08h, expected %0d_%08h;", s, high, low,
+                                    model.beat_number[s][32], model.beat_number[s][31:0])};
+      end
+      if (wrong != "")
+        fail($sformatf("%s: beat counters differ:%s", label, wrong));
+      else
+        $display("[repairs] %s: every beat counter as the model has it, slice %0d at %0d_%08h", label, shown,
+                 model.beat_number[shown][32], model.beat_number[shown][31:0]);
+    endtask
+
+    // Bound switched on among retirements
+    task bound_switched_on(int p, int write_beat);
+      int made_before[8];
+      int base;
+      string label;
+      label = $sformatf("bound switched on at beat %0d", write_beat);
+      fresh_start();
+      set_unit(p, 0, BOUND_OFF);
+      made_before = model.made_count;
+
+      // Eight obligations that are never discharged
+      for (int i = 0; i < 8; i++) begin
+        unit_beat(p, 1, 100 + i, 0, 0, 1, 0);
+        unit_beat(p, 0, 0, 0, 0, 1, 1);
+        unit_beat(p, 0, 0, 0, 0, 1, 1);
+      end
+
+      // Beat i allocates tag i mod 50 and retires the tag allocated six beats earlier, whose
+      // age is then 3 at most
+      base = beats_sent;
+      fork
+        begin
+          for (int i = 0; i < write_beat + 60; i++)
+            unit_beat(p, 1, i % 50, 1, (i + 44) % 50, 1, i % 2);
+        end
+        begin
+          wait_beats(base + write_beat);
+          write_register(unit_address(p, LOC_UNIT_BOUND), 8);
+          $display("[repairs] %s: UNIT_BOUND 8 requested at cycle %0d, acknowledged at cycle %0d", label,
+                   access_request_cycle, access_ack_cycle);
+        end
+      join
+      idle(30);
+      expect_made(label, KIND_OVERDUE, made_before[KIND_OVERDUE], 8);
+      if (!vif.stop_req)
+        fail($sformatf("%s: stop_req low after the OVERDUE records of tags 100 to 107", label));
+      end_scenario(label);
+    endtask
+
+    // Bound raised while the OVERDUE records of one fairness event wait their turn
+    task bound_raised(int p, bit [23:0] new_bound, int discharges, int delay);
+      int made_before[8];
+      string label;
+      label = $sformatf("bound 5 written with 0x%06h %0d cycles after the overdue beat, %0d waiting tags discharged",
+                        new_bound, delay, discharges);
+      fresh_start();
+      set_unit(p, 0, 5);
+      made_before = model.made_count;
+      for (int t = 0; t < 100; t++)
+        unit_beat(p, 1, t, 0, 0, 1, 0);
+
+      // The sixth fairness event makes all 100 obligations overdue at once
+      repeat (6)
+        unit_beat(p, 0, 0, 0, 0, 1, 1);
+      idle(delay);
+      write_register(unit_address(p, LOC_UNIT_BOUND), 32'(new_bound));
+      for (int i = 0; i < discharges; i++)
+        unit_beat(p, 0, 0, 1, 99 - i, 1, 0);
+      wait_quiet();
+      expect_made(label, KIND_OVERDUE, made_before[KIND_OVERDUE], 100);
+      end_scenario(label);
+    endtask
+
+    // Unit 0 of every slice allocates tag i in beat i
+    task unit_zero_everywhere();
+      write_register(broadcast_address(LOC_UNIT_TAGS), unit_tags_value(0, 1));
+      write_register(broadcast_address(LOC_UNIT_CTRL), unit_ctrl_value(1, 0, P_TRIG, P_DIS, P_HOLD, P_FAIR));
+    endtask
+
+    // clear_run among beats. Every beat allocates a new tag in unit 0 of each slice, so the
+    // UNRESOLVED records of a later drain show which beat was the first of the new run; the
+    // model then replays the beats with the clear at that point.
+    task clear_run_among_beats(bit from_drained, int clear_beat);
+      int total;
+      int base;
+      int early;
+      int late;
+      int first_new;
+      int request_cycle;
+      int ack_cycle;
+      longint saved[4];
+      bit [32:0] saved_beat[SLICES];
+      bit [31:0] status;
+      string state;
+      string label;
+      total = 70;
+      state = from_drained ? "drained" : "checking";
+      label = $sformatf("clear_run at beat %0d while %s", clear_beat, state);
+      fresh_start();
+      unit_zero_everywhere();
+      if (from_drained)
+        drain_and_wait({label, ", first drain"});
+      saved[0] = model.triggers;
+      saved[1] = model.discharges;
+      saved[2] = model.beats;
+      saved[3] = model.not_checked;
+      saved_beat = model.beat_number;
+      beat_log.delete();
+      beat_log_cycle.delete();
+      beat_logging = 1;
+      base = beats_sent;
+      fork
+        begin
+          for (int i = 0; i < total; i++)
+            all_beat(1, i, 0, 0, 1, 0);
+        end
+        begin
+          wait_beats(base + clear_beat);
+          command(CMD_CLEAR_RUN);
+          request_cycle = access_request_cycle;
+          ack_cycle = access_ack_cycle;
+        end
+      join
+      beat_logging = 0;
+      early = 0;
+      late = 0;
+      foreach (beat_log_cycle[i]) begin
+        if (beat_log_cycle[i] < request_cycle)
+          early++;
+        if (beat_log_cycle[i] <= ack_cycle)
+          late++;
+      end
+      idle(20);
+      command(CMD_DRAIN);
+      wait_status(ST_DRAIN_DONE, 20000, {label, ", drain"}, status);
+      wait_quiet();
+
+      // The lowest tag drained from property 0 is the first beat of the new run
+      first_new = total;
+      foreach (model.received[record]) begin
+        if (int'(record[71:69]) == KIND_UNRESOLVED && int'(record[68:64]) == 0 && int'(record[63:57]) < first_new)
+          first_new = int'(record[63:57]);
+      end
+      if (first_new < early || first_new > late)
+        fail($sformatf("%s: the new run starts at beat %0d, expected %0d to %0d (request cycle %0d, acknowledge cycle %0d)",
+                       label, first_new, early, late, request_cycle, ack_cycle));
+      else
+        $display("[repairs] %s: the new run starts at beat %0d of %0d (request after beat %0d, acknowledge after beat %0d)",
+                 label, first_new, total, early, late);
+
+      // Replay with the clear between beats first_new - 1 and first_new
+      model.expected.delete();
+      model.optional.delete();
+      model.triggers = saved[0];
+      model.discharges = saved[1];
+      model.beats = saved[2];
+      model.not_checked = saved[3];
+      model.beat_number = saved_beat;
+      for (int p = 0; p < PROPS; p++) begin
+        model.clear_unit(p, vif.cycle, 0);
+        model.fairness[p] = 0;
+      end
+      model.checking = !from_drained;
+      for (int i = 0; i < total; i++) begin
+        if (i == first_new)
+          model.clear_units(vif.cycle);
+        model.beat(beat_log[i], beat_log_cycle[i] - 1);
+      end
+      model.drain();
+      compare_records_briefly(label);
+      checkpoint(label);
+      check_beat_counters(label);
+      command(CMD_CLEAR_RUN);
+    endtask
+
+    // BEAT_HI of one slice written among beats. With the value it already holds, beats that
+    // allocate keep coming through the write; with the other value, the beats around the
+    // write allocate nothing, because the order of the write and those beats is free.
+    task beat_high_among_beats(int slice, bit prior, bit same_value);
+      int base;
+      bit value;
+      string label;
+      value = same_value ? prior : !prior;
+      label = $sformatf("BEAT_HI of slice %0d written from %0d to %0d", slice, prior, value);
+      fresh_start();
+      unit_zero_everywhere();
+      if (prior)
+        write_register(slice_address(slice, LOC_BEAT_HI), 1);
+      base = beats_sent;
+      fork
+        begin
+          for (int i = 0; i < 40; i++)
+            all_beat(same_value, i, 0, 0, 1, 0);
+        end
+        begin
+          wait_beats(base + 10);
+          write_register(slice_address(slice, LOC_BEAT_HI), 32'(value));
+        end
+      join
+      if (!same_value) begin
+        idle(10);
+        for (int i = 0; i < 10; i++)
+          all_beat(1, 100 + i, 0, 0, 1, 0);
+      end
+      idle(20);
+      check_beat_counters(label, slice);
+      drain_and_wait({label, ", drain"});
+      wait_quiet();
+      compare_records_briefly(label);
+      checkpoint(label);
+      command(CMD_CLEAR_RUN);
+    endtask
+
+    // Raises a read of SLICE_STATUS of slice 3 at the first reg_clk negedge at or after cycle
+    // target. With reset_delay >= 0, reg_rst_n falls that many ns after reg_req rises and stays
+    // low for eight reg_clk cycles; otherwise the read completes and reg_cycles is its length.
+    task slice_read_at(int target, real reset_delay, output int reg_cycles);
+      reg_cycles = -1;
+      while (port_busy)
+        @(negedge vif.reg_clk);
+      port_busy = 1;
+      do
+        @(negedge vif.reg_clk);
+      while (vif.cycle < target);
+      vif.reg_write = 0;
+      vif.reg_addr = slice_address(3, LOC_SLICE_STATUS);
+      vif.reg_wdata = 0;
+      acks_this_request = 0;
+      vif.reg_req = 1;
+      access_request_cycle = vif.cycle;
+      if (reset_delay >= 0) begin
+        #(reset_delay);
+        vif.reg_rst_n = 0;
+        vif.reg_req = 0;
+        #(16.0 * REG_HALF_PERIOD);
+        vif.reg_rst_n = 1;
+        if (acks_this_request != 0)
+          fail("the slice read was acknowledged before reg_rst_n fell");
+      end
+      else begin
+        reg_cycles = 0;
+        do begin
+          @(negedge vif.reg_clk);
+          reg_cycles++;
+        end while (!vif.reg_ack && reg_cycles < 200);
+        vif.reg_req = 0;
+        while (vif.reg_ack)
+          @(negedge vif.reg_clk);
+      end
+      @(negedge vif.reg_clk);
+      port_busy = 0;
+    endtask
+
+    // A read raised offset cycles after the bist_start acknowledge, without a reset
+    task bist_probe(int offset, output bit waited);
+      bit [31:0] status;
+      int cycles;
+      fresh_start();
+      command(CMD_BIST_START);
+      slice_read_at(access_ack_cycle + offset, -1.0, cycles);
+      finish_bist("BIST probe", status);
+      waited = cycles > access_cycles(slice_address(3, LOC_SLICE_STATUS)) + 2;
+      $display("[repairs] slice read raised %0d cycles after the bist_start acknowledge: %0d reg_clk cycles", offset,
+               cycles);
+    endtask
+
+    task bist_reset_trial(int offset, real delay, bit read_results);
+      bit [31:0] status;
+      int cycles;
+      int failing;
+      fresh_start();
+      command(CMD_BIST_START);
+      slice_read_at(access_ack_cycle + offset, delay, cycles);
+      write_register(ADDR_RSTAT, 1);
+      finish_bist("BIST with reg_rst_n", status);
+      if (status[6:0] != 7'b011_0000)
+        fail($sformatf("reg_rst_n %0.1f ns after a slice read raised %0d cycles after the bist_start acknowledge: STATUS %08h, expected done and pass (00000030)",
+                       delay, offset, status));
+      else
+        $display("[repairs] reg_rst_n %0.1f ns after a slice read raised %0d cycles after the bist_start acknowledge: STATUS %08h",
+                 delay, offset, status);
+      if (read_results || status[6:0] != 7'b011_0000)
+        check_bist_results(SLICES, 0, failing);
+    endtask
+
+    task test_repairs();
+      int offset;
+      int last_free;
+      bit waited;
+      watchdog_cycles = 200000;
+      error_limit = 200;
+
+      case_begin("overdue check switched on while obligations retire");
+      bound_switched_on(9, 40);
+      bound_switched_on(9, 42);
+      bound_switched_on(9, 45);
+      case_end("overdue check switched on while obligations retire");
+
+      case_begin("bound raised while OVERDUE records wait");
+      bound_raised(22, 57, 0, 10);
+      bound_raised(22, 57, 20, 10);
+      bound_raised(22, BOUND_OFF, 0, 10);
+      bound_raised(22, 57, 0, 40);
+      case_end("bound raised while OVERDUE records wait");
+
+      case_begin("clear_run among beats");
+      clear_run_among_beats(0, 20);
+      clear_run_among_beats(0, 25);
+      clear_run_among_beats(0, 30);
+      clear_run_among_beats(1, 20);
+      clear_run_among_beats(1, 25);
+      case_end("clear_run among beats");
+
+      case_begin("BEAT_HI written among beats");
+      for (int s = 0; s < SLICES; s++)
+        beat_high_among_beats(s, s >= 4, s % 2 == 0);
+      case_end("BEAT_HI written among beats");
+
+      // The March run takes 2,560 operation cycles. Probes in steps of one reg_clk cycle find
+      // the latest slice read that does not wait for the results. Its answer is still on the
+      // way when the controller starts reading them, so the resets are applied around it.
+      case_begin("reg_rst_n during a slice read at the end of BIST");
+      last_free = -1;
+      offset = 2560;
+      bist_probe(offset, waited);
+      if (!waited) begin
+        for (int step = 1; step <= 16 && last_free < 0; step++) begin
+          bist_probe(offset + 4 * step, waited);
+          if (waited)
+            last_free = offset + 4 * (step - 1);
+        end
+      end
+      else begin
+        for (int step = 1; step <= 16 && last_free < 0; step++) begin
+          bist_probe(offset - 4 * step, waited);
+          if (!waited)
+            last_free = offset - 4 * step;
+        end
+      end
+      if (last_free < 0)
+        fail("no slice read within 64 cycles of the end of the March run waited for the results");
+      else begin
+        $display("[repairs] the last slice read that does not wait is raised %0d cycles after the acknowledge",
+                 last_free);
+        for (int d = 0; d < 7; d++)
+          bist_reset_trial(last_free, 2.5 + d, d == 0);
+        for (int d = 0; d < 2; d++) begin
+          bist_reset_trial(last_free - 4, 3.5 + 3 * d, 0);
+          bist_reset_trial(last_free + 4, 3.5 + 3 * d, 0);
+        end
+      end
+      case_end("reg_rst_n during a slice read at the end of BIST");
+    endtask
+
+    // ---------------------------------------------------------------------------------------
     // Per-cycle checks, called from the module
     // ---------------------------------------------------------------------------------------
 
@@ -3270,11 +3764,11 @@ package lvc_bench_pkg;
       return hash;
     endfunction
 
-    task run();
+    // One seed, from both resets to the end-of-run checks
+    task play(int unsigned run_seed);
       if (!$value$plusargs("test=%s", test_name))
         test_name = "workload";
-      if (!$value$plusargs("seed=%d", seed))
-        seed = 1;
+      seed = run_seed;
       verbose = $test$plusargs("verbose");
       random_seed(seed ^ name_hash(test_name));
       clear_drop_accounts();
@@ -3282,7 +3776,7 @@ package lvc_bench_pkg;
         unresolved_last_tag[p] = -1;
 
       // Hold both resets, then judge the outputs once the resets have acted
-      model.stop_clear_begin(0);
+      model.stop_clear_begin(vif.cycle);
       repeat (8)
         @(negedge vif.clk);
       monitor_on = 1;
@@ -3309,6 +3803,7 @@ package lvc_bench_pkg;
         "wrap": test_wrap();
         "cases": test_cases();
         "random": test_random();
+        "repairs": test_repairs();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
 
@@ -3316,10 +3811,46 @@ package lvc_bench_pkg;
       compare_records("end of run");
       check_drops("end of run", 1);
       check_counters("end of run");
-      $display("[%s] %0d beats, %0d records, %0d cycles", test_name, beats_sent, records_seen, vif.cycle);
-      finish_run();
+      $display("[%s] seed %0d: %0d beats, %0d records, %0d cycles", test_name, seed, beats_sent, records_seen,
+               vif.cycle - start_cycle);
     endtask
 
+    // Both resets low and the register port idle, as at the start of a run
+    task hold_resets();
+      @(negedge vif.clk);
+      monitor_on = 0;
+      reg_monitor_on = 0;
+      vif.reg_req = 0;
+      vif.rst_n = 0;
+      vif.reg_rst_n = 0;
+      $display("[%s] seed %0d done, both resets low at cycle %0d", test_name, seed, vif.cycle);
+    endtask
+
+    // Failures and the latency figure carry over into the next seed's bench
+    function void carry_from(lvc_bench previous);
+      errors = previous.errors;
+      first_error = previous.first_error;
+      stop_latency_max = previous.stop_latency_max;
+    endfunction
+
   endclass
+
+  // Seeds of +seed, one or a comma-separated list such as 1,2; 1 by default
+  function automatic void run_seeds(ref int unsigned seeds[$]);
+    string text;
+    int first;
+    seeds.delete();
+    if (!$value$plusargs("seed=%s", text)) begin
+      seeds.push_back(1);
+      return;
+    end
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        seeds.push_back(text.substr(first, i - 1).atoi());
+        first = i + 1;
+      end
+    end
+  endfunction
 
 endpackage

@@ -62,9 +62,18 @@ module lvc_tb;
     bus.probe_data <= random_vector();
   end
 
-  // Address and data are scrambled whenever no request is up
+  // Address and data are scrambled whenever no request is up, from the first rising edge of
+  // reg_clk after a bench starts. A later seed's bench starts with reg_clk high, where the
+  // first starts with it low, and the wait gives both the same draws.
+  bit scramble_on = 0;
+
+  always @(posedge bus.reg_clk) begin
+    if (bench != null)
+      scramble_on = 1;
+  end
+
   always @(negedge bus.reg_clk) begin
-    if (!bus.reg_req) begin
+    if (scramble_on && !bus.reg_req) begin
       bus.reg_write = random_percent(50);
       bus.reg_addr = 16'(random64());
       bus.reg_wdata = 32'(random64());
@@ -83,17 +92,57 @@ module lvc_tb;
   end
 
   always @(posedge bus.clk) begin
-    if (bench != null && bus.cycle == bench.watchdog_cycles) begin
+    if (bench != null && bus.cycle - bench.start_cycle == bench.watchdog_cycles) begin
       bench.fail($sformatf("watchdog: run still busy after %0d cycles", bench.watchdog_cycles));
       bench.finish_run();
     end
   end
 
+  // Smallest time step after which clk and reg_clk are back at the phase of time 0
+  function automatic real phase_step();
+    longint clk_ps;
+    longint reg_ps;
+    longint a;
+    longint b;
+    longint remainder;
+    clk_ps = longint'(clk_period * 1000.0);
+    reg_ps = longint'(REG_PERIOD * 1000.0);
+    a = clk_ps;
+    b = reg_ps;
+    while (b != 0) begin
+      remainder = a % b;
+      a = b;
+      b = remainder;
+    end
+    return real'(clk_ps / a * reg_ps) / 1000.0;
+  endfunction
+
+  // Each seed gets a bench of its own. A later seed starts from both resets at the clock phase
+  // of the first, so that it plays exactly as it would in a run of its own.
   initial begin
-    bench = new(bus);
-    #0.1;
-    bench.clk_period = clk_period;
-    bench.run();
+    int unsigned seeds[$];
+    lvc_bench previous;
+    real step;
+    real start;
+    run_seeds(seeds);
+    foreach (seeds[i]) begin
+      if (i == 0)
+        start = 0.1;
+      else begin
+        bench.hold_resets();
+        previous = bench;
+        step = phase_step();
+        start = 0.1 + step * $ceil(($realtime - 0.1) / step + 0.5);
+      end
+      #(start - $realtime);
+      scramble_on = 0;
+      bench = new(bus);
+      if (previous != null)
+        bench.carry_from(previous);
+      bench.clk_period = clk_period;
+      bench.play(seeds[i]);
+    end
+    bench.finish_run();
   end
 
 endmodule
