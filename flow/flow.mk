@@ -32,7 +32,7 @@ endef
 openroad_step = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3),$(4))
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-report slice-views slice-check
-.PHONY: slice-cts slice-grt slice-route slice-eco slice-rail-vias slice-rail-vias-bad slice-final slice-gds
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-rail-vias slice-rail-vias-bad slice-timing slice-final slice-gds
 .PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-timing-gate-bad top-timing-strip-bad top-vt top-timing2 top-vt2 top-split top-vt3 top-fix top-notch top-narrow top-narrow-bad top-fix2 top-trunk top-trunk-restore top-final
 .PHONY: flow-clean-slice flow-clean-top
 
@@ -115,6 +115,7 @@ $(SLICE_RESULTS)/5_4_eco.odb:
 slice-rail-vias: | $(SLICE_RESULTS)/5_4_eco.odb
 	$(call openroad_step,lvc_slice,rail_vias.tcl,5_5_rail_vias,LVC_RAIL_VIA_SOURCE=5_4_eco LVC_RAIL_VIA_TARGET=5_5_rail_vias)
 	cp $(SLICE_RESULTS)/5_4_eco.sdc $(SLICE_RESULTS)/5_5_rail_vias.sdc
+	$(call slice_report,5_5_rail_vias)
 
 $(SLICE_RESULTS)/5_5_rail_vias.odb:
 	$(MAKE) --no-print-directory slice-rail-vias
@@ -129,6 +130,16 @@ slice-rail-vias-bad: | $(SLICE_RESULTS)/5_4_eco.odb
 RAM_LAYOUT = $(FLOW_BUILD)/lvc_slice/ram_128x64_1r1w.gds
 $(RAM_LAYOUT): $(FLOW_ROOT)/flow/macros/ram_layout.py $(FLOW_ROOT)/flow/macros/ram_gen.py $(FLOW_ROOT)/views/ram_128x64_1r1w.lef
 	$(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/flow/macros/ram_layout.py $@ --lef $(FLOW_ROOT)/views/ram_128x64_1r1w.lef
+
+# Repair the slew misses that the routed wires leave, by the timing ECO on the rail vias'
+# database: the threshold-voltage ECO cannot mend a long net's slew. Out of the default
+# chain while its detailed route stops on a pin access error (see the slice's settings).
+slice-timing: | $(SLICE_RESULTS)/5_5_rail_vias.odb
+	$(call openroad_step,lvc_slice,timing_eco.tcl,5_6_timing,LVC_TIMING_ECO_SOURCE=5_5_rail_vias LVC_TIMING_ECO_TARGET=5_6_timing)
+	$(call slice_report,5_6_timing)
+
+$(SLICE_RESULTS)/5_6_timing.odb:
+	$(MAKE) --no-print-directory slice-timing
 
 # Finish from the rail vias' database, which the flow's final report and GDS merge read as
 # 6_1_fill
@@ -278,17 +289,15 @@ top-vt3: | $(TOP_RESULTS)/5_9_split.odb
 $(TOP_RESULTS)/5_10_vt.odb:
 	$(MAKE) --no-print-directory top-vt3
 
+# The stages below, up to top-fix2, are out of the default chain. They mended the route
+# that was signed off at commit 60607f1, and the nets and the jog that they name belong to
+# that route alone; on another route they stop, or strip nets chosen for another layout.
+#
 # The timing ECO a fourth time, on the third threshold-voltage ECO's final, kept small: the
-# slew split again on its extraction but only for loads over the 320 ps limit (at 280 ps it
-# placed 67 buffers and stripped 2,780 nets, and the detailed route ran out of memory in its
-# fifth iteration at 12 threads), the nets at sign-off's routing markers routed again,
-# delay cells only where hold is under 10 ps, and at most 16 router iterations on 10
-# threads. Its run gave the router the trunk's copies 60 nm longer on M4 and M5;
-# trunk_shapes.tcl now copies the router's own patches instead, so a rebuild of this stage
-# is not that run. Nets beside the trunk's M6 and M7
-# wires are not stripped: sign-off marked none there on 5_10_vt. The nets at its routing markers: three
-# signal nets drawn beside the trunk's via stacks in the west strip, and the wide net with
-# an M6 gap of its own.
+# slew split again but only for loads over the 320 ps limit, the nets at sign-off's routing
+# markers on 5_10_vt routed again, delay cells only where hold is under 10 ps, and at most
+# 16 router iterations on 10 threads. Nets beside the trunk's M6 and M7 wires are not
+# stripped.
 TOP_FIX_STRIP_NETS = net29043 u_reg_bridge/net32196 net27457 u_reg_bridge/net52467
 top-fix: | $(TOP_RESULTS)/5_10_vt.odb
 	$(call openroad_step,lvc_top,timing_eco.tcl,5_11_fix,LVC_TIMING_ECO_SOURCE=5_10_vt LVC_TIMING_ECO_TARGET=5_11_fix LVC_ECO_SLEW_SPLIT=1 LVC_ECO_REPAIR_DESIGN=0 LVC_ECO_REPAIR_SETUP=0 LVC_ECO_TRUNK_REACH=0 LVC_HOLD_MARGIN=10 LVC_SPLIT_SLEW=320 LVC_DROUTE_END_ITER=16 LVC_ECO_STRIP_NETS='$(TOP_FIX_STRIP_NETS)')
@@ -313,9 +322,9 @@ $(TOP_RESULTS)/5_12_notch.odb:
 
 # Same-net gaps under 72 nm on M6 and M7 mended by drawing the shorter of the two pieces at
 # the layer's width (flow/scripts/narrow_jog.tcl), on the fourth timing ECO's route: it
-# narrows the 4.2 um M6 piece of u_reg_bridge/net52467 west of its jog, and the gap to the
-# wide piece becomes 96 nm; the router's check on that region then marks nothing. No cell
-# moves, so the constraints are copied.
+# narrows the 4.2 um M6 piece of u_reg_bridge/net52467 west of its jog. The script handles a
+# piece drawn by one path of one segment and stops on any other shape. No cell moves, so the
+# constraints are copied.
 top-narrow: | $(TOP_RESULTS)/5_11_fix.odb
 	$(call openroad_step,lvc_top,narrow_jog.tcl,5_12_narrow,LVC_NARROW_SOURCE=5_11_fix LVC_NARROW_TARGET=5_12_narrow)
 	cp $(TOP_RESULTS)/5_11_fix.sdc $(TOP_RESULTS)/5_12_narrow.sdc
@@ -330,10 +339,8 @@ top-narrow-bad: | $(TOP_RESULTS)/5_11_fix.odb
 	$(call openroad_step,lvc_top,narrow_jog.tcl,5_12_narrow_bad,LVC_NARROW_SOURCE=5_11_fix LVC_NARROW_TARGET=5_12_narrow_bad LVC_NARROW_GAP=0.2)
 
 # The nets at the fourth timing ECO's remaining routing markers routed again, with the
-# trunk given to the router with its patches (trunk_shapes.tcl): four signal nets beside
-# the trunk's via stacks and the two nets of the M4 corner. No cell is added or moved: no
-# slew split, no repair, no port buffers, no delay cells (hold margin 0 ps), at most 10
-# router iterations on 10 threads.
+# trunk given to the router with its patches (trunk_shapes.tcl). No cell is added or moved,
+# and at most 10 router iterations run on 10 threads.
 TOP_FIX2_STRIP_NETS = {bcast_vector\[40\]} net30794 u_reg_bridge/net30054 net25753 net34969 u_reg_file/net46038
 top-fix2: | $(TOP_RESULTS)/5_12_narrow.odb
 	$(call openroad_step,lvc_top,timing_eco.tcl,5_13_fix,LVC_TIMING_ECO_SOURCE=5_12_narrow LVC_TIMING_ECO_TARGET=5_13_fix LVC_ECO_SLEW_SPLIT=0 LVC_ECO_REPAIR_DESIGN=0 LVC_ECO_REPAIR_SETUP=0 LVC_ECO_PORT_BUFFERS=0 LVC_ECO_TRUNK_REACH=0 LVC_HOLD_MARGIN=0 LVC_DROUTE_END_ITER=10 LVC_ECO_STRIP_NETS='$(TOP_FIX2_STRIP_NETS)')
@@ -362,8 +369,8 @@ top-trunk: | $(TOP_RESULTS)/5_6_vt.odb
 $(TOP_RESULTS)/5_7_trunk.odb:
 	$(MAKE) --no-print-directory top-trunk
 
-# Finish from the last ECO's database, with the routed slice's GDS merged in
-TOP_FINAL_SOURCE ?= 5_13_fix
+# Finish from the last ECO of the default chain, with the routed slice's GDS merged in
+TOP_FINAL_SOURCE ?= 5_10_vt
 top-final: | $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).sdc $(TOP_RESULTS)/6_1_fill.sdc

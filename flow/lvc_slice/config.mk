@@ -78,8 +78,35 @@ $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(LVC_FLOW)/scripts/sc
 
 # Via stacks from the M2 rails to the M5 straps where the grid left none
 # (flow/scripts/rail_vias.tcl): clearance to other nets' shapes (24 nm, the M4 and M5
-# spacing; at 50 nm only 2 of the 40 cleared), and how many crossings may stay without one:
-# on the fifth route's slice 19 are blocked by signal wires on the next track, which would
-# have to be routed again
+# spacing; at 50 nm only 2 of the 40 cleared), and how many crossings may stay without one.
+# Signal wires on the next track block some crossings, a number that changes with each
+# route (19 and 24 of the 40 on the last two), and sign-off's drop check judges the grid
+# that results. The stage stops where more than three quarters are blocked, which only a
+# wrong clearance or a moved grid gives.
 export LVC_RAIL_VIA_CLEARANCE ?= 0.024
-export LVC_RAIL_VIA_BLOCKED_MAX ?= 19
+export LVC_RAIL_VIA_BLOCKED_MAX ?= 30
+
+# Routed timing ECO (flow/scripts/timing_eco.tcl, stage 5_6_timing): slew and setup repair
+# on the extracted wires and delay cells where hold is short, then the changed nets routed
+# again. The slice has no clock trunk, no port buffers and no slew split, and setup is left
+# to the threshold-voltage ECO. Out of the default chain: its detailed route stops on a scan
+# flop's SE pin that it finds no access point for (DRT-1231, u_unit2/u_watchdog
+# entry_beat[2][30]), with or without the setup repair.
+export FASTROUTE_TCL ?= $(PLATFORM_DIR)/fastroute.tcl
+export LVC_GRT_CRITICAL_NETS = 30
+export LVC_REPAIR_MARGIN = 20
+export LVC_ECO_PORT_BUFFERS = 0
+export LVC_ECO_PORT_SKIP = clk scan_en
+export LVC_ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
+export LVC_ECO_REPAIR_DESIGN = 1
+export LVC_ECO_REPAIR_SETUP = 0
+export LVC_ECO_SETUP_PASSES = 10
+export LVC_ECO_GRT_SETUP_LOSS = 10
+export LVC_ECO_SLEW_SPLIT = 0
+export LVC_ECO_TRUNK_REACH = 0
+export LVC_HOLD_CELLS = HB4xp67_ASAP7_75t_R:35:75 HB2xp67_ASAP7_75t_R:21:46 HB1xp67_ASAP7_75t_R:12:25
+export LVC_HOLD_MARGIN = 5
+export LVC_HOLD_SETUP_ROOM = 30
+export LVC_HOLD_ROUNDS = 6
+export LVC_HOLD_ROUTE = 1
+export LVC_HOLD_STRIP_REACH = 1.5

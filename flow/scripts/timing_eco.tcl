@@ -99,6 +99,9 @@ proc net_pins { block } {
   return $pins
 }
 set cells_before [cell_states $block]
+
+# The clock trunk, on a level that has one (LVC_TRUNK_NDR names its rule)
+set trunk [expr {[info exists ::env(LVC_TRUNK_NDR)] ? [trunk_nets $block] : {}}]
 set nets_before [net_pins $block]
 
 # Non-default rules come off each global routing call and go back on after it, as in the
@@ -125,7 +128,7 @@ proc net_rules { on } {
 # went from the fast layers that it had been routed on to slower ones (388 ps a stage).
 remove_fillers
 source $::env(FASTROUTE_TCL)
-trunk_guides_from_wires $block [trunk_nets $block]
+trunk_guides_from_wires $block $trunk
 net_rules 0
 global_route -allow_congestion -resistance_aware -critical_nets_percentage $::env(LVC_GRT_CRITICAL_NETS)
 net_rules 1
@@ -439,7 +442,7 @@ puts "timing_eco: $neighbours nets on cells within $::env(LVC_HOLD_STRIP_REACH) 
 
 # Strip the signal nets with an M6 or M7 wire nearer a trunk wire than LVC_ECO_TRUNK_REACH
 # (um; 0 for none), which the route before this stage drew too near it (trunk_shapes.tcl)
-set trunk [trunk_nets $block]
+set trunk [expr {[info exists ::env(LVC_TRUNK_NDR)] ? [trunk_nets $block] : {}}]
 if { $::env(LVC_ECO_TRUNK_REACH) > 0 } {
   set beside [nets_beside_trunk $block $trunk {M6 M7} [expr {round($::env(LVC_ECO_TRUNK_REACH) * $dbu)}]]
   set trunk_stripped 0
