@@ -5,6 +5,7 @@
     "rtl/lvc_reset_sync.sv",
     "rtl/lvc_clock_gate.sv",
     "rtl/lvc_sram.sv",
+    "rtl/lvc_test_select.sv",
     "rtl/lvc_sram_collar.sv",
     "rtl/lvc_find_first.sv",
     "rtl/lvc_unit_overdue.sv",

@@ -76,11 +76,19 @@ module lvc_sram_collar (
   end
 
   // Select the macro inputs
-  assign macro_write_enable = bist_select ? operation_write : write_enable;
-  assign macro_write_address = bist_select ? operation_address : write_address;
-  assign macro_write_data = bist_select ? {32{operation_odd, operation_even}} : write_data;
-  assign macro_read_enable = bist_select ? operation_read : read_enable;
-  assign macro_read_address = bist_select ? operation_address : read_address;
+  logic bist_select_n;
+
+  assign bist_select_n = ~bist_select;
+
+  lvc_test_select #(.WIDTH(80)) u_select (
+    .select     (bist_select),
+    .select_n   (bist_select_n),
+    .test       ({operation_write, operation_address, {32{operation_odd, operation_even}},
+                  operation_read, operation_address}),
+    .functional ({write_enable, write_address, write_data, read_enable, read_address}),
+    .selected   ({macro_write_enable, macro_write_address, macro_write_data, macro_read_enable,
+                  macro_read_address})
+  );
 
   lvc_sram u_sram (
     .clk           (clk),

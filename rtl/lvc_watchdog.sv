@@ -147,11 +147,14 @@ module lvc_watchdog (
   assign queue_read_enable = fetch_valid;
   assign queue_read_address = fetch_slot;
 
+  // The hold applies to a fetch a cycle before its word arrives, so that the macro's read data
+  // meets no test control on its way into the entries. A word that arrives in the first cycle
+  // of a BIST is hidden by the flush of the BIST entry in the next cycle.
   always_ff @(posedge clk) begin
     fetch_valid <= fetch_go;
     fetch_base <= tail;
     fetch_index <= search_index;
-    arrive_valid <= fetch_valid & ~flush & ~(decide_release & (fetch_slot == decide_slot))
+    arrive_valid <= fetch_valid & ~flush & ~hold & ~(decide_release & (fetch_slot == decide_slot))
         & ~(released & (fetch_slot == released_slot));
     arrive_slot <= fetch_slot;
   end
@@ -167,7 +170,7 @@ module lvc_watchdog (
   assign arrive_tag = queue_read_data[63:57];
   assign arrive_beat = queue_read_data[56:24];
   assign arrive_fairness = queue_read_data[23:0];
-  assign arrive_keep = arrive_valid & ~flush & ~hold
+  assign arrive_keep = arrive_valid & ~flush
       & ~(discharge & (arrive_tag == discharge_tag))
       & ~(lookup_valid & (arrive_tag == lookup_tag))
       & ~(decide_valid & (arrive_tag == decide_tag));

@@ -15,6 +15,7 @@ FLOW = ROOT / "build" / "flow"
 VIEWS = ROOT / "views"
 SRAM_MODEL = [VIEWS / "ram_128x64_1r1w_fault_pkg.sv", VIEWS / "ram_128x64_1r1w.sv"]
 CLOCK_GATE_MODEL = SIM_DIR / "asap7_clock_gate.v"
+SELECT_MODEL = SIM_DIR / "asap7_select.v"
 THREADS = 2
 
 

@@ -5,7 +5,7 @@ import argparse
 import re
 from pathlib import Path
 
-from sim_common import (BUILD, CLOCK_GATE_MODEL, ROOT, SIM_DIR, SRAM_MODEL, SimError,
+from sim_common import (BUILD, CLOCK_GATE_MODEL, ROOT, SELECT_MODEL, SIM_DIR, SRAM_MODEL, SimError,
                         design_files, finish, main_guard, require, run, say)
 
 PREFIX = "sim-xcheck"
@@ -31,7 +31,7 @@ def main():
                 raise SimError(f"{original} is not a design file")
             sources[sources.index(original)] = require(Path(replacement).resolve())
             say(PREFIX, f"simulating {replacement} in place of {original.relative_to(ROOT)}")
-        sources = [require(path) for path in SRAM_MODEL + [CLOCK_GATE_MODEL] + sources]
+        sources = [require(path) for path in SRAM_MODEL + [CLOCK_GATE_MODEL, SELECT_MODEL] + sources]
         sources.append(require(SIM_DIR / "xcheck_tb.sv"))
 
         # Compile and run in Icarus
