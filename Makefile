@@ -53,6 +53,9 @@ ci-function:
 	$(MAKE) --no-print-directory check-views
 	@echo "ci: lock, design, bench, coverage and mutants"
 	signoff run signoff/lvc_top.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) --out build/signoff/ci_bench
+	@echo "ci: proofs of the equivalent mutants, and their bad input"
+	$(PYTHON) scripts/mutant_proofs.py
+	bash tests/cases/mutant_proofs_bad_test.sh
 
 ci-flow:
 	@echo "ci: slice through global placement"
@@ -127,6 +130,17 @@ targets-report:
 scan-ports:
 	$(PYTHON) scripts/scan_ports.py --stage $(SIM_STAGE) --top-stage $(SIM_TOP_STAGE)
 
+# Proofs of the equivalent mutants that the sign-off command leaves undecided
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(PYTHON) scripts/mutant_proofs.py
+
+# Gates of test logic on every functional path into the slice's macros and out of their read
+# data, in func mode
+.PHONY: macro-test-logic
+macro-test-logic:
+	$(PYTHON) scripts/macro_test_logic.py --stage $(SIM_STAGE) --top-stage $(SIM_TOP_STAGE)
+
 # The top's drc markers of the failed rules, checked again in the uncut GDS: the sign-off
 # cuts the die into windows, and a marker on a window's edge can come from the cut.
 # KLAYOUT_PYTHON must import klayout.
@@ -149,28 +163,38 @@ scripts-bad:
 	FLAT_SLICE=$(FLAT_SLICE) FLAT_TOP=$(FLAT_TOP) bash tests/cases/insertion_bad_test.sh
 	bash tests/cases/targets_bad_test.sh
 	SCAN_PORTS_STAGE=$(SIM_STAGE) bash tests/cases/scan_ports_bad_test.sh
+	MACRO_TEST_LOGIC_STAGE=$(SIM_STAGE) bash tests/cases/macro_test_logic_bad_test.sh
+	bash tests/cases/mutant_proofs_bad_test.sh
 
 # Sign-off of the whole design from a clean checkout: every level to GDS, the hand-off
 # views, the sign-off command at both levels and the project's own scripts. It runs on
 # after a failing step, so that one run shows every miss, and fails at the end if any step
-# failed.
+# failed. build/signoff/make_signoff.txt records the commit, whether the tree was clean when
+# the run started, and the exit status; make handoff copies only what such a run passed.
 signoff:
 	status=0; \
+	commit=$$(git rev-parse HEAD); \
+	clean=$$(test -z "$$(git status --porcelain)" && echo yes || echo no); \
 	$(MAKE) --no-print-directory slice-final FLOW_THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory slice-views FLOW_THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory top-report top-check top-final FLOW_THREADS=$(THREADS) || status=1; \
 	signoff run signoff/lvc_slice.toml -j $(THREADS) --out build/signoff/lvc_slice || status=1; \
 	signoff run signoff/lvc_top.toml -j $(THREADS) --out build/signoff/lvc_top || status=1; \
-	for target in sim-scan sim-xcheck sim-bist scan-ports flat-timing clock-insertion targets-report; do \
+	for target in sim-scan sim-xcheck sim-bist scan-ports macro-test-logic mutant-proofs flat-timing clock-insertion targets-report; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	echo "signoff: make signoff exit $$status"; \
+	mkdir -p build/signoff; \
+	printf 'commit %s\nclean %s\nexit %s\n' "$$commit" "$$clean" "$$status" > build/signoff/make_signoff.txt; \
 	exit $$status
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 HANDOFF = build/handoff
 
 handoff:
+	@grep -qx "commit $$(git rev-parse HEAD)" build/signoff/make_signoff.txt && grep -qx "clean yes" build/signoff/make_signoff.txt \
+	  && grep -qx "exit 0" build/signoff/make_signoff.txt \
+	  || { echo "handoff: build/signoff/make_signoff.txt shows no passing make signoff of this commit from a clean tree" >&2; exit 1; }
 	for level in lvc_slice lvc_top; do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
