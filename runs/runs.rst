@@ -377,3 +377,19 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - --
      - 0
      - 1 piece narrowed, 6 nets stripped, no cell edit; route 1 h 18 min, 10 threads, 37.9 GB
+   * - ``2026-12-27-repairs``
+     - RTL bench with the repairs run, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 12 runs pass; 100% lines and branches; mutants 26 of 30, 17 of 20 on commit 7b47131 (25 of 30 on 43e2690)
+   * - ``2026-12-27-repairs``
+     - slice of commit 43e2690: routed, threshold-voltage ECO, rail vias, final
+     - -7.7
+     - -21.7
+     - +1.0
+     - 0
+     - 0
+     - 79,872 cells, 58.3%; 30 slew misses; 16 via stacks, 24 blocked; the slice timing ECO stopped on DRT-1231; not signed off

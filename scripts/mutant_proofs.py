@@ -63,13 +63,10 @@ class Mutant:
 
 
 MUTANTS = [
-    Mutant("10", "lvc_find_first", "rtl/lvc_find_first.sv:31", "$and", "A", 0, 1,
+    Mutant("11", "lvc_find_first", "rtl/lvc_find_first.sv:31", "$and", "A", 0, 1,
            ("A", 0, "vector[95]"), 1, "",
            "vector[95] stuck at 1 in "
            "'bit_first[group][bit_position] = vector[8 * group + bit_position]'"),
-    Mutant("29", "lvc_watchdog", "rtl/lvc_watchdog.sv:130", "$not", "Y", 0, 3,
-           ("A", 0, "free_first[0]"), 0, "",
-           "bit 0 of '~free_first' stuck at 0 in free_second ($not, pin Y, bit 0 of 3)"),
     Mutant("94", "lvc_property_unit", "rtl/lvc_property_unit.sv:408", "$pmux", "A", 1, 3,
            ("A", 1, "drain_state[1]"), 0, "rst",
            "drain_state[1] stuck at 0 in 'DRAIN_EMIT: if (lane_ready) drain_state <= DRAIN_FIND;' "

@@ -46,8 +46,8 @@ if [ $status -ne 0 ]; then
   echo "mutant_proofs_bad_test: the listed mutants were not all proved (status $status)"
   failed=1
 fi
-for pattern in "^PROVED 10 " "^PROVED 29 " "^PROVED 94 (.*): k-induction from reset" \
-               "^mutant-proofs: PASS (3 of 3 proved"; do
+for pattern in "^PROVED 11 " "^PROVED 94 (.*): k-induction from reset" \
+               "^mutant-proofs: PASS (2 of 2 proved"; do
   if ! grep -q "$pattern" "$log"; then
     echo "mutant_proofs_bad_test: '$pattern' not reported"
     failed=1

@@ -1,0 +1,161 @@
+Repairs of the overdue window, the clear's beat and the register bridge, and a new slice layout
+================================================================================================
+
+Built in ``/var/cache`` on a machine whose build folder started empty, with ten threads for
+the flow. No database of an earlier session was at hand, so every layout below was made from
+synthesis.
+
+RTL repairs
+-----------
+
+Five collision cases broke the interface document on the RTL of commit 60607f1 (commit
+43e2690 mends them):
+
+- Overdue decisions. The window was placed from ``UNIT_BOUND`` itself, so a raised bound took
+  obligations that had fallen overdue out of it again, at fetch, in the scrub and at
+  retirement, and their records were lost. The window now comes from an effective bound that
+  follows the count up with every fairness event and is cut back to ``UNIT_BOUND`` whenever
+  that is lower. The retirement's word check was gated by the bound-off state two cycles
+  after the window it read, which gave late ``OVERDUE`` records to obligations retired just
+  before the check was switched on. The bound-off state is now registered with the window.
+- The beat in the cycle of a ``clear_run`` is checked as the first beat of the new run, and
+  ``NOT_CHECKED`` follows the slices' drain state (``drain_held``), which an accepted BIST
+  start ends only when the slices enter BIST.
+- A ``BEAT_HI`` write loads bit 32 alone, and the beat of its cycle still counts in bits 31:0.
+- The register bridge keeps ``slice_busy`` high from an issued access until its answer
+  returns, so that a ``reg_rst_n`` during a slice access cannot hand that answer to the BIST
+  controller, which took it for the result of macro 0.
+
+The new ``repairs`` run of the bench plays each case from its own reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - RTL of 60607f1
+     - Current RTL
+   * - ``UNIT_BOUND`` from ``0xFFFFFF`` to 8 while obligations retire (three write times)
+     - 9 errors, two false ``OVERDUE`` records per trial
+     - pass
+   * - Bound raised to 57 or set to ``0xFFFFFF`` while 100 records wait
+     - 8 errors (``VIOLATIONS`` 20 of 100)
+     - pass (83 received, 17 in ``DROP_OVERDUE``)
+   * - ``clear_run`` among beats, three times checking and twice drained
+     - 12 errors in the checking trials (``NOT_CHECKED`` 1, beat counters one low)
+     - pass
+   * - ``BEAT_HI`` written among beats, eight slices
+     - 16 errors (beat counters and record beats one low)
+     - pass
+   * - ``reg_rst_n`` during a slice read at the end of a BIST, 13 phases
+     - 4 of 13 trials with ``bist_pass`` 0
+     - 13 of 13 pass
+
+The two random seeds now play in one run, after a reset between them, with the stimulus of
+the two runs they replace, because the command allows a bench at most 12 runs. The run takes
+10.6 s and the twelve runs 30 s in all. The watchdog run also checks that ``stop_req`` rises
+within 10 cycles of a lowered bound's acknowledge.
+
+Mutants and coverage
+--------------------
+
+Coverage stays at 100% of lines (1,111) and branches (412). The top's draw of mutants moves
+with the RTL. On commit 43e2690 it caught 25 of 30 over all modules against 26: two of its
+survivors change no output, but the command's proof of each ran out of its fixed 20 s of
+CPU on the flattened top (its logs are empty), also with ``patience`` at 12. On the current
+RTL (commit 7b47131) the draw catches 26 of 30 and 17 of 20 in control logic, and the check
+passes. ``scripts/mutant_proofs.py`` proves survivors 11 (``lvc_find_first``, ``vector[95]``
+stuck at 1) and 94 (``drain_state[1]`` stuck at 0 in a state that holds) equivalent on their
+modules, for every input and state in 5 s, and fails on three variants that do change an
+output (``tests/cases/mutant_proofs_bad_test.sh``). Of the others, 21 is a clock gate's scan
+enable, 24 needs a wrapped fairness count (2^24 events), 29 and 95 shift an ``OVERDUE``
+record by a cycle or two within the interface's allowance, and 99 (one collar's
+checkerboard bit) needs a memory fault that only the checkerboard background finds. The
+slice's own draw on commit 43e2690 stays at 28 of 30 and 20 of 20.
+
+Slice layout of commit 43e2690
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (SS)
+     - Hold WNS (FF)
+     - Other
+   * - synthesis
+     - --
+     - --
+     - 74,197 cells (70,945 before), 11,412 flops
+   * - clock tree
+     - -11.3 ps (input ports)
+     - -1.0 ps
+     - 79,407 cells, utilization 58.1%
+   * - global route
+     - -6.9 ps
+     - -6.1 ps (227 endpoints)
+     - overflow 0
+   * - detailed route (``5_route``)
+     - -53.2 ps (offset registers to the tag one-hot)
+     - +1.0 ps
+     - 1 h 14 min, peak 29.3 GB, 0 violations
+   * - threshold-voltage ECO (``5_4_eco``)
+     - -7.7 ps (``bcast_valid`` to the vector clock gates)
+     - +1.0 ps
+     - 30 pins over 320 ps on ``u_unit1/net11727``
+   * - final (``6_final``)
+     - -7.7 ps
+     - +1.0 ps
+     - 79,872 cells, utilization 58.3%
+
+The 30 slew misses are the far loads of one offset-select net, a BUFx10 driving 96 pins with
+about 100 ps of wire delay on the routed wires, which placement's repair on estimated wires
+left alone and which no threshold voltage mends. ``rail_vias.tcl`` then found 24 of the 40
+halo rail crossings blocked and stopped on the allowance of 19, the count of the route before:
+
+.. code-block:: text
+
+   rail_vias: 16 stacks added, 24 blocked
+   [ERROR FLW-1014] rail_vias: 24 crossings left without a stack, over the 19 allowed
+
+The allowance is now 30 of the 40, and the drop check judges the grid. The timing ECO on the
+slice (``make slice-timing``, stage ``5_6_timing``) buffered the net, with 21 buffers and no
+slew miss on the extracted wires, but its detailed route stopped in the first pass, twice:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_unit2/u_watchdog/entry_beat\[2\]\[30\]$_DFFE_PP_/SE does not have access point
+
+once with the resizer's setup repair and once without it. The flop sits at (171.3, 51.8) um,
+about 18 um from the nearest new via stack; its SE net has 37 pins. A third try that kept
+nets of more than 16 pins out of the neighbours' strip ended the same way, and that change
+was taken back. The cause inside the router was not found. The stage stays out of the
+chain, and this layout's final came from ``5_5_rail_vias``. No sign-off was run on it.
+
+Test logic in front of the macros
+---------------------------------
+
+``scripts/macro_test_logic.py`` reads a flat netlist, applies the func mode's constants
+(``scan_en`` 0 and the collar select registers at functional, as the slice's constraints set
+them), and walks every path into each macro's address, data and enable pins and out of its
+read data. On that layout's ``6_final`` netlist, in 5 s:
+
+.. code-block:: text
+
+   csb0 enable: 385 paths, by gates 2:385, worst 2, worst path u_unit0_queue_mem/_424_
+     (OAI21x1_ASAP7_75t_R, A2=1), u_unit0_queue_mem/_423_ (NAND2x1_ASAP7_75t_R, A=1)
+
+and an OR3 with the collar select on ``dout1[57..63]`` of each queue macro (the watchdog's
+``~hold`` merged with the tag compare), 36 findings in all, at every stage from the
+floorplan on. Commit 7b47131 places one AO22 per macro input (``lvc_test_select``) and applies
+the hold to the fetch a cycle before its word arrives; the bench and the four-state reset
+check pass on it, and on its floorplan the script finds one gate on each of the 4,692 input
+paths and none on the 14,256 read-data paths. The bad input (``tests/cases/macro_test_logic_bad_test.sh``) adds a second
+select gate in front of an address pin and one on a read-data pin; the script fails on each
+with its message.
+
+Not run
+-------
+
+No layout of the current RTL has been signed off, and the top was not built in this
+session: the slice views it needs come from the slice's final. Scan shift, BIST on the
+netlist, flat timing, clock insertion and the targets report were not run on the new RTL.

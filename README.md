@@ -10,29 +10,41 @@ units with two 128 x 64 two-port SRAM macros each, 64 macros in all.
 
 ![lvc_slice after global placement](runs/images/lvc_slice_place.png)
 
-**Status: both levels pass their sign-off (`SIGNOFF PASS`); the project's own targets below are not all met.** The slice, routed, streamed with its memories' stand-in layouts and
-given 21 VSS via stacks where its grid had none (`make slice-rail-vias`), passes its full
-sign-off: `SIGNOFF PASS`, 27 checks, static drop 0.69% VSS and 0.79% VDD against 0.8%. The
-top is routed and streamed from its fourth clock tree and fifth route, then taken through four
-rounds of a timing ECO (with a threshold-voltage ECO after the first three), one same-net gap
-mended by a narrowed piece (`make top-narrow`) and the nets at the last six routing markers
-routed again with the clock trunk given to the router with its own patches (`make top-fix2`;
-run record "Top: the last routing markers; slice: via stacks on the halo rails"). The top's full sign-off on that final (`signoff run
-signoff/lvc_top.toml -j 10 --record`): `SIGNOFF PASS`, 29 checks, with setup +12.9 ps and
-hold +10.7 ps at every corner and mode, no slew miss, power 396.5 mW, drop 0.98%, routing
-with no violation, drc, lvs and `levels` (the slice's run) passing.
-Still open, in `signoff/pending` with their figures: insertion across both levels
-(726.3 and 238.5 ps against 595 and 100 ps), flat timing across both levels (setup and the
-boundary budgets), and one target that the project's report measures (slice utilization 56.3% against 54 +/- 2%). Scan shift, the scan
-port proof and BIST passed on the fourth timing ECO's netlist, which the final's equals
-line for line (fillers and taps aside); they were not run again. `make signoff` has not been
-run from a clean checkout. CI (`make ci`) passes in a fresh checkout in about 20 minutes on
-three threads.
+**Status: not signed off.** The RTL changed after the last sign-off (the overdue window's
+effective bound, the beat that meets a clear, `BEAT_HI` writes among beats, the register
+bridge's busy state during an abandoned access, one placed select cell per macro input and
+the BIST hold off the read-data path), and no layout of the current RTL has been through
+the sign-off command or through `make signoff`. The layout that passed both levels' sign-off
+(`SIGNOFF PASS`, slice 27 checks and top 29 checks, record "Top: the last routing markers;
+slice: via stacks on the halo rails") is of the RTL at commit 60607f1, and its top database
+came through stages that name nets and a jog of that route (`top-fix`, `top-narrow`,
+`top-fix2`), which the default chain no longer runs.
+
+On the current RTL, the bench's twelve runs, coverage (100% of lines and branches), the
+mutant check (26 of 30 over all modules, 17 of 20 in control logic) and the four-state reset
+check pass. A slice layout of the RTL
+before its last two changes (collar select and hold) was routed in the session that made
+them: setup -7.7 ps at SS on the `bcast_valid` port paths and 30 pins over the 320 ps slew
+limit on one long offset-select net after the threshold-voltage ECO, hold +1.0 ps,
+utilization 58.3%, 24 of the 40 halo rail crossings blocked (record "Repairs of the overdue
+window, the clear's beat and the register bridge, and a new slice layout"). The slice's
+timing ECO (`make slice-timing`) stops on a pin access error and is out of the chain. On
+that netlist `make macro-test-logic` found two gates of test logic on every write enable and
+one on seven read-data bits of each queue macro; on the floorplan of the current RTL it
+finds none (one gate on every input path, none on read data). CI
+(`make ci`) passes in a fresh checkout in about 20 minutes on three threads.
 
 ## Targets and results
 
+The figures of this table come from the runs it names. Rows on layouts name the RTL they
+were laid out from: every layout before the record "Repairs of the overdue window, the
+clear's beat and the register bridge, and a new slice layout" is of the RTL at or before
+commit 60607f1.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| Slice on the current RTL but for the collar select and hold (routed, threshold-voltage ECO) | setup and hold met, no slew miss | setup -7.7 ps (SS, `bcast_valid` port paths), hold +1.0 ps (FF), 30 slew misses on one net, no overflow, 0 router violations, utilization 58.3%, 79,872 cells (open) | `runs/2026-12-27-repairs.rst` |
+| Test logic in front of the macros | at most one gate on an input path, none on read data | on that slice: 2 gates on each `csb0`, 1 on `dout1[57..63]` of the queue macros, 36 findings; on the floorplan of the current RTL: 1 on every input path (4,692 paths), 0 on read data (14,256 paths); not yet measured on a routed layout (open) | `runs/2026-12-27-repairs.rst` |
 | Slice setup at placement (SS, 5% derates, 30 ps) | WNS no worse than -50 ps | +4.2 ps | `runs/2026-12-24-slice-place.rst` |
 | Top setup at placement | WNS no worse than -50 ps | -184.3 ps on register-file reads in this rebuild (open); the bridge hook brings the tree's WNS to -65.4 ps, on slice 7's scan outputs | `runs/2026-12-24-top-route.rst` |
 | Slice after routing and ECO (SS setup, FF hold) | met | setup +5.3 ps, hold +4.5 ps in sign-off, 0 DRC, no overflow | `runs/2026-12-24-slice-margins.rst` |
@@ -50,7 +62,7 @@ three threads.
 | Allocations per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
 | Retirements per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
 | Stop latency | at most 10 cycles | 8 | `runs/2026-12-24-bench.rst` |
-| Mutants caught | 26 of 30, 14 of 20 | slice 28 of 30 (93.3%), control 20 of 20; survivors 14 and 29 need 2^18 and 0xFFFE00 fairness events | `runs/2026-12-24-slice-margins.rst` |
+| Mutants caught | 26 of 30, 14 of 20 | top's draw on the current RTL: 26 of 30, control 17 of 20 (11 and 94 proved equivalent by `make mutant-proofs`, which the command's proof leaves undecided); slice's draw on the RTL of commit 43e2690: 28 of 30, 20 of 20 | `runs/2026-12-27-repairs.rst` |
 | Coverage | 90% of lines and branches | 100% (1,087 lines, 392 branches) | `runs/2026-12-24-bench.rst` |
 | No unknown control output after reset | four-state RTL simulation | passes | `runs/2026-12-24-sim-xcheck.rst` |
 | BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the routed top (the fourth timing ECO's final, with its notch fill) with eight final slices; the fault case is found (slice 4, memory 4) | `runs/2026-12-26-sim-bist.rst` |
@@ -86,21 +98,24 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make cases` | regenerates the directed cases in `tests/cases/` from the reference model |
 | `make slice-place`, `make slice-report` | the slice through placement, with its reports |
 | `make top-place`, `make top-report` | the top through placement |
-| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-timing`, `top-vt`, `top-timing2`, `top-vt2`, `top-split`, `top-vt3`, `top-fix`, `top-narrow`, `top-fix2`, `top-final` | the top's back end, each stage from the database the one before saved; `top-grt` keeps its routes where a few edges still overflow |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-timing`, `top-vt`, `top-timing2`, `top-vt2`, `top-split`, `top-vt3`, `top-final` | the top's back end, each stage from the database the one before saved; `top-grt` keeps its routes where a few edges still overflow; `top-final` finishes from `TOP_FINAL_SOURCE` (`5_10_vt`) |
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-rail-vias`, `slice-final` | the slice's back end, each stage from the database the one before saved; `slice-final` first writes the memory's stand-in layout (`flow/macros/ram_layout.py`: its outline and M4 pin shapes, compared with its LEF) and merges it into the slice's GDS |
 | `make slice-views` | the slice's LEF and Liberty per corner, each corner in a session of its own (`LVC_VIEW_SOURCE`, default `6_final`) |
 | `make sim-scan`, `sim-xcheck`, `sim-bist`, `sim-bad` | scan shift, four-state reset and netlist BIST simulations, and each on its bad input (`SIM_STAGE`) |
-| `make signoff` | both levels from a clean checkout, the sign-off command at both, and the project's scripts; it goes on past a failing step. No run of it from a clean checkout has been made; its steps were run one by one |
-| `make handoff` | each level's GDS, netlist, SPEF and SDC and the slice's LEF and Liberty per corner, in `build/handoff` |
+| `make signoff` | both levels from a clean checkout (`THREADS=10` keeps the top's detailed routes inside 48 GB), the sign-off command at both, and the project's scripts; it goes on past a failing step and writes `build/signoff/make_signoff.txt` (commit, clean tree, exit status). No run of it has been made |
+| `make handoff` | each level's GDS, netlist, SPEF and SDC and the slice's LEF and Liberty per corner, in `build/handoff`, only where `build/signoff/make_signoff.txt` shows a passing `make signoff` of this commit from a clean tree |
+| `make macro-test-logic` | the gates of test logic on every functional path into each macro's address, data and enable pins and out of its read data, in func mode, on the final netlists (`scripts/macro_test_logic.py`; more than one gate on an input path or any on read data fails it; `tests/cases/macro_test_logic_bad_test.sh`, in `scripts-bad`) |
+| `make mutant-proofs` | module-level proofs that survivors 11 and 94 of the top's draw change no output, which the sign-off command's proof leaves undecided (`scripts/mutant_proofs.py`; `tests/cases/mutant_proofs_bad_test.sh`; both in CI) |
 | `make flat-timing`, `clock-insertion`, `targets-report`, `scripts-bad` | flat timing and clock insertion across both levels, the targets sign-off does not measure, and each on its bad input |
 | `make drc-recheck` | the flow's deck run again on the uncut top GDS round the markers of each rule that the top's drc failed, with markers of those rules that the list lacks reported as new (`RECHECK_GDS` for another layout, `RECHECK_OPTIONS=--groups N` for a sample, `--rules` for more rules) |
 | `make top-timing` | the top's timing ECO on the routed database (`flow/scripts/timing_eco.tcl`): a buffer at each input port that meets logic, slew and setup repair, delay cells at the pins short of hold, then the changed nets and those of the cells beside them routed again, with each layer's resistance in the global router's cost; it stops before detailed routing when its global routes lose more than 10 ps of setup (`tests/cases/timing_eco_gate_bad_test.sh` runs it on a bad input through `make top-timing-gate-bad`) |
 | `make top-vt` | the threshold-voltage ECO (`flow/scripts/eco.tcl`) again, on the timing ECO's database: faster flavours on the paths short of setup, slower ones on those short of hold, no new wires |
 | `make top-timing2`, `top-vt2` | the timing ECO and the threshold-voltage ECO again, on `5_6_vt` (stages `5_7_timing`, `5_8_vt`); the timing ECO also routes again the signal nets with an M6 or M7 wire within 0.08 um of the clock trunk, with the trunk kept and given to the router at its width (`flow/scripts/trunk_shapes.tcl`) |
 | `make top-split`, `top-vt3` | the timing ECO a third time, on `5_8_vt`, with the slew split (`flow/scripts/slew_split.tcl`): a buffer for the far loads of every net with a load over 280 ps at SS on the extracted wires, the trunk's width on the nets across a slice, delay cells where hold is short, no repair on estimated wires (stage `5_9_split`); then the threshold-voltage ECO (`5_10_vt`) |
-| `make top-fix` | the timing ECO a fourth time, on `5_10_vt` (stage `5_11_fix`): the slew split again but only for loads over the 320 ps limit, delay cells only where hold is under 10 ps, at most 16 router iterations, and the nets at sign-off's routing markers on `5_10_vt` routed again (`LVC_ECO_STRIP_NETS`, a name not in the block stops the stage: `tests/cases/timing_eco_strip_bad_test.sh` through `make top-timing-strip-bad`); `make top-notch` (out of the chain) fills each gap under 72 nm between two M6 or M7 wires of one ruled net with that net's metal (`flow/scripts/notch_fill.tcl`, stage `5_12_notch`); the filled step breaks the layers' rectangles-only rule, which sign-off marked |
-| `make top-narrow`, `top-fix2` | a same-net gap under 72 nm between two M6 or M7 pieces of a ruled net mended by drawing the shorter piece at the layer's width (`flow/scripts/narrow_jog.tcl`, stage `5_12_narrow` from `5_11_fix`; a gap it cannot clear stops it: `tests/cases/narrow_jog_bad_test.sh` through `make top-narrow-bad`); then the timing ECO with no edit, only the six nets at the remaining routing markers routed again, with the trunk given to the router with its own patches (`5_13_fix`); `top-final` finishes from `TOP_FINAL_SOURCE` (`5_13_fix`) |
-| `make slice-rail-vias` | M2 to M5 via stacks at the slice's rail and strap crossings where the grid drew none (`flow/scripts/rail_vias.tcl`, stage `5_5_rail_vias` from `5_4_eco`), each kept 24 nm from other nets' shapes and checked by the router's check; more blocked crossings than allowed stop it (`tests/cases/rail_vias_bad_test.sh` through `make slice-rail-vias-bad`); `slice-final` finishes from it |
+| `make top-fix` | out of the chain, and for the route signed off at commit 60607f1 only: the timing ECO a fourth time, on `5_10_vt` (stage `5_11_fix`): the slew split again but only for loads over the 320 ps limit, delay cells only where hold is under 10 ps, at most 16 router iterations, and the nets at sign-off's routing markers on `5_10_vt` routed again (`LVC_ECO_STRIP_NETS`, a name not in the block stops the stage: `tests/cases/timing_eco_strip_bad_test.sh` through `make top-timing-strip-bad`); `make top-notch` (out of the chain) fills each gap under 72 nm between two M6 or M7 wires of one ruled net with that net's metal (`flow/scripts/notch_fill.tcl`, stage `5_12_notch`); the filled step breaks the layers' rectangles-only rule, which sign-off marked |
+| `make top-narrow`, `top-fix2` | out of the chain, and for the route signed off at commit 60607f1 only: a same-net gap under 72 nm between two M6 or M7 pieces of a ruled net mended by drawing the shorter piece at the layer's width (`flow/scripts/narrow_jog.tcl`, stage `5_12_narrow` from `5_11_fix`; a gap it cannot clear stops it: `tests/cases/narrow_jog_bad_test.sh` through `make top-narrow-bad`); then the timing ECO with no edit, only the six nets at the remaining routing markers routed again, with the trunk given to the router with its own patches (`5_13_fix`), from which that sign-off's `top-final` finished (`TOP_FINAL_SOURCE=5_13_fix`) |
+| `make slice-rail-vias` | M2 to M5 via stacks at the slice's rail and strap crossings where the grid drew none (`flow/scripts/rail_vias.tcl`, stage `5_5_rail_vias` from `5_4_eco`), each kept 24 nm from other nets' shapes and checked by the router's check; more than 30 blocked crossings stop it (`tests/cases/rail_vias_bad_test.sh` through `make slice-rail-vias-bad`); `slice-final` finishes from it |
+| `make slice-timing` | the timing ECO on the slice (stage `5_6_timing` from `5_5_rail_vias`): slew repair on the extracted wires, delay cells where hold is short, the changed nets routed again; out of the chain, because its detailed route stops on DRT-1231 (no access point for the SE pin of `u_unit2/u_watchdog/entry_beat[2][30]`) |
 | `make top-trunk` | only the signal nets with an M6 or M7 wire within 0.08 um of the clock trunk stripped and routed again, the trunk kept (`flow/scripts/trunk_repair.tcl`); not in the default chain |
 | `make top-trunk-restore` | the trunk's wires copied back from an earlier stage onto one whose route lost them, each copy checked shape by shape (`flow/scripts/trunk_restore.tcl`, `TRUNK_RESTORE_SOURCE`, `TRUNK_RESTORE_FROM`); not in the default chain |
 | `make scan-ports` | the proof behind the scan ports' false setup paths outside shift, on both levels' final netlists (`scripts/scan_ports.py`) |
@@ -110,6 +125,39 @@ large.
 
 ## Known weaknesses
 
+- `make signoff` takes longer than one working session: the slice to its final takes about
+  two and a half hours on ten threads, and the top's chain (route and three timing ECOs with
+  detailed routes of one and a half to three and a half hours each) about ten hours more.
+  It has not been run.
+- The top's default chain is the one that the route signed off at commit 60607f1 went
+  through, up to `5_10_vt`. That route needed two more stages with named nets and one jog
+  to pass; a new route may leave routing markers that no stage of the chain mends.
+- The slice's routed layout of this session left 30 pins over the 320 ps slew limit on one
+  offset-select net (`u_unit1/net11727`, a BUFx10 driving 96 loads, about 100 ps of wire
+  delay) that placement's repair, on estimated wires, left alone. The threshold-voltage ECO
+  cannot mend it and the slice's timing ECO, which buffers it, stops in its detailed route
+  on DRT-1231 at a scan flop's SE pin far from its edits, with or without setup repair; the
+  cause inside the router is not found.
+- The slice's setup misses after routing and the threshold-voltage ECO (-7.7 ps at SS) are
+  on the `bcast_valid` input port's paths to the vector registers' clock gates.
+- `flow/scripts/rail_vias.tcl` found 24 of the 40 halo rail crossings blocked on this
+  session's slice route (19 on the route before); up to 30 are allowed, and the drop check
+  judges the grid.
+- The top's mutant draw on the current RTL leaves seven survivors. Two are equivalent (11
+  and 94, proved on their modules by `make mutant-proofs`) but left undecided by the
+  command's proof, which runs under a fixed 20 s CPU limit on the flattened top. 21 shows
+  only with the scan enable of a clock gate raised, 24 only after a unit's fairness count
+  wraps (2^24 fairness events), and 29 and 95 only as a one- or two-cycle shift of
+  `OVERDUE` records after a bound write, inside the interface's 10 cycles. 99 (one
+  collar's checkerboard bit stuck at 0) needs a memory fault that only the checkerboard
+  background finds.
+- The repairs run's BIST case covers only the phases that the bench's fixed `reg_clk`
+  offset gives (the old design failed at 2.5 to 5.5 ns after `reg_req`, not at 6.5 to
+  8.5 ns), reads only slice 3, and its clear case takes the clear's beat from the drained
+  records, bounded by the request and the acknowledge. The `BEAT_HI` case never meets a
+  carry out of bits 31:0.
+- `scripts/macro_test_logic.py` counts the scan enable and the collar select registers as
+  the test controls; logic driven by other BIST registers is not counted as test logic.
 - Slice mutant 14 (bit 18 of unit 3's stored fairness in the scrub compare) shows only after
   2^18 = 262,144 fairness events in one unit since its last reset or clear. At the bench's
   5,300 cycles a second that is about 50 s for one run, more than the 40 s of all twelve runs.
