@@ -341,6 +341,7 @@ package lvc_bench_pkg;
     bit drained = 0;
     bit bist_running = 0;
     int drain_start_cycle;
+    int bist_start_cycle;
 
     task command(bit [31:0] bits);
       bit [31:0] ignored;
@@ -2208,6 +2209,7 @@ package lvc_bench_pkg;
     task start_bist(string label);
       bit [31:0] status;
       command(CMD_BIST_START);
+      bist_start_cycle = access_ack_cycle;
       read_status(status);
       if (!status[ST_BIST_ACTIVE] || status[ST_BIST_DONE] || status[ST_BIST_REFUSED])
         fail($sformatf("%s: STATUS %08h after bist_start", label, status));
@@ -2266,6 +2268,36 @@ package lvc_bench_pkg;
       end
     endtask
 
+    // Stuck at 0 on an even bit of an odd address, on from the end of the solid pass to halfway
+    // between the checkerboard's r0 and r1 reads of that address. The solid pass reads only 0
+    // there in that time, and only the checkerboard's r0 expects a 1 in that bit.
+    task checkerboard_fault_bist(int model_index, int address, int bit_index, output bit [31:0] status);
+      int switch_on;
+      int switch_off;
+      lvc_sram_fault_pkg::fault_instance = model_index;
+      lvc_sram_fault_pkg::fault_address = 7'(address);
+      lvc_sram_fault_pkg::fault_bit = 6'(bit_index);
+      lvc_sram_fault_pkg::fault_value = 0;
+      lvc_sram_fault_pkg::fault_enable = 0;
+      start_bist("checkerboard BIST");
+
+      // Time the switch from the acknowledge at one March operation a cycle. The checkerboard's
+      // up r0,w1 reads address a at 128 + 2a cycles into its pass and up r1,w0 at 384 + 2a, so
+      // each switch lies at least 128 cycles from the nearest read that would change the outcome.
+      switch_on = bist_start_cycle + MARCH_PASS_CYCLES;
+      switch_off = switch_on + 256 + 2 * address;
+      while (vif.cycle < switch_on)
+        @(negedge vif.clk);
+      lvc_sram_fault_pkg::fault_enable = 1;
+      while (vif.cycle < switch_off)
+        @(negedge vif.clk);
+      lvc_sram_fault_pkg::fault_enable = 0;
+      $display("[bist] BIST acknowledged at cycle %0d, fault on from cycle %0d to %0d", bist_start_cycle,
+               switch_on, switch_off);
+
+      finish_bist("checkerboard BIST", status);
+    endtask
+
     task test_bist();
       bit [31:0] status;
       bit [511:0] vector;
@@ -2273,6 +2305,11 @@ package lvc_bench_pkg;
       int failing;
       int instance_index;
       int address;
+      int bit_index;
+      int memory;
+      int models[$];
+      bit [31:0] value;
+      bit found;
       watchdog_cycles = 80000;
       units = '{0, 9, 18, 27};
       directed_predicates();
@@ -2372,6 +2409,54 @@ package lvc_bench_pkg;
       if (failing != 1)
         fail($sformatf("%0d memories report a fail, expected exactly one", failing));
       lvc_sram_fault_pkg::fault_enable = 0;
+
+      $display("[bist] BIST with a fault that only the checkerboard background finds, cycle %0d", vif.cycle);
+
+      // Unit 1's tag memory, an odd address and an even bit
+      memory = 2;
+      address = 2 * random_below(64) + 1;
+      bit_index = 2 * random_below(32);
+
+      // Models register in elaboration order, which follows the source in the RTL and can follow
+      // instance names in a netlist, so the search for slice 0's memory tries those places first.
+      models = '{memory, memory ^ 1};
+      for (int k = 0; k < 64; k++) begin
+        if (k != memory && k != (memory ^ 1))
+          models.push_back(k);
+      end
+
+      // Find slice 0's memory
+      found = 0;
+      foreach (models[i]) begin
+        // Keep the watchdog one search step ahead
+        if (watchdog_cycles < vif.cycle - start_cycle + 20000)
+          watchdog_cycles = vif.cycle - start_cycle + 20000;
+        checkerboard_fault_bist(models[i], address, bit_index, status);
+        read_register(slice_address(0, LOC_BIST_RESULT + 8'(memory)), value);
+        $display("[bist] memory model %0d, address %0d, bit %0d stuck at 0: STATUS %08h, slice 0 memory %0d %08h",
+                 models[i], address, bit_index, status, memory, value);
+        if (status[6:0] != 7'b001_0000) begin
+          fail($sformatf("STATUS %08h after the checkerboard BIST with memory model %0d, expected done without pass",
+                         status, models[i]));
+          break;
+        end
+        if (value[1]) begin
+          found = 1;
+          break;
+        end
+      end
+
+      // Check every memory's result
+      if (found) begin
+        if (value != (32'h3 | (32'(address) << 8)))
+          fail($sformatf("BIST_RESULT of slice 0 memory %0d is %08h, expected a fail at %0d", memory, value,
+                         address));
+        check_bist_results(SLICES, address, failing);
+        if (failing != 1)
+          fail($sformatf("%0d memories report the checkerboard fault, expected exactly one", failing));
+      end
+      else if (errors == 0)
+        fail($sformatf("no memory model is slice 0 memory %0d", memory));
       checkpoint("BIST");
     endtask
 

@@ -53,6 +53,9 @@ package lvc_tb_pkg;
   localparam int ST_BIST_PASS = 5;
   localparam int ST_BIST_REFUSED = 6;
 
+  // One March C- pass of 10 operations on each of 128 addresses, one a cycle
+  localparam int MARCH_PASS_CYCLES = 1280;
+
   // Slice local registers
   localparam bit [7:0] LOC_UNIT_CTRL = 8'h00;
   localparam bit [7:0] LOC_UNIT_TAGS = 8'h01;
