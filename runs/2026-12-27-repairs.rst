@@ -62,15 +62,18 @@ Coverage stays at 100% of lines (1,111) and branches (412). The top's draw of mu
 with the RTL. On commit 43e2690 it caught 25 of 30 over all modules against 26: two of its
 survivors change no output, but the command's proof of each ran out of its fixed 20 s of
 CPU on the flattened top (its logs are empty), also with ``patience`` at 12. On the current
-RTL (commit 7b47131) the draw catches 26 of 30 and 17 of 20 in control logic, and the check
-passes. ``scripts/mutant_proofs.py`` proves survivors 11 (``lvc_find_first``, ``vector[95]``
+RTL the draw catches 26 of 30 and, with the bist run's checkerboard case below, 18 of 20 in
+control logic, and the check passes. ``scripts/mutant_proofs.py`` proves survivors 11 (``lvc_find_first``, ``vector[95]``
 stuck at 1) and 94 (``drain_state[1]`` stuck at 0 in a state that holds) equivalent on their
 modules, for every input and state in 5 s, and fails on three variants that do change an
 output (``tests/cases/mutant_proofs_bad_test.sh``). Of the others, 21 is a clock gate's scan
 enable, 24 needs a wrapped fairness count (2^24 events), 29 and 95 shift an ``OVERDUE``
-record by a cycle or two within the interface's allowance, and 99 (one collar's
-checkerboard bit) needs a memory fault that only the checkerboard background finds. The
-slice's own draw on commit 43e2690 stays at 28 of 30 and 20 of 20.
+record by a cycle or two within the interface's allowance. Control mutant 99 (one collar's
+checkerboard bit stuck at 0) survived until the bist run gained a case with a stuck-at fault
+that is on only while the checkerboard background can expose it (timed from the
+acknowledge, one March operation a cycle), since the memory's fault model has no fault that
+depends on the stored data. The slice's own draw on commit 43e2690 stays at 28 of 30 and 20
+of 20.
 
 Slice layout of commit 43e2690
 ------------------------------

@@ -384,7 +384,7 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - --
      - --
      - --
-     - 12 runs pass; 100% lines and branches; mutants 26 of 30, 17 of 20 on commit 7b47131 (25 of 30 on 43e2690)
+     - 12 runs pass; 100% lines and branches; mutants 26 of 30, 18 of 20 on the current RTL (25 of 30 on 43e2690)
    * - ``2026-12-27-repairs``
      - slice of commit 43e2690: routed, threshold-voltage ECO, rail vias, final
      - -7.7

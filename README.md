@@ -21,7 +21,7 @@ came through stages that name nets and a jog of that route (`top-fix`, `top-narr
 `top-fix2`), which the default chain no longer runs.
 
 On the current RTL, the bench's twelve runs, coverage (100% of lines and branches), the
-mutant check (26 of 30 over all modules, 17 of 20 in control logic) and the four-state reset
+mutant check (26 of 30 over all modules, 18 of 20 in control logic) and the four-state reset
 check pass. A slice layout of the RTL
 before its last two changes (collar select and hold) was routed in the session that made
 them: setup -7.7 ps at SS on the `bcast_valid` port paths and 30 pins over the 320 ps slew
@@ -62,7 +62,7 @@ commit 60607f1.
 | Allocations per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
 | Retirements per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
 | Stop latency | at most 10 cycles | 8 | `runs/2026-12-24-bench.rst` |
-| Mutants caught | 26 of 30, 14 of 20 | top's draw on the current RTL: 26 of 30, control 17 of 20 (11 and 94 proved equivalent by `make mutant-proofs`, which the command's proof leaves undecided); slice's draw on the RTL of commit 43e2690: 28 of 30, 20 of 20 | `runs/2026-12-27-repairs.rst` |
+| Mutants caught | 26 of 30, 14 of 20 | top's draw on the current RTL: 26 of 30, control 18 of 20 (11 and 94 proved equivalent by `make mutant-proofs`, which the command's proof leaves undecided); slice's draw on the RTL of commit 43e2690: 28 of 30, 20 of 20 | `runs/2026-12-27-repairs.rst` |
 | Coverage | 90% of lines and branches | 100% (1,087 lines, 392 branches) | `runs/2026-12-24-bench.rst` |
 | No unknown control output after reset | four-state RTL simulation | passes | `runs/2026-12-24-sim-xcheck.rst` |
 | BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the routed top (the fourth timing ECO's final, with its notch fill) with eight final slices; the fault case is found (slice 4, memory 4) | `runs/2026-12-26-sim-bist.rst` |
@@ -143,14 +143,16 @@ large.
 - `flow/scripts/rail_vias.tcl` found 24 of the 40 halo rail crossings blocked on this
   session's slice route (19 on the route before); up to 30 are allowed, and the drop check
   judges the grid.
-- The top's mutant draw on the current RTL leaves seven survivors. Two are equivalent (11
+- The top's mutant draw on the current RTL leaves six survivors. Two are equivalent (11
   and 94, proved on their modules by `make mutant-proofs`) but left undecided by the
   command's proof, which runs under a fixed 20 s CPU limit on the flattened top. 21 shows
   only with the scan enable of a clock gate raised, 24 only after a unit's fairness count
   wraps (2^24 fairness events), and 29 and 95 only as a one- or two-cycle shift of
-  `OVERDUE` records after a bound write, inside the interface's 10 cycles. 99 (one
-  collar's checkerboard bit stuck at 0) needs a memory fault that only the checkerboard
-  background finds.
+  `OVERDUE` records after a bound write, inside the interface's 10 cycles. The bist run's
+  checkerboard case, which catches a collar's checkerboard bit stuck at 0, switches a
+  stuck-at fault on and off at cycles that assume one March operation a cycle from the
+  acknowledge (about 120 cycles of margin), because the memory's fault model has no fault
+  that depends on the stored data; it covers one bit of one memory.
 - The repairs run's BIST case covers only the phases that the bench's fixed `reg_clk`
   offset gives (the old design failed at 2.5 to 5.5 ns after `reg_req`, not at 6.5 to
   8.5 ns), reads only slice 3, and its clear case takes the clear's beat from the drained
