@@ -156,9 +156,78 @@ paths and none on the 14,256 read-data paths. The bad input (``tests/cases/macro
 select gate in front of an address pin and one on a read-data pin; the script fails on each
 with its message.
 
+Slice layout of the current RTL
+-------------------------------
+
+The same flow from synthesis on the RTL with the select cells and the hold moved
+(``make slice-final slice-views``, ten threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (SS)
+     - Hold WNS (FF)
+     - Other
+   * - synthesis
+     - --
+     - --
+     - 73,802 cells (collar 1,600 and 640 select cells, from 2,448)
+   * - clock tree
+     - -34.4 ps (``bcast_vector`` input paths)
+     - -0.7 ps
+     - utilization 58.3%, insertion 284.6 ps
+   * - global route
+     - -22.1 ps
+     - -12.6 ps (14 endpoints)
+     - overflow 0
+   * - detailed route
+     - -29.8 ps
+     - -34.6 ps (29 endpoints)
+     - 52 min, peak 28.8 GB, 0 violations
+   * - threshold-voltage ECO, final
+     - 0.0 ps
+     - -30.8 ps (18 endpoints, ``bcast_vector`` input paths)
+     - 80,080 cells, utilization 58.4%, 30 slew misses
+
+The threshold-voltage ECO sped 1,222 gates for setup and slowed 65 for hold; the hold misses
+left are the probe vector's input paths into the vector registers, which the same ports'
+setup leaves no room to slow. The 30 slew misses are again the far loads of one long net,
+this time in unit 1's watchdog (374 ps at ``u_unit1/u_watchdog/_07418_/B1``). ``rail_vias.tcl``
+added 13 stacks and found 27 crossings blocked. On this final, ``make macro-test-logic``
+with ``--slice-only`` passes:
+
+.. code-block:: text
+
+   macro-test-logic: PASS (8 macros; 640 input pins with 4692 paths, the worst with 1 gate of
+   test logic into u_unit0_queue_mem/u_sram/u_macro/csb0; 512 read-data pins with 14256 paths,
+   the worst with 0 gates of test logic; 0 findings; 5 s)
+
+and its bad input test passes (the check fails on both injected gates and passes the
+netlist). Without ``--slice-only`` the script also reads the top's final netlist, which does
+not exist yet, and fails.
+
+The slice's sign-off on this final (``signoff run signoff/lvc_slice.toml -j 10``, 20
+minutes) ends in ``SIGNOFF FAIL`` with 25 checks passing and three failing:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 19 items passed
+        fail slew/func/FF: 30 pins over; worst u_unit1/u_watchdog/_07418_/B1 0.3738 ns (at most 0.32)
+   FAIL  slack        45 of 54 items passed
+        fail hold/func/FF: -0.025814 ns (at least 0), bcast_vector[140] to g_vector[2].vector_q[12]$_DFF_P_/D; 6 of 23327 endpoints miss
+   FAIL  record       13 of 17 items passed
+        fail synth_cells: 73802, recorded as 70945 (within 1.42e+03)
+
+Setup passes at +1.1 ps, the drop at 0.73% VSS and 0.78% VDD (0.8% each), power is
+47.1 mW, and routing, drc (58 of 288 windows), lvs, equivalence, the gate-level bench and the
+slice's mutants (draw on the current RTL) pass. The record check compares with the figures
+recorded by the last passing run, on the RTL of commit 60607f1.
+
 Not run
 -------
 
-No layout of the current RTL has been signed off, and the top was not built in this
-session: the slice views it needs come from the slice's final. Scan shift, BIST on the
-netlist, flat timing, clock insertion and the targets report were not run on the new RTL.
+The top was not built in this session: the slice views it needs come from the slice's final,
+which was ready about an hour before this session's results had to be committed. Scan shift, BIST on the netlist, flat
+timing, clock insertion and the targets report were not run on the new RTL, and
+``make signoff`` was not run.

@@ -393,3 +393,11 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - 0
      - 0
      - 79,872 cells, 58.3%; 30 slew misses; 16 via stacks, 24 blocked; the slice timing ECO stopped on DRT-1231; not signed off
+   * - ``2026-12-27-repairs``
+     - slice of the current RTL: routed, threshold-voltage ECO, rail vias, final, sign-off
+     - 0.0 (+1.1 in sign-off)
+     - 0
+     - -30.8 (-25.8 in sign-off)
+     - 0
+     - 0
+     - 80,080 cells, 58.4%; 30 slew misses; 13 via stacks, 27 blocked; ``SIGNOFF FAIL`` on slack, electrical and record; drop 0.73% VSS, 0.78% VDD

@@ -22,17 +22,18 @@ came through stages that name nets and a jog of that route (`top-fix`, `top-narr
 
 On the current RTL, the bench's twelve runs, coverage (100% of lines and branches), the
 mutant check (26 of 30 over all modules, 18 of 20 in control logic) and the four-state reset
-check pass. A slice layout of the RTL
-before its last two changes (collar select and hold) was routed in the session that made
-them: setup -7.7 ps at SS on the `bcast_valid` port paths and 30 pins over the 320 ps slew
-limit on one long offset-select net after the threshold-voltage ECO, hold +1.0 ps,
-utilization 58.3%, 24 of the 40 halo rail crossings blocked (record "Repairs of the overdue
-window, the clear's beat and the register bridge, and a new slice layout"). The slice's
-timing ECO (`make slice-timing`) stops on a pin access error and is out of the chain. On
-that netlist `make macro-test-logic` found two gates of test logic on every write enable and
-one on seven read-data bits of each queue macro; on the floorplan of the current RTL it
-finds none (one gate on every input path, none on read data). CI
-(`make ci`) passes in a fresh checkout in about 20 minutes on three threads.
+check pass. The slice of the current RTL is routed (record "Repairs of the overdue window,
+the clear's beat and the register bridge, and a new slice layout"): 0 router violations,
+setup 0.0 ps at SS, hold -30.8 ps at FF on 18 probe vector input paths, 30 pins over the
+320 ps slew limit on one long watchdog net, utilization 58.4%; `make macro-test-logic` finds
+one gate of test logic on every macro input path and none on read data. Its sign-off (`signoff run
+signoff/lvc_slice.toml -j 10`): `SIGNOFF FAIL`, 25 checks passing, with setup +1.1 ps, IR drop
+0.73% VSS and 0.78% VDD, power 47.1 mW, routing, drc, lvs, equivalence, gate-level bench and
+mutants passing, and three failing: slack (hold -25.8 ps at FF on 6 probe vector input
+paths), electrical (the slew misses) and record (figures moved from the recorded run). The
+slice's timing ECO (`make slice-timing`), which would buffer the long net, stops on a pin
+access error and is out of the chain. The top has not been built on the new RTL. CI
+(`make ci`) passes in a fresh checkout in about 20 to 25 minutes on three threads.
 
 ## Targets and results
 
@@ -43,12 +44,14 @@ commit 60607f1.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice on the current RTL but for the collar select and hold (routed, threshold-voltage ECO) | setup and hold met, no slew miss | setup -7.7 ps (SS, `bcast_valid` port paths), hold +1.0 ps (FF), 30 slew misses on one net, no overflow, 0 router violations, utilization 58.3%, 79,872 cells (open) | `runs/2026-12-27-repairs.rst` |
-| Test logic in front of the macros | at most one gate on an input path, none on read data | on that slice: 2 gates on each `csb0`, 1 on `dout1[57..63]` of the queue macros, 36 findings; on the floorplan of the current RTL: 1 on every input path (4,692 paths), 0 on read data (14,256 paths); not yet measured on a routed layout (open) | `runs/2026-12-27-repairs.rst` |
+| Slice full sign-off on the current RTL | `SIGNOFF PASS` | `SIGNOFF FAIL`: 25 checks pass (setup +1.1 ps, drop 0.73% VSS and 0.78% VDD, routing, drc, lvs, equivalence, gate-level bench, mutants); slack (hold -25.8 ps, FF, 6 endpoints), electrical (30 slew misses) and record fail (open) | `runs/2026-12-27-repairs.rst` |
+| Slice on the current RTL (routed, threshold-voltage ECO, final) | setup and hold met, no slew miss | setup 0.0 ps (SS), hold -30.8 ps (FF, 18 probe vector input paths), 30 slew misses on one net, 0 router violations, no overflow, utilization 58.4%, 80,080 cells (open) | `runs/2026-12-27-repairs.rst` |
+| Slice on the RTL of commit 43e2690 (routed, threshold-voltage ECO) | setup and hold met, no slew miss | setup -7.7 ps (SS, `bcast_valid` port paths), hold +1.0 ps (FF), 30 slew misses on one net, no overflow, 0 router violations, utilization 58.3%, 79,872 cells (open) | `runs/2026-12-27-repairs.rst` |
+| Test logic in front of the macros | at most one gate on an input path, none on read data | on that slice: 2 gates on each `csb0`, 1 on `dout1[57..63]` of the queue macros, 36 findings; on the routed slice of the current RTL: 1 on every input path (4,692 paths), 0 on read data (14,256 paths); the top's netlist not yet built | `runs/2026-12-27-repairs.rst` |
 | Slice setup at placement (SS, 5% derates, 30 ps) | WNS no worse than -50 ps | +4.2 ps | `runs/2026-12-24-slice-place.rst` |
 | Top setup at placement | WNS no worse than -50 ps | -184.3 ps on register-file reads in this rebuild (open); the bridge hook brings the tree's WNS to -65.4 ps, on slice 7's scan outputs | `runs/2026-12-24-top-route.rst` |
 | Slice after routing and ECO (SS setup, FF hold) | met | setup +5.3 ps, hold +4.5 ps in sign-off, 0 DRC, no overflow | `runs/2026-12-24-slice-margins.rst` |
-| Slice full sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, on the final with the rail via stacks (`5_5_rail_vias`); setup +5.3 ps, hold +4.5 ps | `runs/2026-12-27-top-markers.rst` |
+| Slice full sign-off, RTL of commit 60607f1 | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, on the final with the rail via stacks (`5_5_rail_vias`); setup +5.3 ps, hold +4.5 ps | `runs/2026-12-27-top-markers.rst` |
 | Slice insertion delay (plan's split) | 220 ps | 279.1 ps at SS, late derates, after routing (open) | `runs/2026-12-24-slice-margins.rst` |
 | Insertion and skew across both levels | 595 ps, 100 ps | 726.3 ps, 238.5 ps on the final from `5_13_fix` with both levels' sign-off parasitics (open); slice flops 526.6 to 609.4 ps, top flops 487.8 to 726.3 ps | `runs/2026-12-27-top-markers.rst` |
 | Slice static drop | 0.8% per rail | VSS 0.69% (from 0.855%, with 21 via stacks added on the halo rails), VDD 0.793%, at the top's 972 feeds a rail | `runs/2026-12-27-top-markers.rst` |
