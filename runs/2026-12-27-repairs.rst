@@ -190,6 +190,9 @@ The same flow from synthesis on the RTL with the select cells and the hold moved
      - -30.8 ps (18 endpoints, ``bcast_vector`` input paths)
      - 80,080 cells, utilization 58.4%, 30 slew misses
 
+.. image:: images/lvc_slice_repairs_final.png
+   :alt: lvc_slice of the current RTL, final, cells coloured by module
+
 The threshold-voltage ECO sped 1,222 gates for setup and slowed 65 for hold; the hold misses
 left are the probe vector's input paths into the vector registers, which the same ports'
 setup leaves no room to slow. The 30 slew misses are again the far loads of one long net,
