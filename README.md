@@ -135,17 +135,19 @@ large.
 - The top's default chain is the one that the route signed off at commit 60607f1 went
   through, up to `5_10_vt`. That route needed two more stages with named nets and one jog
   to pass; a new route may leave routing markers that no stage of the chain mends.
-- The slice's routed layout of this session left 30 pins over the 320 ps slew limit on one
-  offset-select net (`u_unit1/net11727`, a BUFx10 driving 96 loads, about 100 ps of wire
-  delay) that placement's repair, on estimated wires, left alone. The threshold-voltage ECO
-  cannot mend it and the slice's timing ECO, which buffers it, stops in its detailed route
-  on DRT-1231 at a scan flop's SE pin far from its edits, with or without setup repair; the
-  cause inside the router is not found.
-- The slice's setup misses after routing and the threshold-voltage ECO (-7.7 ps at SS) are
-  on the `bcast_valid` input port's paths to the vector registers' clock gates.
-- `flow/scripts/rail_vias.tcl` found 24 of the 40 halo rail crossings blocked on this
-  session's slice route (19 on the route before); up to 30 are allowed, and the drop check
-  judges the grid.
+- Both slice routes of this session left 30 pins over the 320 ps slew limit on one long net
+  each (an offset-select net, `u_unit1/net11727`, a BUFx10 driving 96 loads, on the first;
+  a net in unit 1's watchdog, 374 ps at FF, on the second) that placement's repair, on
+  estimated wires, left alone. The threshold-voltage ECO cannot mend them, and the slice's
+  timing ECO, which buffers them, stops in its detailed route on DRT-1231 at a scan flop's
+  SE pin, with or without setup repair; the cause inside the router is not found.
+- The probe vector's input paths into the slice's vector registers are tight both ways: the
+  first route of this session missed setup on the `bcast_valid` paths (-7.7 ps), and the
+  second, after the threshold-voltage ECO mended setup, misses hold on six `bcast_vector`
+  paths at FF (-25.8 ps in sign-off).
+- `flow/scripts/rail_vias.tcl` found 24 and then 27 of the 40 halo rail crossings blocked
+  on this session's slice routes (19 on the route before); up to 30 are allowed, and the drop
+  check judges the grid (0.73% VSS on the second).
 - The top's mutant draw on the current RTL leaves six survivors. Two are equivalent (11
   and 94, proved on their modules by `make mutant-proofs`) but left undecided by the
   command's proof, which runs under a fixed 20 s CPU limit on the flattened top. 21 shows
