@@ -2,7 +2,7 @@ Repairs of the overdue window, the clear's beat and the register bridge, and a n
 ================================================================================================
 
 Built in ``/var/cache`` on a machine whose build folder started empty, with ten threads for
-the flow. No database of an earlier session was at hand, so every layout below was made from
+the flow. No database of an earlier run was at hand, so every layout below was made from
 synthesis.
 
 RTL repairs
@@ -230,7 +230,7 @@ recorded by the last passing run, on the RTL of commit 60607f1.
 Not run
 -------
 
-The top was not built in this session: the slice views it needs come from the slice's final,
-which was ready about an hour before this session's results had to be committed. Scan shift, BIST on the netlist, flat
+The top was not built: the slice views it needs come from the slice's final, which was ready
+too late for the top's synthesis and placement to be judged here. Scan shift, BIST on the netlist, flat
 timing, clock insertion and the targets report were not run on the new RTL, and
 ``make signoff`` was not run.

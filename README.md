@@ -128,25 +128,26 @@ large.
 
 ## Known weaknesses
 
-- `make signoff` takes longer than one working session: the slice to its final takes about
+- `make signoff` takes longer than a working day: the slice to its final takes about
   two and a half hours on ten threads, and the top's chain (route and three timing ECOs with
   detailed routes of one and a half to three and a half hours each) about ten hours more.
   It has not been run.
 - The top's default chain is the one that the route signed off at commit 60607f1 went
   through, up to `5_10_vt`. That route needed two more stages with named nets and one jog
   to pass; a new route may leave routing markers that no stage of the chain mends.
-- Both slice routes of this session left 30 pins over the 320 ps slew limit on one long net
+- Both slice routes of the record "Repairs of the overdue window, the clear's beat and the
+  register bridge, and a new slice layout" left 30 pins over the 320 ps slew limit on one long net
   each (an offset-select net, `u_unit1/net11727`, a BUFx10 driving 96 loads, on the first;
   a net in unit 1's watchdog, 374 ps at FF, on the second) that placement's repair, on
   estimated wires, left alone. The threshold-voltage ECO cannot mend them, and the slice's
   timing ECO, which buffers them, stops in its detailed route on DRT-1231 at a scan flop's
   SE pin, with or without setup repair; the cause inside the router is not found.
 - The probe vector's input paths into the slice's vector registers are tight both ways: the
-  first route of this session missed setup on the `bcast_valid` paths (-7.7 ps), and the
+  first of those routes missed setup on the `bcast_valid` paths (-7.7 ps), and the
   second, after the threshold-voltage ECO mended setup, misses hold on six `bcast_vector`
   paths at FF (-25.8 ps in sign-off).
 - `flow/scripts/rail_vias.tcl` found 24 and then 27 of the 40 halo rail crossings blocked
-  on this session's slice routes (19 on the route before); up to 30 are allowed, and the drop
+  on those two slice routes (19 on the route before); up to 30 are allowed, and the drop
   check judges the grid (0.73% VSS on the second).
 - The top's mutant draw on the current RTL leaves six survivors. Two are equivalent (11
   and 94, proved on their modules by `make mutant-proofs`) but left undecided by the
