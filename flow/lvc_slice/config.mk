@@ -89,9 +89,11 @@ export LVC_RAIL_VIA_BLOCKED_MAX ?= 30
 # Routed timing ECO (flow/scripts/timing_eco.tcl, stage 5_6_timing): slew and setup repair
 # on the extracted wires and delay cells where hold is short, then the changed nets routed
 # again. The slice has no clock trunk, no port buffers and no slew split, and setup is left
-# to the threshold-voltage ECO. Out of the default chain: its detailed route stops on a scan
-# flop's SE pin that it finds no access point for (DRT-1231, u_unit2/u_watchdog
-# entry_beat[2][30]), with or without the setup repair.
+# to the threshold-voltage ECO. Without LVC_ECO_GCELL_STRIP its detailed route stopped on a
+# scan flop's SE pin (DRT-1231): a routed wire ended on a gcell line inside the pin, and the
+# incremental pass gave the pin to a window that holds none of its access points. Out of
+# the default chain until a full run of the stage with the strip has been judged.
+export LVC_ECO_GCELL_STRIP = 1
 export FASTROUTE_TCL ?= $(PLATFORM_DIR)/fastroute.tcl
 export LVC_GRT_CRITICAL_NETS = 30
 export LVC_REPAIR_MARGIN = 20

@@ -455,6 +455,77 @@ if { $::env(LVC_ECO_TRUNK_REACH) > 0 } {
   }
   puts "timing_eco: [llength $beside] signal nets within $::env(LVC_ECO_TRUNK_REACH) um of the trunk's M6 and M7 wires, $trunk_stripped of them stripped here"
 }
+# Strip the routed nets that have a wire point on a gcell line inside one of their own
+# pins, where LVC_ECO_GCELL_STRIP is set. The detailed router's incremental passes give such
+# a pin to the routing window on each side of the line, and stop (DRT-1231) in a window that
+# holds none of its access points: the wires of the full route end on the lines where its
+# windows met.
+if { [info exists ::env(LVC_ECO_GCELL_STRIP)] && $::env(LVC_ECO_GCELL_STRIP) } {
+  set grid [$block getGCellGrid]
+  set lines_x [dict create]
+  foreach x [$grid getGridX] {
+    dict set lines_x $x 1
+  }
+  set lines_y [dict create]
+  foreach y [$grid getGridY] {
+    dict set lines_y $y 1
+  }
+  set decoder [odb::dbWireDecoder]
+  set boundary_stripped 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire == "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    # Decoder opcodes: 0 to 3 start a path, 4 and 5 are points, 6 and 7 vias, 12 the end
+    set points {}
+    set layer ""
+    set on_line 0
+    $decoder begin $wire
+    while { [set op [$decoder next]] != 12 } {
+      switch $op {
+        0 - 1 - 2 - 3 {
+          set layer [[$decoder getLayer] getName]
+        }
+        4 - 5 {
+          lassign [$decoder getPoint] x y
+          set on_line [expr {[dict exists $lines_x $x] || [dict exists $lines_y $y]}]
+          if { $on_line } {
+            lappend points [list $layer $x $y]
+          }
+        }
+        6 - 7 {
+          set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+          set top [[$via getTopLayer] getName]
+          set layer [expr {$layer == $top ? [[$via getBottomLayer] getName] : $top}]
+          if { $on_line } {
+            lappend points [list $layer $x $y]
+          }
+        }
+      }
+    }
+    set pin ""
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry pin_layer box
+        foreach point $points {
+          lassign $point layer x y
+          if { $layer == [$pin_layer getName] && $x >= [$box xMin] && $x <= [$box xMax]
+               && $y >= [$box yMin] && $y <= [$box yMax] } {
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+          }
+        }
+      }
+    }
+    if { $pin != "" } {
+      puts "timing_eco: [$net getName] ([$net getSigType]) has a wire point on a gcell line in pin $pin"
+      odb::dbWire_destroy $wire
+      incr boundary_stripped
+    }
+  }
+  puts "timing_eco: $boundary_stripped nets with a wire point on a gcell line in one of their pins stripped"
+}
+
 net_rules 0
 global_route -end_incremental -allow_congestion -resistance_aware \
   -critical_nets_percentage $::env(LVC_GRT_CRITICAL_NETS)
