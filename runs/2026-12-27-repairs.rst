@@ -131,7 +131,21 @@ slew miss on the extracted wires, but its detailed route stopped in the first pa
 once with the resizer's setup repair and once without it. The flop sits at (171.3, 51.8) um,
 about 18 um from the nearest new via stack; its SE net has 37 pins. A third try that kept
 nets of more than 16 pins out of the neighbours' strip ended the same way, and that change
-was taken back. The cause inside the router was not found. The stage stays out of the
+was taken back.
+
+The cause was found afterwards on copies of that database. Pin access is clean
+(``#stdCellPinNoAp = 0``), and the pin keeps its access point on M1. net12966's wire from the
+full route ends at x = 171.570 um, which is a gcell line (301 x 570 nm) and the edge of an
+iteration-0 routing window, inside the SE pin's M2 bar (171.553 to 172.571 um). The
+incremental pass gives the pin to the window west of the line, which holds none of its
+access points, and stops. A 24 x 12 um crop round the flop fails the same way in 5 s, and
+gets past the pin with the gcell grid moved by one gcell. ``timing_eco.tcl`` now strips the
+nets with a wire point on a gcell line inside one of their pins before its routes
+(``LVC_ECO_GCELL_STRIP``, set on the slice): 65 signal nets on that database. Routed with it,
+each half of the slice reached 0 violations (1,794 and 6,340 after the first pass, 29 and
+20 minutes on four threads, 13.4 and 13.6 GB), where both halves stopped on DRT-1231 without
+it, the west half on ``u_unit0/s5_fairness$_SDFF_PP0_/SI``. The whole slice has not been routed
+with the strip, and the stage stays out of the chain. The stage stays out of the
 chain, and this layout's final came from ``5_5_rail_vias``. No sign-off was run on it.
 
 Test logic in front of the macros

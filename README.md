@@ -31,8 +31,9 @@ signoff/lvc_slice.toml -j 10`): `SIGNOFF FAIL`, 25 checks passing, with setup +1
 0.73% VSS and 0.78% VDD, power 47.1 mW, routing, drc, lvs, equivalence, gate-level bench and
 mutants passing, and three failing: slack (hold -25.8 ps at FF on 6 probe vector input
 paths), electrical (the slew misses) and record (figures moved from the recorded run). The
-slice's timing ECO (`make slice-timing`), which would buffer the long net, stops on a pin
-access error and is out of the chain. The top has not been built on the new RTL. CI
+slice's timing ECO (`make slice-timing`), which buffers the long net, stopped on a pin
+access error whose cause is now mended in the script but not yet proved on the whole slice,
+so it is out of the chain. The top has not been built on the new RTL. CI
 (`make ci`) passes in a fresh checkout in about 20 to 25 minutes on three threads.
 
 ## Targets and results
@@ -118,7 +119,7 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make top-fix` | out of the chain, and for the route signed off at commit 60607f1 only: the timing ECO a fourth time, on `5_10_vt` (stage `5_11_fix`): the slew split again but only for loads over the 320 ps limit, delay cells only where hold is under 10 ps, at most 16 router iterations, and the nets at sign-off's routing markers on `5_10_vt` routed again (`LVC_ECO_STRIP_NETS`, a name not in the block stops the stage: `tests/cases/timing_eco_strip_bad_test.sh` through `make top-timing-strip-bad`); `make top-notch` (out of the chain) fills each gap under 72 nm between two M6 or M7 wires of one ruled net with that net's metal (`flow/scripts/notch_fill.tcl`, stage `5_12_notch`); the filled step breaks the layers' rectangles-only rule, which sign-off marked |
 | `make top-narrow`, `top-fix2` | out of the chain, and for the route signed off at commit 60607f1 only: a same-net gap under 72 nm between two M6 or M7 pieces of a ruled net mended by drawing the shorter piece at the layer's width (`flow/scripts/narrow_jog.tcl`, stage `5_12_narrow` from `5_11_fix`; a gap it cannot clear stops it: `tests/cases/narrow_jog_bad_test.sh` through `make top-narrow-bad`); then the timing ECO with no edit, only the six nets at the remaining routing markers routed again, with the trunk given to the router with its own patches (`5_13_fix`), from which that sign-off's `top-final` finished (`TOP_FINAL_SOURCE=5_13_fix`) |
 | `make slice-rail-vias` | M2 to M5 via stacks at the slice's rail and strap crossings where the grid drew none (`flow/scripts/rail_vias.tcl`, stage `5_5_rail_vias` from `5_4_eco`), each kept 24 nm from other nets' shapes and checked by the router's check; more than 30 blocked crossings stop it (`tests/cases/rail_vias_bad_test.sh` through `make slice-rail-vias-bad`); `slice-final` finishes from it |
-| `make slice-timing` | the timing ECO on the slice (stage `5_6_timing` from `5_5_rail_vias`): slew repair on the extracted wires, delay cells where hold is short, the changed nets routed again; out of the chain, because its detailed route stops on DRT-1231 (no access point for the SE pin of `u_unit2/u_watchdog/entry_beat[2][30]`) |
+| `make slice-timing` | the timing ECO on the slice (stage `5_6_timing` from `5_5_rail_vias`): slew repair on the extracted wires, delay cells where hold is short, the changed nets routed again; out of the chain: without the strip of nets with a wire point on a gcell line inside one of their pins (`LVC_ECO_GCELL_STRIP`, now set on the slice) its detailed route stopped on DRT-1231, and the full stage has not yet been judged with the strip |
 | `make top-trunk` | only the signal nets with an M6 or M7 wire within 0.08 um of the clock trunk stripped and routed again, the trunk kept (`flow/scripts/trunk_repair.tcl`); not in the default chain |
 | `make top-trunk-restore` | the trunk's wires copied back from an earlier stage onto one whose route lost them, each copy checked shape by shape (`flow/scripts/trunk_restore.tcl`, `TRUNK_RESTORE_SOURCE`, `TRUNK_RESTORE_FROM`); not in the default chain |
 | `make scan-ports` | the proof behind the scan ports' false setup paths outside shift, on both levels' final netlists (`scripts/scan_ports.py`) |
@@ -139,9 +140,12 @@ large.
   register bridge, and a new slice layout" left 30 pins over the 320 ps slew limit on one long net
   each (an offset-select net, `u_unit1/net11727`, a BUFx10 driving 96 loads, on the first;
   a net in unit 1's watchdog, 374 ps at FF, on the second) that placement's repair, on
-  estimated wires, left alone. The threshold-voltage ECO cannot mend them, and the slice's
-  timing ECO, which buffers them, stops in its detailed route on DRT-1231 at a scan flop's
-  SE pin, with or without setup repair; the cause inside the router is not found.
+  estimated wires, left alone. The threshold-voltage ECO cannot mend them. The slice's
+  timing ECO, which buffers them, stopped in its detailed route on DRT-1231 at a scan flop's
+  SE pin: a routed wire ended on a gcell line inside the pin, and the incremental pass gave
+  the pin to a routing window without any of its access points. The ECO now strips such
+  nets first (65 on the slice); each half of the slice routed with the strip, the whole
+  slice has not yet been.
 - The probe vector's input paths into the slice's vector registers are tight both ways: the
   first of those routes missed setup on the `bcast_valid` paths (-7.7 ps), and the
   second, after the threshold-voltage ECO mended setup, misses hold on six `bcast_vector`
