@@ -32,7 +32,7 @@ endef
 openroad_step = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3),$(4))
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-report slice-views slice-check
-.PHONY: slice-cts slice-grt slice-route slice-eco slice-rail-vias slice-rail-vias-bad slice-timing slice-final slice-gds
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-rail-vias slice-rail-vias-bad slice-timing slice-timing2 slice-final slice-gds
 .PHONY: top-synth top-floorplan top-place top-report top-check top-cts top-grt top-route top-eco top-timing top-timing-gate-bad top-timing-strip-bad top-vt top-timing2 top-vt2 top-split top-vt3 top-fix top-notch top-narrow top-narrow-bad top-fix2 top-trunk top-trunk-restore top-final
 .PHONY: flow-clean-slice flow-clean-top
 
@@ -132,8 +132,8 @@ $(RAM_LAYOUT): $(FLOW_ROOT)/flow/macros/ram_layout.py $(FLOW_ROOT)/flow/macros/r
 	$(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/flow/macros/ram_layout.py $@ --lef $(FLOW_ROOT)/views/ram_128x64_1r1w.lef
 
 # Repair the slew misses that the routed wires leave, by the timing ECO on the rail vias'
-# database: the threshold-voltage ECO cannot mend a long net's slew. Out of the default
-# chain while its detailed route stops on a pin access error (see the slice's settings).
+# database: the threshold-voltage ECO cannot mend a long net's slew. It adds delay cells
+# where hold is short and setup has room (see the slice's settings).
 slice-timing: | $(SLICE_RESULTS)/5_5_rail_vias.odb
 	$(call openroad_step,lvc_slice,timing_eco.tcl,5_6_timing,LVC_TIMING_ECO_SOURCE=5_5_rail_vias LVC_TIMING_ECO_TARGET=5_6_timing)
 	$(call slice_report,5_6_timing)
@@ -141,9 +141,22 @@ slice-timing: | $(SLICE_RESULTS)/5_5_rail_vias.odb
 $(SLICE_RESULTS)/5_6_timing.odb:
 	$(MAKE) --no-print-directory slice-timing
 
-# Finish from the rail vias' database, which the flow's final report and GDS merge read as
-# 6_1_fill
-SLICE_FINAL_SOURCE ?= 5_5_rail_vias
+# The timing ECO again, on the first one's database, for the broadcast vector registers still
+# short of hold: their buffers are already of the slowest flavour and their setup slack
+# (38 to 48 ps) is under the 30 ps of room plus a delay cell's 25 ps that the first pass
+# asks, so this pass asks 15 ps of room. No slew repair; setup repair only where slack is
+# below zero, the clock gate enable of bcast_valid (run record "Repairs", section "Slice
+# timing ECO").
+slice-timing2: | $(SLICE_RESULTS)/5_6_timing.odb
+	$(call openroad_step,lvc_slice,timing_eco.tcl,5_7_timing,LVC_TIMING_ECO_SOURCE=5_6_timing LVC_TIMING_ECO_TARGET=5_7_timing LVC_ECO_REPAIR_DESIGN=0 LVC_ECO_REPAIR_SETUP=1 LVC_ECO_SETUP_MARGIN=0 LVC_HOLD_SETUP_ROOM=15)
+	$(call slice_report,5_7_timing)
+
+$(SLICE_RESULTS)/5_7_timing.odb:
+	$(MAKE) --no-print-directory slice-timing2
+
+# Finish from the second timing ECO's database, which the flow's final report and GDS merge
+# read as 6_1_fill
+SLICE_FINAL_SOURCE ?= 5_7_timing
 slice-final: $(RAM_LAYOUT) | $(SLICE_RESULTS)/$(SLICE_FINAL_SOURCE).odb
 	cp $(SLICE_RESULTS)/$(SLICE_FINAL_SOURCE).odb $(SLICE_RESULTS)/6_1_fill.odb
 	cp $(SLICE_RESULTS)/$(SLICE_FINAL_SOURCE).sdc $(SLICE_RESULTS)/6_1_fill.sdc

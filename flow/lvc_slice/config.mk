@@ -57,7 +57,7 @@ export CAP_MARGIN = 20
 
 # Routed ECO
 # Repair past zero, because sign-off extracts afresh and times each corner alone
-export LVC_ECO_SETUP_MARGIN = 10
+export LVC_ECO_SETUP_MARGIN ?= 10
 export LVC_ECO_HOLD_MARGIN = 5
 
 # Finishing
@@ -91,8 +91,9 @@ export LVC_RAIL_VIA_BLOCKED_MAX ?= 30
 # again. The slice has no clock trunk, no port buffers and no slew split, and setup is left
 # to the threshold-voltage ECO. Without LVC_ECO_GCELL_STRIP its detailed route stopped on a
 # scan flop's SE pin (DRT-1231): a routed wire ended on a gcell line inside the pin, and the
-# incremental pass gave the pin to a window that holds none of its access points. Out of
-# the default chain until a full run of the stage with the strip has been judged.
+# incremental pass gave the pin to a window that holds none of its access points. With the
+# strip (58 nets on the current RTL) the whole slice routed to 0 violations (run record
+# "Repairs", section "Slice timing ECO").
 export LVC_ECO_GCELL_STRIP = 1
 export FASTROUTE_TCL ?= $(PLATFORM_DIR)/fastroute.tcl
 export LVC_GRT_CRITICAL_NETS = 30
@@ -100,15 +101,15 @@ export LVC_REPAIR_MARGIN = 20
 export LVC_ECO_PORT_BUFFERS = 0
 export LVC_ECO_PORT_SKIP = clk scan_en
 export LVC_ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
-export LVC_ECO_REPAIR_DESIGN = 1
-export LVC_ECO_REPAIR_SETUP = 0
+export LVC_ECO_REPAIR_DESIGN ?= 1
+export LVC_ECO_REPAIR_SETUP ?= 0
 export LVC_ECO_SETUP_PASSES = 10
 export LVC_ECO_GRT_SETUP_LOSS = 10
 export LVC_ECO_SLEW_SPLIT = 0
 export LVC_ECO_TRUNK_REACH = 0
 export LVC_HOLD_CELLS = HB4xp67_ASAP7_75t_R:35:75 HB2xp67_ASAP7_75t_R:21:46 HB1xp67_ASAP7_75t_R:12:25
 export LVC_HOLD_MARGIN = 5
-export LVC_HOLD_SETUP_ROOM = 30
+export LVC_HOLD_SETUP_ROOM ?= 30
 export LVC_HOLD_ROUNDS = 6
 export LVC_HOLD_ROUTE = 1
 export LVC_HOLD_STRIP_REACH = 1.5
