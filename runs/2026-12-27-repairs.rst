@@ -241,10 +241,143 @@ Setup passes at +1.1 ps, the drop at 0.73% VSS and 0.78% VDD (0.8% each), power 
 slice's mutants (draw on the current RTL) pass. The record check compares with the figures
 recorded by the last passing run, on the RTL of commit 60607f1.
 
+Slice timing ECO
+----------------
+
+The build folder of the layout above was kept, so these stages start from its
+``5_5_rail_vias``. The slice's timing ECO with the gcell-line strip, on the whole slice and
+then a second time (``make slice-timing``, ``make slice-timing2``), with the final and the views from the
+second (``make slice-final slice-views``).
+
+``5_6_timing`` from ``5_5_rail_vias``, eight threads, 49 minutes. The slew repair on the
+extracted wires mended the 30 slew misses; the delay cells went in at 4 pins, and 116 pins
+short of the 5 ps margin had less setup slack than the 30 ps of room plus a cell's delay
+at SS. 32 cells added or resized, 61 nets changed, 2,614 nets on cells within 1.5 um and 58
+nets with a wire point on a gcell line inside one of their pins stripped. The detailed route
+went 11,008, 1,168, 801, 36, 14, 14 and 0 violations in 34 minutes, peak 30.3 GB: the stage
+that stopped on DRT-1231 twice before now routes. Its report: setup -0.9 ps at SS on the
+``bcast_valid`` path into ``u_pred_gate/u_cell/ENA`` (the ENA wire grew by 1 ps), hold
+-8.0 ps at FF on 15 register endpoints, no slew miss.
+
+The six ``bcast_vector`` pins still short of hold in sign-off's mode (-3.0 ps at
+``g_vector[2].vector_q[9]`` and ``[12]``) had 38 to 48 ps of setup slack. Their buffers
+(``BUFx2``, ``BUFx3``, the flow's hold buffers) are of the R flavour, the slowest, so the
+threshold-voltage ECO run on this database as a trial (stage ``5_7_vt``, not kept) slowed 2
+gates and left both WNS as they were. The second pass (``5_7_timing``) asks 15 ps of room
+instead of 30, skips the slew repair and repairs setup only below zero:
+
+.. code-block:: text
+
+   timing_eco: with the extracted wires, setup WNS -0.9 ps at 1 endpoints, hold WNS -8.0 ps at 15 endpoints, 0 slew misses
+   [INFO RSZ-0059] Removed 1 buffers.
+   timing_eco: after the setup repair, setup WNS 0.5 ps at 0 endpoints, hold WNS -8.0 ps at 15 endpoints, 0 slew misses
+   timing_eco: round 0 added 5 delay cells, 112 pins without setup room or driver
+   timing_eco: after round 0, setup WNS 0.5 ps at 0 endpoints, hold WNS -4.8 ps at 10 endpoints, 0 slew misses
+
+546 nets on the cells beside the new ones were stripped; the detailed route went 2,194,
+360, 271, 9 and 0 violations in 19 minutes on ten threads, peak 31.2 GB, 27 minutes for
+the stage. Two earlier tries of this stage on four and three threads, beside the top's
+detailed route, were killed for memory in their first pass (17.7 and 16.4 GB resident), and
+a third on two threads was stopped when the top's route ended, to run on ten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (SS)
+     - Hold WNS (FF)
+     - Other
+   * - ``5_5_rail_vias`` (before)
+     - 0.0 ps
+     - -30.8 ps (18 endpoints)
+     - 30 slew misses, 80,080 cells
+   * - ``5_6_timing``
+     - -0.9 ps
+     - -8.0 ps (15 endpoints)
+     - no slew miss, 80,112 cells, 0 router violations
+   * - ``5_7_timing``, ``6_final``
+     - +0.5 ps
+     - -4.8 ps (10 endpoints)
+     - no slew miss, 80,116 cells, 10,919.5 um2, utilization 58.5%, insertion 277.4 ps
+
+The flow's mode reads the west inputs 5 ps earlier than sign-off's (the slice's constraints
+give the reason), so the 10 endpoints at -4.8 ps are the ports' registers 0.2 ps or more
+clear of hold in sign-off's mode. Those margins are thin: ``cfg_addr_q[2]`` has +0.3 ps of
+hold and 26 ps of setup, too little for a delay cell.
+
+.. image:: images/lvc_slice_timing2_final.png
+   :alt: lvc_slice of the current RTL, final from the second timing ECO, cells coloured by module
+
+Sign-off of this final, ``signoff run signoff/lvc_slice.toml -j 10 --record`` (16 minutes),
+twice. The first run failed only on the three pending rows of the slice (slack, electrical,
+record), under which nothing failed any more; with the rows removed, the second run:
+
+.. code-block:: text
+
+   figures: bench_alloc_per_cycle=32 bench_retire_per_cycle=32 bench_stop_latency_cycles=8 synth_cells=73802 die_area_um2=28227 core_area_um2=26706 cell_area_um2=10920 wire_length_um=5.8804e+05 power_mw=47.058 period_ns=1 setup_slack_ns=0.000621 hold_slack_ns=0.000425 timed_endpoints=70416 exceptions=3 excepted_endpoints=0
+   SIGNOFF PASS lvc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +0.6 ps (``cfg_wdata[27]`` at SS), hold +0.4 ps, no pin over the slew limit at any
+corner (worst 258 ps at SS), IR drop 0.67% VSS and 0.78% VDD, power 47.1 mW, drc on 58 of
+288 windows, routing, lvs, equivalence, the gate-level bench and the slice's mutants pass.
+The record check is not applicable in a run that writes ``runs/signoff.csv``. The slice's
+draw of mutants on the current RTL catches 27 of 30 and 19 of 20 in control logic; its
+survivors are 11 (``lvc_sram_collar.sv``, the checkerboard term of ``u_unit3_tag_mem``
+stuck at 1), 15 (bit 18 of ``u_unit3.u_watchdog.check_fairness`` stuck at 0), 20 (bit 15 of
+``fairness + ~effective_same`` in ``u_unit3.window_high`` stuck at 0) and 106 (the
+collar's ``operation_odd`` of ``u_unit1_queue_mem`` stuck at 1). No test was written for
+them in this run.
+
+``make macro-test-logic`` with ``--slice-only`` on this final gives the same result as on
+the one before the timing ECOs (one gate on each of 4,692 input paths, none on 14,256
+read-data paths).
+
+Top of the current RTL
+----------------------
+
+``make top-report top-check`` (six threads) on the slice views of the final from
+``5_5_rail_vias``, then the chain on ten threads. The top's stages up to the route read
+those views; the threshold-voltage ECO and the stages after it read the views of the
+signed-off slice final above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (SS)
+     - Hold WNS (FF)
+     - Other
+   * - placement (``3_place``)
+     - +1.4 ps
+     - --
+     - 30,909 cells, utilization 76.0%; the floorplan and scan check passes
+   * - clock tree (``4_cts``)
+     - +5.7 ps
+     - -39.9 ps (622 endpoints)
+     - insertion 609.6 ps
+   * - global route (``5_1_grt``)
+     - +14.0 ps
+     - -33.2 ps (1,054 endpoints)
+     - overflow 0, 41,774 cells, 27 minutes
+   * - detailed route (``5_route``)
+     - -136.9 ps (register-file reads, ``u_reg_file/counter_rdata[2]``)
+     - -78.6 ps (1,739 endpoints)
+     - 0 violations, 3 h 33 min, peak 33.9 GB; insertion 651.6 ps
+   * - threshold-voltage ECO (``5_4_eco``)
+     - -71.2 ps (``u_reg_file/pred_rdata[126]``)
+     - -70.2 ps (1,143 endpoints)
+     - 148 slew misses before, 84 after
+
+The detailed route's passes left 22,445, 3,236, 2,277, 253, 94, 62, 10, 2, 2 and 0
+violations; the sixth pass ran for about an hour, most of it on one thread. The first timing ECO (``5_5_timing``) on the threshold-voltage ECO's
+database added 6,331 delay cells and one port buffer (``reg_rst_n``) and brought setup to
++9.3 ps on the extracted wires before its detailed route, which was killed for memory
+(31.8 GB resident) beside the slice's sign-off and a CI run. It was started again beside the
+slice's second sign-off run, and is not judged here.
+
 Not run
 -------
 
-The top was not built: the slice views it needs come from the slice's final, which was ready
-too late for the top's synthesis and placement to be judged here. Scan shift, BIST on the netlist, flat
-timing, clock insertion and the targets report were not run on the new RTL, and
-``make signoff`` was not run.
+The top's ECO chain and final, and so its sign-off, were not finished. Scan shift, BIST on
+the netlist, flat timing, clock insertion and the targets report, which need both levels'
+finals, were not run on the new RTL, and ``make signoff`` was not run.

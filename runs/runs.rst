@@ -401,3 +401,27 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - 0
      - 0
      - 80,080 cells, 58.4%; 30 slew misses; 13 via stacks, 27 blocked; ``SIGNOFF FAIL`` on slack, electrical and record; drop 0.73% VSS, 0.78% VDD
+   * - ``2026-12-27-repairs``
+     - slice timing ECO on the whole slice, gcell-line strip (``5_6_timing``)
+     - -0.9
+     - -0.9
+     - -8.0 (flow's mode)
+     - 0
+     - 0
+     - 80,112 cells, 58.5%; no slew miss; 4 delay cells; route 34 min, 8 threads, 30.3 GB
+   * - ``2026-12-27-repairs``
+     - second slice timing ECO (``5_7_timing``), final, sign-off
+     - +0.5 (+0.6 in sign-off)
+     - 0
+     - -4.8 (+0.4 in sign-off)
+     - 0
+     - 0
+     - 80,116 cells, 58.5%; 1 buffer removed, 5 delay cells; ``SIGNOFF PASS``; drop 0.67% VSS, 0.78% VDD; 47.1 mW
+   * - ``2026-12-27-repairs``
+     - top of the current RTL: placement, tree, global and detailed route (``5_route``)
+     - -136.9
+     - -10,072
+     - -78.6
+     - 0
+     - 0
+     - 41,774 cells, 76.5%; route 3 h 33 min, 10 threads, 33.9 GB; ECO chain not judged
