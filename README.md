@@ -22,19 +22,18 @@ came through stages that name nets and a jog of that route (`top-fix`, `top-narr
 
 On the current RTL, the bench's twelve runs, coverage (100% of lines and branches), the
 mutant check (26 of 30 over all modules, 18 of 20 in control logic) and the four-state reset
-check pass. The slice of the current RTL is routed (record "Repairs of the overdue window,
-the clear's beat and the register bridge, and a new slice layout"): 0 router violations,
-setup 0.0 ps at SS, hold -30.8 ps at FF on 18 probe vector input paths, 30 pins over the
-320 ps slew limit on one long watchdog net, utilization 58.4%; `make macro-test-logic` finds
-one gate of test logic on every macro input path and none on read data. Its sign-off (`signoff run
-signoff/lvc_slice.toml -j 10`): `SIGNOFF FAIL`, 25 checks passing, with setup +1.1 ps, IR drop
-0.73% VSS and 0.78% VDD, power 47.1 mW, routing, drc, lvs, equivalence, gate-level bench and
-mutants passing, and three failing: slack (hold -25.8 ps at FF on 6 probe vector input
-paths), electrical (the slew misses) and record (figures moved from the recorded run). The
-slice's timing ECO (`make slice-timing`), which buffers the long net, stopped on a pin
-access error whose cause is now mended in the script but not yet proved on the whole slice,
-so it is out of the chain. The top has not been built on the new RTL. CI
-(`make ci`) passes in a fresh checkout in about 20 to 25 minutes on three threads.
+check pass. The slice of the current RTL passes its sign-off (`signoff run
+signoff/lvc_slice.toml -j 10 --record`: `SIGNOFF PASS`, record "Repairs of the overdue
+window, the clear's beat and the register bridge, and a new slice layout", section "Slice
+timing ECO") on the final from its second timing ECO (`5_7_timing`): setup +0.6 ps and hold
++0.4 ps, no slew miss, IR drop 0.67% VSS and 0.78% VDD, power 47.1 mW, utilization 58.5%;
+`make macro-test-logic` with `--slice-only` finds one gate of test logic on every macro input
+path and none on read data on that final. The top of the current RTL
+is synthesised, placed and routed on the slice views of the final before the timing ECOs
+(0 router violations; setup -136.9 ps and hold -78.6 ps before its ECOs), and its ECO
+chain was started on the new slice views; no top stage after the route has been judged.
+`make signoff` has not been run. CI (`make ci`) passes in a fresh checkout in about 20 to 25
+minutes on three threads.
 
 ## Targets and results
 
@@ -45,8 +44,10 @@ commit 60607f1.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice full sign-off on the current RTL | `SIGNOFF PASS` | `SIGNOFF FAIL`: 25 checks pass (setup +1.1 ps, drop 0.73% VSS and 0.78% VDD, routing, drc, lvs, equivalence, gate-level bench, mutants); slack (hold -25.8 ps, FF, 6 endpoints), electrical (30 slew misses) and record fail (open) | `runs/2026-12-27-repairs.rst` |
-| Slice on the current RTL (routed, threshold-voltage ECO, final) | setup and hold met, no slew miss | setup 0.0 ps (SS), hold -30.8 ps (FF, 18 probe vector input paths), 30 slew misses on one net, 0 router violations, no overflow, utilization 58.4%, 80,080 cells (open) | `runs/2026-12-27-repairs.rst` |
+| Slice full sign-off on the current RTL | `SIGNOFF PASS` | `SIGNOFF PASS` on the final from `5_7_timing`: setup +0.6 ps, hold +0.4 ps, no slew miss, drop 0.67% VSS and 0.78% VDD, power 47.1 mW, routing, drc, lvs, equivalence, gate-level bench, mutants (27 of 30, 19 of 20) | `runs/2026-12-27-repairs.rst` |
+| Slice on the current RTL (routed, threshold-voltage ECO, rail vias, two timing ECOs, final) | setup and hold met, no slew miss | flow: setup +0.5 ps (SS), hold -4.8 ps (FF) in the flow's mode, which reads the inputs 5 ps earlier than sign-off; no slew miss, 0 router violations, no overflow, utilization 58.5%, 80,116 cells | `runs/2026-12-27-repairs.rst` |
+| Slice on the current RTL before its timing ECOs (final from `5_5_rail_vias`) | `SIGNOFF PASS` | `SIGNOFF FAIL`: hold -25.8 ps (FF, 6 endpoints), 30 slew misses, record; 25 checks pass | `runs/2026-12-27-repairs.rst` |
+| Top on the current RTL (routed, `5_route`) | -- | 0 router violations (3 h 33 min, 10 threads, 33.9 GB), setup -136.9 ps (SS, register-file reads), hold -78.6 ps (FF, 1,739 endpoints), insertion 651.6 ps; the ECO chain not yet judged | `runs/2026-12-27-repairs.rst` |
 | Slice on the RTL of commit 43e2690 (routed, threshold-voltage ECO) | setup and hold met, no slew miss | setup -7.7 ps (SS, `bcast_valid` port paths), hold +1.0 ps (FF), 30 slew misses on one net, no overflow, 0 router violations, utilization 58.3%, 79,872 cells (open) | `runs/2026-12-27-repairs.rst` |
 | Test logic in front of the macros | at most one gate on an input path, none on read data | on that slice: 2 gates on each `csb0`, 1 on `dout1[57..63]` of the queue macros, 36 findings; on the routed slice of the current RTL: 1 on every input path (4,692 paths), 0 on read data (14,256 paths); the top's netlist not yet built | `runs/2026-12-27-repairs.rst` |
 | Slice setup at placement (SS, 5% derates, 30 ps) | WNS no worse than -50 ps | +4.2 ps | `runs/2026-12-24-slice-place.rst` |
@@ -57,7 +58,7 @@ commit 60607f1.
 | Insertion and skew across both levels | 595 ps, 100 ps | 726.3 ps, 238.5 ps on the final from `5_13_fix` with both levels' sign-off parasitics (open); slice flops 526.6 to 609.4 ps, top flops 487.8 to 726.3 ps | `runs/2026-12-27-top-markers.rst` |
 | Slice static drop | 0.8% per rail | VSS 0.69% (from 0.855%, with 21 via stacks added on the halo rails), VDD 0.793%, at the top's 972 feeds a rail | `runs/2026-12-27-top-markers.rst` |
 | Slice power (workload, TT) | -- | 46.5 mW, macros at 3 mW each | `runs/2026-12-24-slice-margins.rst` |
-| Slice utilization | 54% | 56.2% after the tree, 56.3% routed (open) | `runs/2026-12-24-slice-margins.rst` |
+| Slice utilization | 54% | 58.5% routed on the current RTL, 73,802 cells synthesised (open); 56.3% routed on the RTL of commit 60607f1 | `runs/2026-12-27-repairs.rst` |
 | Slice outline | about 2:1 | 233.28 x 114.48 um core (2.04:1) | `runs/2026-12-23-slice-synth.rst` |
 | Slice cells | plan 26,000, ceiling 52,000 | 70,945 synthesised, 75,277 routed; the size check passes | `runs/2026-12-24-slice-margins.rst` |
 | Top channels | at most 12 um | 10.8 um, no rows or cells in them | `runs/2026-12-24-flat.rst` |
@@ -66,7 +67,7 @@ commit 60607f1.
 | Allocations per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
 | Retirements per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
 | Stop latency | at most 10 cycles | 8 | `runs/2026-12-24-bench.rst` |
-| Mutants caught | 26 of 30, 14 of 20 | top's draw on the current RTL: 26 of 30, control 18 of 20 (11 and 94 proved equivalent by `make mutant-proofs`, which the command's proof leaves undecided); slice's draw on the RTL of commit 43e2690: 28 of 30, 20 of 20 | `runs/2026-12-27-repairs.rst` |
+| Mutants caught | 26 of 30, 14 of 20 | top's draw on the current RTL: 26 of 30, control 18 of 20 (11 and 94 proved equivalent by `make mutant-proofs`, which the command's proof leaves undecided); slice's draw on the current RTL: 27 of 30, 19 of 20 (survivors 11, 15, 20 and 106, no test written yet) | `runs/2026-12-27-repairs.rst` |
 | Coverage | 90% of lines and branches | 100% (1,087 lines, 392 branches) | `runs/2026-12-24-bench.rst` |
 | No unknown control output after reset | four-state RTL simulation | passes | `runs/2026-12-24-sim-xcheck.rst` |
 | BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the routed top (the fourth timing ECO's final, with its notch fill) with eight final slices; the fault case is found (slice 4, memory 4) | `runs/2026-12-26-sim-bist.rst` |
@@ -103,7 +104,7 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make slice-place`, `make slice-report` | the slice through placement, with its reports |
 | `make top-place`, `make top-report` | the top through placement |
 | `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-timing`, `top-vt`, `top-timing2`, `top-vt2`, `top-split`, `top-vt3`, `top-final` | the top's back end, each stage from the database the one before saved; `top-grt` keeps its routes where a few edges still overflow; `top-final` finishes from `TOP_FINAL_SOURCE` (`5_10_vt`) |
-| `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-rail-vias`, `slice-final` | the slice's back end, each stage from the database the one before saved; `slice-final` first writes the memory's stand-in layout (`flow/macros/ram_layout.py`: its outline and M4 pin shapes, compared with its LEF) and merges it into the slice's GDS |
+| `make slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-rail-vias`, `slice-timing`, `slice-timing2`, `slice-final` | the slice's back end, each stage from the database the one before saved; `slice-final` finishes from `SLICE_FINAL_SOURCE` (`5_7_timing`) and first writes the memory's stand-in layout (`flow/macros/ram_layout.py`: its outline and M4 pin shapes, compared with its LEF) and merges it into the slice's GDS |
 | `make slice-views` | the slice's LEF and Liberty per corner, each corner in a session of its own (`LVC_VIEW_SOURCE`, default `6_final`) |
 | `make sim-scan`, `sim-xcheck`, `sim-bist`, `sim-bad` | scan shift, four-state reset and netlist BIST simulations, and each on its bad input (`SIM_STAGE`) |
 | `make signoff` | both levels from a clean checkout (`THREADS=10` keeps the top's detailed routes inside 48 GB), the sign-off command at both, and the project's scripts; it goes on past a failing step and writes `build/signoff/make_signoff.txt` (commit, clean tree, exit status). No run of it has been made |
@@ -118,8 +119,8 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make top-split`, `top-vt3` | the timing ECO a third time, on `5_8_vt`, with the slew split (`flow/scripts/slew_split.tcl`): a buffer for the far loads of every net with a load over 280 ps at SS on the extracted wires, the trunk's width on the nets across a slice, delay cells where hold is short, no repair on estimated wires (stage `5_9_split`); then the threshold-voltage ECO (`5_10_vt`) |
 | `make top-fix` | out of the chain, and for the route signed off at commit 60607f1 only: the timing ECO a fourth time, on `5_10_vt` (stage `5_11_fix`): the slew split again but only for loads over the 320 ps limit, delay cells only where hold is under 10 ps, at most 16 router iterations, and the nets at sign-off's routing markers on `5_10_vt` routed again (`LVC_ECO_STRIP_NETS`, a name not in the block stops the stage: `tests/cases/timing_eco_strip_bad_test.sh` through `make top-timing-strip-bad`); `make top-notch` (out of the chain) fills each gap under 72 nm between two M6 or M7 wires of one ruled net with that net's metal (`flow/scripts/notch_fill.tcl`, stage `5_12_notch`); the filled step breaks the layers' rectangles-only rule, which sign-off marked |
 | `make top-narrow`, `top-fix2` | out of the chain, and for the route signed off at commit 60607f1 only: a same-net gap under 72 nm between two M6 or M7 pieces of a ruled net mended by drawing the shorter piece at the layer's width (`flow/scripts/narrow_jog.tcl`, stage `5_12_narrow` from `5_11_fix`; a gap it cannot clear stops it: `tests/cases/narrow_jog_bad_test.sh` through `make top-narrow-bad`); then the timing ECO with no edit, only the six nets at the remaining routing markers routed again, with the trunk given to the router with its own patches (`5_13_fix`), from which that sign-off's `top-final` finished (`TOP_FINAL_SOURCE=5_13_fix`) |
-| `make slice-rail-vias` | M2 to M5 via stacks at the slice's rail and strap crossings where the grid drew none (`flow/scripts/rail_vias.tcl`, stage `5_5_rail_vias` from `5_4_eco`), each kept 24 nm from other nets' shapes and checked by the router's check; more than 30 blocked crossings stop it (`tests/cases/rail_vias_bad_test.sh` through `make slice-rail-vias-bad`); `slice-final` finishes from it |
-| `make slice-timing` | the timing ECO on the slice (stage `5_6_timing` from `5_5_rail_vias`): slew repair on the extracted wires, delay cells where hold is short, the changed nets routed again; out of the chain: without the strip of nets with a wire point on a gcell line inside one of their pins (`LVC_ECO_GCELL_STRIP`, now set on the slice) its detailed route stopped on DRT-1231, and the full stage has not yet been judged with the strip |
+| `make slice-rail-vias` | M2 to M5 via stacks at the slice's rail and strap crossings where the grid drew none (`flow/scripts/rail_vias.tcl`, stage `5_5_rail_vias` from `5_4_eco`), each kept 24 nm from other nets' shapes and checked by the router's check; more than 30 blocked crossings stop it (`tests/cases/rail_vias_bad_test.sh` through `make slice-rail-vias-bad`); the timing ECO starts from it |
+| `make slice-timing`, `slice-timing2` | the timing ECO on the slice (stage `5_6_timing` from `5_5_rail_vias`): slew repair on the extracted wires, delay cells where hold is short, the changed nets routed again, with the nets that have a wire point on a gcell line inside one of their pins stripped first (`LVC_ECO_GCELL_STRIP`; without it the detailed route stopped on DRT-1231); then again (`5_7_timing`) with 15 ps of setup room for the delay cells instead of 30, no slew repair, and setup repair only below zero |
 | `make top-trunk` | only the signal nets with an M6 or M7 wire within 0.08 um of the clock trunk stripped and routed again, the trunk kept (`flow/scripts/trunk_repair.tcl`); not in the default chain |
 | `make top-trunk-restore` | the trunk's wires copied back from an earlier stage onto one whose route lost them, each copy checked shape by shape (`flow/scripts/trunk_restore.tcl`, `TRUNK_RESTORE_SOURCE`, `TRUNK_RESTORE_FROM`); not in the default chain |
 | `make scan-ports` | the proof behind the scan ports' false setup paths outside shift, on both levels' final netlists (`scripts/scan_ports.py`) |
@@ -130,7 +131,8 @@ large.
 ## Known weaknesses
 
 - `make signoff` takes longer than a working day: the slice to its final takes about
-  two and a half hours on ten threads, and the top's chain (route and three timing ECOs with
+  three and a half hours on ten threads (two timing ECOs of about 30 to 50 minutes each after
+  the rail vias), and the top's chain (route and three timing ECOs with
   detailed routes of one and a half to three and a half hours each) about ten hours more.
   It has not been run.
 - The top's default chain is the one that the route signed off at commit 60607f1 went
@@ -140,16 +142,24 @@ large.
   register bridge, and a new slice layout" left 30 pins over the 320 ps slew limit on one long net
   each (an offset-select net, `u_unit1/net11727`, a BUFx10 driving 96 loads, on the first;
   a net in unit 1's watchdog, 374 ps at FF, on the second) that placement's repair, on
-  estimated wires, left alone. The threshold-voltage ECO cannot mend them. The slice's
-  timing ECO, which buffers them, stopped in its detailed route on DRT-1231 at a scan flop's
-  SE pin: a routed wire ended on a gcell line inside the pin, and the incremental pass gave
-  the pin to a routing window without any of its access points. The ECO now strips such
-  nets first (65 on the slice); each half of the slice routed with the strip, the whole
-  slice has not yet been.
-- The probe vector's input paths into the slice's vector registers are tight both ways: the
-  first of those routes missed setup on the `bcast_valid` paths (-7.7 ps), and the
-  second, after the threshold-voltage ECO mended setup, misses hold on six `bcast_vector`
-  paths at FF (-25.8 ps in sign-off).
+  estimated wires, left alone. The threshold-voltage ECO cannot mend them; the slice's
+  timing ECO buffers them. Its detailed route stopped on DRT-1231 until it stripped the nets
+  with a routed wire ending on a gcell line inside a pin (58 on the second route); why the
+  incremental pass then gives such a pin to a routing window without its access points is
+  not known, and the strip is a workaround.
+- The probe vector's and the configuration port's input paths into the slice are tight both
+  ways: the signed-off slice has +0.6 ps of setup (`cfg_wdata[27]`) and +0.4 ps of hold, and
+  `cfg_addr_q[2]` has +0.3 ps of hold with 26 ps of setup, too little for a delay cell. The
+  slice's 200 ps input budget and its registers' clock arrivals, 32 ps apart at FF, leave no
+  more room; a small change to the slice's tree or to the top's budget can break either.
+- The second slice timing ECO that the signed-off slice came from ran on ten threads; its
+  first tries on fewer threads beside the top's detailed route were killed for memory. The
+  slice's timing ECO and the top's detailed route cannot run side by side in 48 GB.
+- The slice's mutant draw on the current RTL leaves four survivors, for which no test has
+  been written: 11 (the checkerboard term of unit 3's tag memory collar stuck at 1), 15
+  (bit 18 of unit 3's watchdog fairness check stuck at 0, which shows only after 2^18
+  fairness events), 20 (bit 15 of unit 3's window sum stuck at 0) and 106 (unit 1's queue
+  memory collar's odd-operation state stuck at 1). 20 and 106 have not been analysed.
 - `flow/scripts/rail_vias.tcl` found 24 and then 27 of the 40 halo rail crossings blocked
   on those two slice routes (19 on the route before); up to 30 are allowed, and the drop
   check judges the grid (0.73% VSS on the second).
@@ -170,15 +180,16 @@ large.
   carry out of bits 31:0.
 - `scripts/macro_test_logic.py` counts the scan enable and the collar select registers as
   the test controls; logic driven by other BIST registers is not counted as test logic.
-- Slice mutant 14 (bit 18 of unit 3's stored fairness in the scrub compare) shows only after
+- Slice mutant 14 of the draw on the RTL of commit 43e2690 (bit 18 of unit 3's stored fairness in the scrub compare) shows only after
   2^18 = 262,144 fairness events in one unit since its last reset or clear. At the bench's
   5,300 cycles a second that is about 50 s for one run, more than the 40 s of all twelve runs.
-- Slice mutant 29 (bit 9 of unit 0's bound stuck at 1 in the bound-off decode) shows only when
+- Slice mutant 29 of that draw (bit 9 of unit 0's bound stuck at 1 in the bound-off decode) shows only when
   an obligation ages past a bound of 0xFFFDFF, at least 16,776,704 fairness events, about 53
   minutes of simulation. No test is written for either.
-- The top was synthesised and placed on slice views written from the slice's clock tree with
-  ideal clocks, whose output arcs leave out the slice's own insertion. The clock tree and
-  routing used the routed slice's views. A clean `make signoff` writes the routed views first.
+- The top of the current RTL was synthesised, placed, given its tree and routed on the views
+  of the slice's final before its timing ECOs (from `5_5_rail_vias`); its ECO chain reads the
+  views of the signed-off final. The two differ in the arcs of the port paths that the
+  slice's timing ECOs changed. A clean `make signoff` writes the final views first.
 - Hold repair after the top's tree is heavy (13,683 buffers in the second tree). A
   classification on a copy of the first tree put about 2,700 to 3,300 of them on the probe
   input registers and 4,500 to 6,100 on scan paths between clock taps, since the chains are
