@@ -636,6 +636,50 @@ def bounds():
     return case, check
 
 
+def bounds_high():
+    case = Case("bounds_high", "Bounds above the count, where the count minus the bound wraps"
+                " and the overdue window lies above the count.")
+    case.setup(stop_mask=0x7)
+
+    # Give bound 0xFFFFFF - 2^j a window from F + 1 to F + 2^j
+    for u, power in enumerate((20, 10, 5, 15)):
+        case.unit(u, bound=0xFFFFFF - (1 << power))
+    case.comment("tags 1 to 12 in every property, a fairness event in every other beat;"
+                 " tags 9 to 12 wait in the age queue")
+    for tag in range(1, 13):
+        case.beat({u: {"t": tag, "f": tag % 2 == 0} for u in range(4)})
+    case.idle(30)
+    case.comment("tags 1 to 4 retired, and the watchdog fetches tags 9 to 12")
+    for tag in range(1, 5):
+        case.beat({u: {"d": tag, "f": tag % 2 == 0} for u in range(4)})
+    case.idle(30)
+    case.comment("tags 20 to 23 allocated and tags 9 and 10 retired, with fairness events")
+    for index in range(4):
+        actions = {u: {"t": 20 + index, "f": True} for u in range(4)}
+        if index < 2:
+            for u in range(4):
+                actions[u]["d"] = 9 + index
+        case.beat(actions)
+    case.idle(30)
+    case.comment("property 3: the bound lowered to 5 with no beats flowing")
+    case.write(slice_addr(0, 8 * 3 + lvc.LOCAL_UNIT_BOUND), 5)
+    case.idle(30)
+    case.comment("property 3: tag 40 allocated, then six fairness events")
+    case.beat({3: {"t": 40}})
+    for _ in range(6):
+        case.beat({u: {"f": True} for u in range(4)})
+    case.idle(20)
+    case.drain()
+
+    def check(model):
+        assert not [r for r in model.records if r.kind == OVERDUE and r.property != 3]
+        overdue = [(r.tag, r.stream_beat) for r in kinds(model, OVERDUE, 3)]
+        assert overdue[0][1] is None, overdue
+        assert 40 in [tag for tag, beat in overdue], overdue
+        assert model.stop_beat() is None
+    return case, check
+
+
 def disabled_unit():
     case = Case("disabled_unit",
                 "A disabled unit ignores its predicates and keeps its watched obligations.")
@@ -757,6 +801,7 @@ CASES = [
     age_overflow,
     duplicate,
     bounds,
+    bounds_high,
     disabled_unit,
     all_properties,
 ]

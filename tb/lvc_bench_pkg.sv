@@ -2298,6 +2298,92 @@ package lvc_bench_pkg;
       finish_bist("checkerboard BIST", status);
     endtask
 
+    // Stuck at 1, on from before the start to halfway between the solid pass's r0 and r1 reads of
+    // that address. Only the r0 read meets the fault and expects a 0 there, so a collar that
+    // writes and expects the inverse background in that bit lets the fault pass.
+    task solid_fault_bist(int model_index, int address, int bit_index, output bit [31:0] status);
+      int switch_off;
+      lvc_sram_fault_pkg::fault_instance = model_index;
+      lvc_sram_fault_pkg::fault_address = 7'(address);
+      lvc_sram_fault_pkg::fault_bit = 6'(bit_index);
+      lvc_sram_fault_pkg::fault_value = 1;
+      lvc_sram_fault_pkg::fault_enable = 1;
+      start_bist("solid BIST");
+
+      // Time the switch as for the checkerboard: the solid pass's up r0,w1 reads address a at
+      // 2a + 128 cycles into the run and up r1,w0 at 2a + 384
+      switch_off = bist_start_cycle + 256 + 2 * address;
+      while (vif.cycle < switch_off)
+        @(negedge vif.clk);
+      lvc_sram_fault_pkg::fault_enable = 0;
+      $display("[bist] BIST acknowledged at cycle %0d, fault on until cycle %0d", bist_start_cycle,
+               switch_off);
+
+      finish_bist("solid BIST", status);
+    endtask
+
+    // Set once slice 0's memory m is found at model m ^ 1, as in a netlist whose instance names
+    // put each unit's age queue ahead of its tag memory
+    bit models_by_name = 0;
+
+    // Runs the fault on one memory model after another until slice 0's memory reports it, then
+    // checks the results of the first slices. Models register in elaboration order, which follows
+    // the source in the RTL and can follow instance names in a netlist, so the search tries those
+    // places first, in the order that the last search found.
+    task find_memory_fault(int memory, int address, int bit_index, bit solid, int slices, string label);
+      int models[$];
+      int index;
+      bit found;
+      bit stopped;
+      bit [31:0] status;
+      bit [31:0] value;
+      int failing;
+      models = '{memory ^ int'(models_by_name), memory ^ int'(!models_by_name)};
+      for (int k = 0; k < 64; k++) begin
+        if (k != memory && k != (memory ^ 1))
+          models.push_back(k);
+      end
+
+      // Find slice 0's memory
+      found = 0;
+      stopped = 0;
+      index = 0;
+      while (!found && !stopped && index < models.size()) begin
+        // Keep the watchdog one search step ahead
+        if (watchdog_cycles < vif.cycle - start_cycle + 20000)
+          watchdog_cycles = vif.cycle - start_cycle + 20000;
+        if (solid)
+          solid_fault_bist(models[index], address, bit_index, status);
+        else
+          checkerboard_fault_bist(models[index], address, bit_index, status);
+        read_register(slice_address(0, LOC_BIST_RESULT + 8'(memory)), value);
+        $display("[bist] memory model %0d, address %0d, bit %0d stuck at %0d: STATUS %08h, slice 0 memory %0d %08h",
+                 models[index], address, bit_index, solid, status, memory, value);
+        if (status[6:0] != 7'b001_0000) begin
+          fail($sformatf("STATUS %08h after the %s with memory model %0d, expected done without pass",
+                         status, label, models[index]));
+          stopped = 1;
+        end
+        else if (value[1]) begin
+          found = 1;
+          models_by_name = models[index] == (memory ^ 1);
+        end
+        index++;
+      end
+
+      // Check the results of the first slices
+      if (found) begin
+        if (value != (32'h3 | (32'(address) << 8)))
+          fail($sformatf("BIST_RESULT of slice 0 memory %0d is %08h, expected a fail at %0d", memory, value,
+                         address));
+        check_bist_results(slices, address, failing);
+        if (failing != 1)
+          fail($sformatf("%0d memories report the fault of the %s, expected exactly one", failing, label));
+      end
+      else if (errors == 0)
+        fail($sformatf("no memory model is slice 0 memory %0d", memory));
+    endtask
+
     task test_bist();
       bit [31:0] status;
       bit [511:0] vector;
@@ -2307,9 +2393,7 @@ package lvc_bench_pkg;
       int address;
       int bit_index;
       int memory;
-      int models[$];
-      bit [31:0] value;
-      bit found;
+      int solid_memories[2];
       watchdog_cycles = 80000;
       units = '{0, 9, 18, 27};
       directed_predicates();
@@ -2416,47 +2500,18 @@ package lvc_bench_pkg;
       memory = 2;
       address = 2 * random_below(64) + 1;
       bit_index = 2 * random_below(32);
+      find_memory_fault(memory, address, bit_index, 0, SLICES, "checkerboard BIST");
 
-      // Models register in elaboration order, which follows the source in the RTL and can follow
-      // instance names in a netlist, so the search for slice 0's memory tries those places first.
-      models = '{memory, memory ^ 1};
-      for (int k = 0; k < 64; k++) begin
-        if (k != memory && k != (memory ^ 1))
-          models.push_back(k);
-      end
+      $display("[bist] BIST with a fault that only the solid background's first read finds, cycle %0d",
+               vif.cycle);
 
-      // Find slice 0's memory
-      found = 0;
-      foreach (models[i]) begin
-        // Keep the watchdog one search step ahead
-        if (watchdog_cycles < vif.cycle - start_cycle + 20000)
-          watchdog_cycles = vif.cycle - start_cycle + 20000;
-        checkerboard_fault_bist(models[i], address, bit_index, status);
-        read_register(slice_address(0, LOC_BIST_RESULT + 8'(memory)), value);
-        $display("[bist] memory model %0d, address %0d, bit %0d stuck at 0: STATUS %08h, slice 0 memory %0d %08h",
-                 models[i], address, bit_index, status, memory, value);
-        if (status[6:0] != 7'b001_0000) begin
-          fail($sformatf("STATUS %08h after the checkerboard BIST with memory model %0d, expected done without pass",
-                         status, models[i]));
-          break;
-        end
-        if (value[1]) begin
-          found = 1;
-          break;
-        end
+      // Unit 1's age queue and unit 3's tag memory, any address and an odd bit
+      solid_memories = '{3, 6};
+      foreach (solid_memories[i]) begin
+        address = random_below(128);
+        bit_index = 2 * random_below(32) + 1;
+        find_memory_fault(solid_memories[i], address, bit_index, 1, 1, "solid BIST");
       end
-
-      // Check every memory's result
-      if (found) begin
-        if (value != (32'h3 | (32'(address) << 8)))
-          fail($sformatf("BIST_RESULT of slice 0 memory %0d is %08h, expected a fail at %0d", memory, value,
-                         address));
-        check_bist_results(SLICES, address, failing);
-        if (failing != 1)
-          fail($sformatf("%0d memories report the checkerboard fault, expected exactly one", failing));
-      end
-      else if (errors == 0)
-        fail($sformatf("no memory model is slice 0 memory %0d", memory));
       checkpoint("BIST");
     endtask
 
