@@ -8,3 +8,10 @@ pdngen -ripup
 pdngen
 global_connect
 source $::env(LVC_LEVEL_DIR)/trim_grid.tcl
+
+# Stop when a supply pin is left off the grid, as every slice's was when pdngen took an
+# unused master of the slices' name for their macro grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+puts "regrid: VDD and VSS connected"

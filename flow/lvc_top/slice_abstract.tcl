@@ -26,15 +26,22 @@ if { $library == "NULL" } {
   set library [$db findLib lvc_slice_current]
 }
 set master [$library findMaster lvc_slice]
-if { [obstruction_boxes $master] == [obstruction_boxes $placed] } {
-  puts "slice_abstract: the slices' abstract is current"
+
+# Swap the slices to the current abstract even when its obstructions are the same. pdngen
+# finds the slices' macro grid by master name, and took the unused master of the library
+# read above: the grid before global routing then had no straps or cuts on the slices, and
+# every slice's supply pins were left open on the route from it.
+set same [expr {[obstruction_boxes $master] == [obstruction_boxes $placed]}]
+if { $placed == $master } {
+  puts "slice_abstract: the slices are on the current abstract"
 } else {
   foreach inst $slices {
     if { ![$inst swapMaster $master] } {
       utl::error FLW 991 "slice_abstract: [$inst getName] does not take the current abstract, whose pins differ"
     }
   }
-  puts "slice_abstract: [llength $slices] slices swapped to the abstract in $::env(LVC_SLICE_VIEWS)"
+  puts "slice_abstract: [llength $slices] slices swapped to the abstract in $::env(LVC_SLICE_VIEWS),\
+    [expr {$same ? {with the same obstructions} : {with other obstructions}}]"
   # The old master stays until top-final (single_master.tcl): destroyed here, it left the
   # timing engine's Liberty cell pointing at it, and the resizer stopped (ORD-2008).
 }
