@@ -147,6 +147,11 @@ export LVC_HOLD_CELLS = HB4xp67_ASAP7_75t_R:35:75 HB2xp67_ASAP7_75t_R:21:46 HB1x
 export LVC_HOLD_MARGIN ?= 20
 export LVC_HOLD_SETUP_ROOM = 30
 export LVC_HOLD_ROUNDS = 6
+# Register pins without setup room for a delay cell get theirs on the short paths instead,
+# at the gate input nearest the register that has the room. The register file's read
+# registers are clocked about 125 ps after the predicate registers, and their read mux's
+# short paths missed hold by up to 37 ps at 56 endpoints after two timing ECOs.
+export LVC_HOLD_UPSTREAM ?= 1
 export LVC_HOLD_ROUTE ?= 1
 # and the nets of cells within 1.5 um of a delay cell stripped as well
 export LVC_HOLD_STRIP_REACH = 1.5

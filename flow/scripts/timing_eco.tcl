@@ -1,6 +1,6 @@
 # Timing ECO on the routed database: a buffer at each input port that meets logic,
 # slew and setup repair, and delay cells ahead of the register and slice input pins short of
-# hold; only the new and changed cells are legalized, and the nets whose pins changed or
+# hold, or on their short paths where the pin has no setup room; only the new and changed cells are legalized, and the nets whose pins changed or
 # moved, with those of the cells beside them, are routed again, globally and then in detail
 #
 # The threshold-voltage ECO cannot mend hold where the data path is already a chain of the
@@ -255,10 +255,70 @@ proc delay_location { pin } {
 foreach candidate $delay_cells {
   unset_dont_use [lindex $candidate 0]
 }
+# The largest delay cell that setup can afford and that overshoots the need by at most
+# 15 ps, or else the smallest that setup can afford
+proc delay_cell { setup hold } {
+  set chosen ""
+  foreach candidate $::delay_cells {
+    lassign $candidate lib_cell fast slow
+    if { $setup == "" || $setup - $::hold_room < $slow } {
+      continue
+    }
+    set chosen $lib_cell
+    if { $fast <= $::hold_margin - $hold + 15 } {
+      break
+    }
+  }
+  return $chosen
+}
+set ::delay_cells $delay_cells
+set ::hold_room $room
+set ::hold_margin $margin
+
+# Where a register pin has no setup room, the pins on its short paths that have, nearest the
+# register first. A register-file read's short paths from the predicate registers meet its
+# long path from the address only in the last gates of the read mux.
+proc upstream_pins { endpoint margin } {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay min -to $endpoint -group_path_count 50 \
+                      -endpoint_path_count 50 -slack_max $margin] {
+    # The path's pins run from the endpoint back to its start, and on up the clock tree from
+    # the start register's clock pin
+    set points {}
+    foreach point [[$path_end path] pins] {
+      if { [regexp {/(CLK|clk)$} [get_full_name $point]] } {
+        break
+      }
+      lappend points $point
+    }
+    lappend paths [lrange $points 1 end]
+  }
+  set chosen [dict create]
+  foreach points $paths {
+    foreach point $points {
+      set name [get_full_name $point]
+      if { [dict exists $chosen $name] } {
+        break
+      }
+      if { [get_property $point direction] != "input" } {
+        continue
+      }
+      set cell [delay_cell [get_property $point slack_max] [get_property $point slack_min]]
+      if { $cell != "" } {
+        dict set chosen $name [list $point $cell]
+        break
+      }
+    }
+  }
+  return $chosen
+}
+set upstream [expr {[info exists ::env(LVC_HOLD_UPSTREAM)] && $::env(LVC_HOLD_UPSTREAM)}]
+
 set inserted {}
 for { set round 0 } { $round < $rounds } { incr round } {
   set added 0
   set no_room 0
+  set short {}
   foreach name [short_pins $margin] {
     set pin [get_pins $name]
     set hold [get_property $pin slack_min]
@@ -266,21 +326,10 @@ for { set round 0 } { $round < $rounds } { incr round } {
     if { $hold == "" || $hold >= $margin } {
       continue
     }
-    # The largest cell that setup can afford and that overshoots the need by at most 15 ps,
-    # or else the smallest that setup can afford
-    set chosen ""
-    foreach candidate $delay_cells {
-      lassign $candidate lib_cell fast slow
-      if { $setup == "" || $setup - $room < $slow } {
-        continue
-      }
-      set chosen $lib_cell
-      if { $fast <= $margin - $hold + 15 } {
-        break
-      }
-    }
+    set chosen [delay_cell $setup $hold]
     if { $chosen == "" } {
       incr no_room
+      lappend short $pin
       continue
     }
     set location [delay_location $pin]
@@ -294,9 +343,27 @@ for { set round 0 } { $round < $rounds } { incr round } {
     lappend inserted [[sta::sta_to_db_inst $buffer] getName]
     incr added
   }
-  puts "timing_eco: round $round added $added delay cells, $no_room pins without setup room or driver"
+
+  # Delay cells on the short paths of the register pins without setup room, beside the gate
+  set added_upstream 0
+  if { $upstream } {
+    set plan [dict create]
+    foreach pin $short {
+      set plan [dict merge $plan [upstream_pins $pin $margin]]
+    }
+    dict for {name entry} $plan {
+      lassign $entry pin chosen
+      set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+      set buffer [insert_buffer -buffer_cell $chosen -load_pins $pin \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+        -buffer_name hold_eco -net_name hold_eco_net]
+      lappend inserted [[sta::sta_to_db_inst $buffer] getName]
+      incr added_upstream
+    }
+  }
+  puts "timing_eco: round $round added $added delay cells at register and slice pins and $added_upstream on the short paths of [llength $short] register pins without setup room, $no_room pins without setup room or driver"
   report_state "after round $round"
-  if { !$added } {
+  if { !$added && !$added_upstream } {
     break
   }
 }
