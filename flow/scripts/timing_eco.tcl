@@ -1,7 +1,8 @@
 # Timing ECO on the routed database: a buffer at each input port that meets logic,
 # slew and setup repair, and delay cells ahead of the register and slice input pins short of
-# hold, or on their short paths where the pin has no setup room; only the new and changed cells are legalized, and the nets whose pins changed or
-# moved, with those of the cells beside them, are routed again, globally and then in detail
+# hold, or on their short paths where the pin has no setup room; only the new and changed
+# cells are legalized, and the nets whose pins changed or moved, with those of the cells
+# beside them, are routed again, globally and then in detail
 #
 # The threshold-voltage ECO cannot mend hold where the data path is already a chain of the
 # slowest buffers, as on the top's scan and record paths between clock taps that are far

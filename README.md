@@ -67,7 +67,7 @@ commit 60607f1.
 | Allocations per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
 | Retirements per cycle | at least 32 | 32.00 | `runs/2026-12-24-bench.rst` |
 | Stop latency | at most 10 cycles | 8 | `runs/2026-12-24-bench.rst` |
-| Mutants caught | 26 of 30, 14 of 20 | top's draw on the current RTL: 26 of 30, control 18 of 20 (11 and 94 proved equivalent by `make mutant-proofs`, which the command's proof leaves undecided); slice's draw on the current RTL: 27 of 30, 19 of 20 (survivors 11, 15, 20 and 106, no test written yet) | `runs/2026-12-27-repairs.rst` |
+| Mutants caught | 26 of 30, 14 of 20 | top's draw on the current RTL: 26 of 30, control 18 of 20 (11 and 94 proved equivalent by `make mutant-proofs`, which the command's proof leaves undecided); slice's draw on the current RTL: 29 of 30, 20 of 20 with the solid-background BIST trials and the `bounds_high` case (survivor 15, which needs 2^18 fairness events), from 27 of 30 and 19 of 20 | `runs/2026-12-27-repairs.rst` |
 | Coverage | 90% of lines and branches | 100% (1,087 lines, 392 branches) | `runs/2026-12-24-bench.rst` |
 | No unknown control output after reset | four-state RTL simulation | passes | `runs/2026-12-24-sim-xcheck.rst` |
 | BIST on the netlist | every macro passes, a fault is found | 64 of 64 pass on the routed top (the fourth timing ECO's final, with its notch fill) with eight final slices; the fault case is found (slice 4, memory 4) | `runs/2026-12-26-sim-bist.rst` |
@@ -155,11 +155,12 @@ large.
 - The second slice timing ECO that the signed-off slice came from ran on ten threads; its
   first tries on fewer threads beside the top's detailed route were killed for memory. The
   slice's timing ECO and the top's detailed route cannot run side by side in 48 GB.
-- The slice's mutant draw on the current RTL leaves four survivors, for which no test has
-  been written: 11 (the checkerboard term of unit 3's tag memory collar stuck at 1), 15
-  (bit 18 of unit 3's watchdog fairness check stuck at 0, which shows only after 2^18
-  fairness events), 20 (bit 15 of unit 3's window sum stuck at 0) and 106 (unit 1's queue
-  memory collar's odd-operation state stuck at 1). 20 and 106 have not been analysed.
+- The slice's mutant draw on the current RTL leaves one survivor, 15 (bit 18 of unit 3's
+  watchdog fairness check stuck at 0). It shows only once a stored fairness count has bit 18
+  set, after 2^18 = 262,144 fairness events; the count rises by at most one a cycle and has
+  no preload, and at about 8,800 simulated cycles a second that run alone would take about
+  30 s of the bench's 40 s. The solid-background BIST trials that catch 11 and 106 put the
+  fault on one random address and odd bit of slice 0's memories 3 and 6 only.
 - `flow/scripts/rail_vias.tcl` found 24 and then 27 of the 40 halo rail crossings blocked
   on those two slice routes (19 on the route before); up to 30 are allowed, and the drop
   check judges the grid (0.73% VSS on the second).
