@@ -424,4 +424,12 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - -78.6
      - 0
      - 0
-     - 41,774 cells, 76.5%; route 3 h 33 min, 10 threads, 33.9 GB; ECO chain not judged
+     - 41,774 cells, 76.5%; route 3 h 33 min, 10 threads, 33.9 GB; drawn without the slices' macro grid and set aside
+   * - ``2026-12-28-top-grid``
+     - top timing ECO and threshold-voltage ECO on the first route (``5_6_vt``)
+     - +12.7
+     - 0.0
+     - -37.1
+     - 0
+     - 0
+     - 48,452 cells, 76.7%; route 2 h 36 min, 10 threads, 38.1 GB; no slice supply pin on the grid (PSM-0069); set aside

@@ -21,19 +21,23 @@ came through stages that name nets and a jog of that route (`top-fix`, `top-narr
 `top-fix2`), which the default chain no longer runs.
 
 On the current RTL, the bench's twelve runs, coverage (100% of lines and branches), the
-mutant check (26 of 30 over all modules, 18 of 20 in control logic) and the four-state reset
-check pass. The slice of the current RTL passes its sign-off (`signoff run
-signoff/lvc_slice.toml -j 10 --record`: `SIGNOFF PASS`, record "Repairs of the overdue
-window, the clear's beat and the register bridge, and a new slice layout", section "Slice
-timing ECO") on the final from its second timing ECO (`5_7_timing`): setup +0.6 ps and hold
-+0.4 ps, no slew miss, IR drop 0.67% VSS and 0.78% VDD, power 47.1 mW, utilization 58.5%;
-`make macro-test-logic` with `--slice-only` finds one gate of test logic on every macro input
-path and none on read data on that final. The top of the current RTL
-is synthesised, placed and routed on the slice views of the final before the timing ECOs
-(0 router violations; setup -136.9 ps and hold -78.6 ps before its ECOs), and its ECO
-chain was started on the new slice views; no top stage after the route has been judged.
-`make signoff` has not been run. CI (`make ci`) passes in a fresh checkout in about 20 to 25
-minutes on three threads.
+mutant checks (the top's draw 26 of 30 over all modules and 18 of 20 in control logic, the
+slice's 29 of 30 and 20 of 20) and the four-state reset check pass. The slice of the current
+RTL passes its sign-off (`signoff run signoff/lvc_slice.toml -j 10 --record`: `SIGNOFF PASS`,
+record "Repairs of the overdue window, the clear's beat and the register bridge, and a new
+slice layout", section "Slice timing ECO") on the final from its second timing ECO
+(`5_7_timing`): setup +0.6 ps and hold +0.4 ps, no slew miss, IR drop 0.67% VSS and 0.78%
+VDD, power 47.1 mW, utilization 58.5%; `make macro-test-logic` with `--slice-only` finds one
+gate of test logic on every macro input path and none on read data on that final. That
+sign-off ran the bench before its two solid-background BIST trials and the `bounds_high`
+case; the bench, mutant and gate-level checks pass with them (record "Top: the slices left
+off the grid, a route again, and delay cells on short paths").
+
+The top of the current RTL has no final. Its first route and ECOs were drawn without the
+slices' macro grid, so that no slice's supply pins were connected (the same record); the
+cause is mended, global routing now stops when a supply pin is off the grid, and the top is
+being routed again from its clock tree. `make signoff` has not been run. CI (`make ci`)
+passes in a fresh checkout in about 20 to 25 minutes on three threads.
 
 ## Targets and results
 
@@ -47,7 +51,8 @@ commit 60607f1.
 | Slice full sign-off on the current RTL | `SIGNOFF PASS` | `SIGNOFF PASS` on the final from `5_7_timing`: setup +0.6 ps, hold +0.4 ps, no slew miss, drop 0.67% VSS and 0.78% VDD, power 47.1 mW, routing, drc, lvs, equivalence, gate-level bench, mutants (27 of 30, 19 of 20) | `runs/2026-12-27-repairs.rst` |
 | Slice on the current RTL (routed, threshold-voltage ECO, rail vias, two timing ECOs, final) | setup and hold met, no slew miss | flow: setup +0.5 ps (SS), hold -4.8 ps (FF) in the flow's mode, which reads the inputs 5 ps earlier than sign-off; no slew miss, 0 router violations, no overflow, utilization 58.5%, 80,116 cells | `runs/2026-12-27-repairs.rst` |
 | Slice on the current RTL before its timing ECOs (final from `5_5_rail_vias`) | `SIGNOFF PASS` | `SIGNOFF FAIL`: hold -25.8 ps (FF, 6 endpoints), 30 slew misses, record; 25 checks pass | `runs/2026-12-27-repairs.rst` |
-| Top on the current RTL (routed, `5_route`) | -- | 0 router violations (3 h 33 min, 10 threads, 33.9 GB), setup -136.9 ps (SS, register-file reads), hold -78.6 ps (FF, 1,739 endpoints), insertion 651.6 ps; the ECO chain not yet judged | `runs/2026-12-27-repairs.rst` |
+| Top on the current RTL, first route (`5_route`) | -- | 0 router violations (3 h 33 min, 10 threads, 33.9 GB), setup -136.9 ps (SS, register-file reads), hold -78.6 ps (FF, 1,739 endpoints), insertion 651.6 ps; drawn without the slices' macro grid (no slice supply pin connected) and set aside | `runs/2026-12-27-repairs.rst` |
+| Top on the current RTL, first route after a timing ECO and a threshold-voltage ECO (`5_6_vt`) | setup and hold met | setup +12.7 ps (SS), hold -37.1 ps (FF, 59 register-file read registers without setup room); the final report stops on PSM-0069 (the slices off the grid); set aside | `runs/2026-12-28-top-grid.rst` |
 | Slice on the RTL of commit 43e2690 (routed, threshold-voltage ECO) | setup and hold met, no slew miss | setup -7.7 ps (SS, `bcast_valid` port paths), hold +1.0 ps (FF), 30 slew misses on one net, no overflow, 0 router violations, utilization 58.3%, 79,872 cells (open) | `runs/2026-12-27-repairs.rst` |
 | Test logic in front of the macros | at most one gate on an input path, none on read data | on that slice: 2 gates on each `csb0`, 1 on `dout1[57..63]` of the queue macros, 36 findings; on the routed slice of the current RTL: 1 on every input path (4,692 paths), 0 on read data (14,256 paths); the top's netlist not yet built | `runs/2026-12-27-repairs.rst` |
 | Slice setup at placement (SS, 5% derates, 30 ps) | WNS no worse than -50 ps | +4.2 ps | `runs/2026-12-24-slice-place.rst` |
@@ -113,7 +118,7 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make mutant-proofs` | module-level proofs that survivors 11 and 94 of the top's draw change no output, which the sign-off command's proof leaves undecided (`scripts/mutant_proofs.py`; `tests/cases/mutant_proofs_bad_test.sh`; both in CI) |
 | `make flat-timing`, `clock-insertion`, `targets-report`, `scripts-bad` | flat timing and clock insertion across both levels, the targets sign-off does not measure, and each on its bad input |
 | `make drc-recheck` | the flow's deck run again on the uncut top GDS round the markers of each rule that the top's drc failed, with markers of those rules that the list lacks reported as new (`RECHECK_GDS` for another layout, `RECHECK_OPTIONS=--groups N` for a sample, `--rules` for more rules) |
-| `make top-timing` | the top's timing ECO on the routed database (`flow/scripts/timing_eco.tcl`): a buffer at each input port that meets logic, slew and setup repair, delay cells at the pins short of hold, then the changed nets and those of the cells beside them routed again, with each layer's resistance in the global router's cost; it stops before detailed routing when its global routes lose more than 10 ps of setup (`tests/cases/timing_eco_gate_bad_test.sh` runs it on a bad input through `make top-timing-gate-bad`) |
+| `make top-timing` | the top's timing ECO on the routed database (`flow/scripts/timing_eco.tcl`): a buffer at each input port that meets logic, slew and setup repair, delay cells at the pins short of hold, or on their short paths where a register pin has no setup room (`LVC_HOLD_UPSTREAM`), then the changed nets and those of the cells beside them routed again, with each layer's resistance in the global router's cost; it stops before detailed routing when its global routes lose more than 10 ps of setup (`tests/cases/timing_eco_gate_bad_test.sh` runs it on a bad input through `make top-timing-gate-bad`) |
 | `make top-vt` | the threshold-voltage ECO (`flow/scripts/eco.tcl`) again, on the timing ECO's database: faster flavours on the paths short of setup, slower ones on those short of hold, no new wires |
 | `make top-timing2`, `top-vt2` | the timing ECO and the threshold-voltage ECO again, on `5_6_vt` (stages `5_7_timing`, `5_8_vt`); the timing ECO also routes again the signal nets with an M6 or M7 wire within 0.08 um of the clock trunk, with the trunk kept and given to the router at its width (`flow/scripts/trunk_shapes.tcl`) |
 | `make top-split`, `top-vt3` | the timing ECO a third time, on `5_8_vt`, with the slew split (`flow/scripts/slew_split.tcl`): a buffer for the far loads of every net with a load over 280 ps at SS on the extracted wires, the trunk's width on the nets across a slice, delay cells where hold is short, no repair on estimated wires (stage `5_9_split`); then the threshold-voltage ECO (`5_10_vt`) |
@@ -135,6 +140,12 @@ large.
   the rail vias), and the top's chain (route and three timing ECOs with
   detailed routes of one and a half to three and a half hours each) about ten hours more.
   It has not been run.
+- The top's timing ECO puts delay cells on the short paths of register pins without setup
+  room (`LVC_HOLD_UPSTREAM`). It has been tried only without a detailed route, on the
+  route that lacked the slices' grid (hold +9.3 ps on the extracted wires, 652 such cells);
+  on those edits the stage's own setup line read -2,082.7 ps at one endpoint on the
+  placement estimates of the changed nets, against +39.9 ps on the global routes, and that
+  endpoint was not looked up.
 - The top's default chain is the one that the route signed off at commit 60607f1 went
   through, up to `5_10_vt`. That route needed two more stages with named nets and one jog
   to pass; a new route may leave routing markers that no stage of the chain mends.
