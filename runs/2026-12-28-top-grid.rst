@@ -171,8 +171,23 @@ Route again
 -----------
 
 ``make top-route FLOW_THREADS=10`` from ``4_cts``, with the stages after it set aside, so
-that the chain rebuilds each of them from the new route. It was still running when this
-record was written, and is not judged here.
+that the chain rebuilds each of them from the new route. Global routing took 17 min 25 s
+and ended with no overflow after its extra iterations; its repairs then left:
+
+.. code-block:: text
+
+   lvc_top at 5_1_grt, wires from global route
+   cells 41771, 6768.8 um2; macros and taps 226336.8 um2; utilization 76.5%
+   setup WNS -6.2 ps, TNS -6.2 ps (SS)
+   hold WNS -32.3 ps, TNS -9996.5 ps, 1033 register endpoints below zero (FF)
+   insertion 577.0 ps late at SS, at u_probe_stage/g_group[0].group_vector[31]$_DFF_P_/CLK
+
+Before its repairs the worst setup path was a register-file read, -51.1 ps, through ten
+BUFx24 stages of the bridge's address fanout. The first route's global route had ended at
++14.0 ps and -33.2 ps. The detailed route was still running when this record was written,
+and is not judged here.
+
+.. image:: images/lvc_top_regrid_grt.png
 
 Not run
 -------
