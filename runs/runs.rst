@@ -433,3 +433,11 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - 0
      - 0
      - 48,452 cells, 76.7%; route 2 h 36 min, 10 threads, 38.1 GB; no slice supply pin on the grid (PSM-0069); set aside
+   * - ``2026-12-28-top-grid``
+     - top global route again, the slices on the grid (``5_1_grt``)
+     - -6.2
+     - -6.2
+     - -32.3
+     - 0
+     - --
+     - 41,771 cells, 76.5%; 17 min 25 s; detailed route not judged
