@@ -126,12 +126,27 @@ trial of the stage on ``5_6_vt`` with no detailed route gave:
    timing_eco: after round 5, setup WNS -2082.7 ps at 1 endpoints, hold WNS 9.3 ps at 0 endpoints, 19 slew misses
    timing_eco: on the global routes, after the edits, setup WNS 39.9 ps at 0 endpoints, hold WNS -35.3 ps at 699 endpoints, 32 slew misses
 
-That is 833 delay cells, 652 of them on short paths. The setup figure of -2,082.7 ps is read
-on the placement estimates of the changed nets, as the threshold-voltage ECO's own "after"
-line was in the last record; on the global routes setup stays at +39.9 ps, against +40.1 ps
-without the step, and the endpoint behind the estimate was not looked up. The global
-routes' hold figure is the estimate's, which reads about 700 misses on every route of this
-top.
+That is 833 delay cells, 652 of them on short paths. The setup figure of -2,082.7 ps is
+that session's own; on the global routes setup stays at +39.9 ps, against +40.1 ps without
+the step. The global routes' hold figure is the estimate's, which reads about 700 misses on
+every route of this top. A fresh timing session on the trial's database (the extraction of
+``5_6_vt``, placement estimates for the new nets) read setup +0.2 ps at
+``u_reg_file/pred_rdata[72]``, from the bridge's address through a short-path cell:
+
+.. code-block:: text
+
+   1257.4 v u_reg_file/_6381_/Y (OA211x2_ASAP7_75t_R)
+   1362.5 v u_reg_file/hold_eco50897/Y (HB4xp67_ASAP7_75t_R)
+      0.2   slack (MET)
+
+The HB4xp67 took 105 ps at SS, against the 75 ps of its figure, so the short-path cells now
+keep 60 ps of setup room (``LVC_HOLD_UPSTREAM_ROOM``) instead of the register pins' 30. A
+second trial with that room placed 661 cells on short paths and left hold at +17.8 ps in
+the stage (its own setup line again -2,082.7 ps, now at no endpoint, and +39.9 ps on the
+global routes). The fresh session on its database read setup +12.7 ps, as before the
+edits, and hold -2.8 ps at one scan input (``u_reg_bridge/cfg_wdata[19]``, pin SI), with
+the register-file reads at +17.8 ps or more. These figures rest on estimates for the
+changed nets; the detailed route and its extraction have not been run on either trial.
 
 The slices' supply pins
 -----------------------

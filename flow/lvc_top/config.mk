@@ -152,6 +152,9 @@ export LVC_HOLD_ROUNDS = 6
 # registers are clocked about 125 ps after the predicate registers, and their read mux's
 # short paths missed hold by up to 37 ps at 56 endpoints after two timing ECOs.
 export LVC_HOLD_UPSTREAM ?= 1
+# Twice the room there: in the step's trial an HB4xp67 on a read-mux input took 105 ps at
+# SS, against the 75 ps of its figure, and left a read path from the address 0.2 ps of setup
+export LVC_HOLD_UPSTREAM_ROOM = 60
 export LVC_HOLD_ROUTE ?= 1
 # and the nets of cells within 1.5 um of a delay cell stripped as well
 export LVC_HOLD_STRIP_REACH = 1.5

@@ -258,11 +258,11 @@ foreach candidate $delay_cells {
 }
 # The largest delay cell that setup can afford and that overshoots the need by at most
 # 15 ps, or else the smallest that setup can afford
-proc delay_cell { setup hold } {
+proc delay_cell { setup hold room } {
   set chosen ""
   foreach candidate $::delay_cells {
     lassign $candidate lib_cell fast slow
-    if { $setup == "" || $setup - $::hold_room < $slow } {
+    if { $setup == "" || $setup - $room < $slow } {
       continue
     }
     set chosen $lib_cell
@@ -273,7 +273,6 @@ proc delay_cell { setup hold } {
   return $chosen
 }
 set ::delay_cells $delay_cells
-set ::hold_room $room
 set ::hold_margin $margin
 
 # Where a register pin has no setup room, the pins on its short paths that have, nearest the
@@ -304,7 +303,8 @@ proc upstream_pins { endpoint margin } {
       if { [get_property $point direction] != "input" } {
         continue
       }
-      set cell [delay_cell [get_property $point slack_max] [get_property $point slack_min]]
+      set cell [delay_cell [get_property $point slack_max] [get_property $point slack_min] \
+                  $::upstream_room]
       if { $cell != "" } {
         dict set chosen $name [list $point $cell]
         break
@@ -314,6 +314,7 @@ proc upstream_pins { endpoint margin } {
   return $chosen
 }
 set upstream [expr {[info exists ::env(LVC_HOLD_UPSTREAM)] && $::env(LVC_HOLD_UPSTREAM)}]
+set ::upstream_room [expr {[info exists ::env(LVC_HOLD_UPSTREAM_ROOM)] ? $::env(LVC_HOLD_UPSTREAM_ROOM) : $room}]
 
 set inserted {}
 for { set round 0 } { $round < $rounds } { incr round } {
@@ -327,7 +328,7 @@ for { set round 0 } { $round < $rounds } { incr round } {
     if { $hold == "" || $hold >= $margin } {
       continue
     }
-    set chosen [delay_cell $setup $hold]
+    set chosen [delay_cell $setup $hold $room]
     if { $chosen == "" } {
       incr no_room
       lappend short $pin

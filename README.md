@@ -141,11 +141,11 @@ large.
   detailed routes of one and a half to three and a half hours each) about ten hours more.
   It has not been run.
 - The top's timing ECO puts delay cells on the short paths of register pins without setup
-  room (`LVC_HOLD_UPSTREAM`). It has been tried only without a detailed route, on the
-  route that lacked the slices' grid (hold +9.3 ps on the extracted wires, 652 such cells);
-  on those edits the stage's own setup line read -2,082.7 ps at one endpoint on the
-  placement estimates of the changed nets, against +39.9 ps on the global routes, and that
-  endpoint was not looked up.
+  room (`LVC_HOLD_UPSTREAM`, with 60 ps of setup room). It has been tried only without a
+  detailed route, on the route that lacked the slices' grid (hold +17.8 ps in the stage,
+  661 such cells; a fresh session on its database, with estimates for the changed nets,
+  read setup +12.7 ps and hold -2.8 ps at one scan input). The stage's own setup line read
+  -2,082.7 ps at no endpoint on those edits, and its cause was not found.
 - The top's default chain is the one that the route signed off at commit 60607f1 went
   through, up to `5_10_vt`. That route needed two more stages with named nets and one jog
   to pass; a new route may leave routing markers that no stage of the chain mends.
