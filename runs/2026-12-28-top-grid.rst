@@ -182,6 +182,33 @@ above (PSM-0069 on both nets) and pass on the new global route:
 
 About six hours of routing and ECO on the top were lost.
 
+Clock arrivals on the first route
+---------------------------------
+
+Insertion and skew across both levels missed their limits on the last signed-off layout
+(726.3 ps against 595, 238.5 ps against 100). A probe of ``5_6_vt`` (the first route, whose
+tree is the one the new route keeps, since both start from ``4_cts``) grouped the late
+clock arrivals at SS, without derates, by the buffer that drives each sink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Late arrival at SS
+   * - bridge, BIST controller and probe-stage input registers (``clock_tap_west_2``)
+     - 636.9 to 656.1 ps
+   * - register-file reads and probe-stage inputs (``clock_tap_west_4``)
+     - 610.7 to 626.0 ps
+   * - other top registers (most groups)
+     - about 595 to 610 ps
+   * - slices' clock pins
+     - 318.1 to 354.4 ps, so the slices' registers near 600 ps with the slice's own 279 ps
+
+Every buffer of the tree, the trunk's 46 stage buffers included, is already
+``BUFx24_ASAP7_75t_SL``, so a swap of flavours cannot take time out of it. Meeting 595 ps
+with derates needs a shorter path at both levels: the slice's own insertion is 279 ps
+against the 220 ps planned, and the top's registers are balanced to the slices.
+
 Route again
 -----------
 
