@@ -231,6 +231,40 @@ and is not judged here.
 
 .. image:: images/lvc_top_regrid_grt.png
 
+Detailed route and the ECOs after it
+-------------------------------------
+
+The detailed route then ended with 0 violations in 3 h 03 min on ten threads, peak 33.5 GB;
+its passes left 21,784, 3,256, 2,364, 139, 18, 13, 13, 6, 2 and 0 violations. The stage
+reports, on extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (SS)
+     - Hold WNS (FF)
+     - Other
+   * - detailed route (``5_route``)
+     - -117.9 ps
+     - -78.9 ps (1,199 endpoints)
+     - insertion 638.5 ps, utilization 76.5%
+   * - threshold-voltage ECO (``5_4_eco``)
+     - -94.1 ps
+     - -70.5 ps (715 endpoints)
+     - 93 slew misses
+   * - timing ECO (``5_5_timing``), before its detailed route
+     - +10.3 ps after its setup repair, -16.2 ps on the global routes after the edits
+     - +20.0 ps in the stage
+     - 6,463 delay cells, 103 of them on short paths; stopped by its guard
+
+On the global routes setup read +0.5 ps before the edits and -16.2 ps at one endpoint after
+them, so the guard (FLW-0973) stopped the stage before its detailed route with 16.7 ps lost
+against the 10 ps allowed (``LVC_ECO_GRT_SETUP_LOSS``), and saved the database as
+``5_5_timing_rejected``. The endpoint behind the -16.2 ps was not looked up. The machine that held the build folder
+was replaced before the next session, so these databases and their logs are gone; the
+figures above come from the stage logs as they were read at the time.
+
 Not run
 -------
 

@@ -440,4 +440,20 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - -32.3
      - 0
      - --
-     - 41,771 cells, 76.5%; 17 min 25 s; detailed route not judged
+     - 41,771 cells, 76.5%; 17 min 25 s
+   * - ``2026-12-28-top-grid``
+     - top detailed route again (``5_route``), the slices on the grid
+     - -117.9
+     - --
+     - -78.9
+     - 0
+     - 0
+     - 76.5%; 3 h 03 min, 10 threads, 33.5 GB; insertion 638.5 ps
+   * - ``2026-12-28-top-grid``
+     - top threshold-voltage ECO (``5_4_eco``) and timing ECO (``5_5_timing``) on that route
+     - -94.1; -16.2
+     - --
+     - -70.5; +20.0
+     - 0
+     - --
+     - 93 slew misses after the VT ECO; the timing ECO lost 16.7 ps on its global routes and its guard stopped it before detailed routing; build folder lost with the machine
