@@ -119,6 +119,8 @@ export LVC_GRT_SETUP_MARGIN = 0
 export LVC_GRT_REPAIR_TNS = 100
 export LVC_GRT_REPAIR_ITERATIONS = 800
 export LVC_GRT_REPAIR_HOLD = 0
+# A last setup repair on the global routes without buffers (global_route.tcl gives the reason)
+export LVC_GRT_SIZING ?= 1
 # Slew and load repaired to 80% of their limits, as in the slice
 export LVC_REPAIR_MARGIN = 20
 
