@@ -457,3 +457,19 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - 0
      - --
      - 93 slew misses after the VT ECO; the timing ECO lost 16.7 ps on its global routes and its guard stopped it before detailed routing; build folder lost with the machine
+   * - ``2026-12-28-rebuild``
+     - slice rebuilt from synthesis, final from ``5_7_timing``, sign-off with the new bench
+     - +0.5 (+0.6 in sign-off)
+     - 0
+     - -4.8 (+0.4 in sign-off)
+     - 0
+     - 0
+     - 80,116 cells, 58.5%; ``SIGNOFF PASS``, 27 checks; mutants 29 of 30; every figure as before the rebuild
+   * - ``2026-12-28-rebuild``
+     - top rebuilt from synthesis: global route with the last repair without buffers (``5_1_grt``)
+     - +1.3
+     - 0.0
+     - -33.9
+     - 0
+     - --
+     - 41,524 cells, 76.5%; -106.0 ps before the last repair; detailed route not judged

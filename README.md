@@ -13,8 +13,9 @@ units with two 128 x 64 two-port SRAM macros each, 64 macros in all.
 **Status: not signed off.** The RTL changed after the last sign-off (the overdue window's
 effective bound, the beat that meets a clear, `BEAT_HI` writes among beats, the register
 bridge's busy state during an abandoned access, one placed select cell per macro input and
-the BIST hold off the read-data path), and no layout of the current RTL has been through
-the sign-off command or through `make signoff`. The layout that passed both levels' sign-off
+the BIST hold off the read-data path). The slice of the current RTL passes the sign-off
+command; the top of the current RTL has no final, and `make signoff` has not been run on
+it. The layout that passed both levels' sign-off
 (`SIGNOFF PASS`, slice 27 checks and top 29 checks, record "Top: the last routing markers;
 slice: via stacks on the halo rails") is of the RTL at commit 60607f1, and its top database
 came through stages that name nets and a jog of that route (`top-fix`, `top-narrow`,
@@ -23,21 +24,23 @@ came through stages that name nets and a jog of that route (`top-fix`, `top-narr
 On the current RTL, the bench's twelve runs, coverage (100% of lines and branches), the
 mutant checks (the top's draw 26 of 30 over all modules and 18 of 20 in control logic, the
 slice's 29 of 30 and 20 of 20) and the four-state reset check pass. The slice of the current
-RTL passes its sign-off (`signoff run signoff/lvc_slice.toml -j 10 --record`: `SIGNOFF PASS`,
-record "Repairs of the overdue window, the clear's beat and the register bridge, and a new
-slice layout", section "Slice timing ECO") on the final from its second timing ECO
-(`5_7_timing`): setup +0.6 ps and hold +0.4 ps, no slew miss, IR drop 0.67% VSS and 0.78%
-VDD, power 47.1 mW, utilization 58.5%; `make macro-test-logic` with `--slice-only` finds one
-gate of test logic on every macro input path and none on read data on that final. That
-sign-off ran the bench before its two solid-background BIST trials and the `bounds_high`
-case; the bench, mutant and gate-level checks pass with them (record "Top: the slices left
-off the grid, a route again, and delay cells on short paths").
+RTL passes its sign-off with the bench that has the solid-background BIST trials and the
+`bounds_high` case (`signoff run signoff/lvc_slice.toml -j 5 --record`: `SIGNOFF PASS`, 27
+checks, record "Both levels again from synthesis on a new build folder", section "Slice")
+on the final from its second timing ECO (`5_7_timing`): setup +0.6 ps and hold +0.4 ps, no
+slew miss, IR drop 0.67% VSS and 0.78% VDD, power 47.1 mW, utilization 58.5%. The rebuild
+repeated every figure of the slice's layout before it; `make macro-test-logic` with
+`--slice-only` found one gate of test logic on every macro input path and none on read
+data on that layout (record "Repairs of the overdue window, the clear's beat and the
+register bridge, and a new slice layout") and has not been run on the rebuild.
 
-The top of the current RTL has no final. Its first route and ECOs were drawn without the
-slices' macro grid, so that no slice's supply pins were connected (the same record); the
-cause is mended, global routing now stops when a supply pin is off the grid, and the top is
-being routed again from its clock tree. `make signoff` has not been run. CI (`make ci`)
-passes in a fresh checkout in about 20 to 25 minutes on three threads.
+The top of the current RTL has no final. Its build folder was lost with the machine after
+its second route (0 router violations, setup -117.9 ps and hold -78.9 ps on extracted wires)
+and a timing ECO that its own guard stopped; the top was rebuilt from synthesis, and its
+global route reads setup +1.3 ps and hold -33.9 ps with no overflow, after a last setup
+repair without buffers that global routing now ends with. Its detailed route had not
+finished when this was written. `make signoff` has not been run. CI (`make ci`) passes in a
+fresh checkout in about 20 to 25 minutes on three threads.
 
 ## Targets and results
 
@@ -48,7 +51,8 @@ commit 60607f1.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice full sign-off on the current RTL | `SIGNOFF PASS` | `SIGNOFF PASS` on the final from `5_7_timing`: setup +0.6 ps, hold +0.4 ps, no slew miss, drop 0.67% VSS and 0.78% VDD, power 47.1 mW, routing, drc, lvs, equivalence, gate-level bench, mutants (27 of 30, 19 of 20) | `runs/2026-12-27-repairs.rst` |
+| Slice full sign-off on the current RTL | `SIGNOFF PASS` | `SIGNOFF PASS` on the final from `5_7_timing`, rebuilt from synthesis, with the bench's solid-background BIST trials and `bounds_high` case: setup +0.6 ps, hold +0.4 ps, no slew miss, drop 0.67% VSS and 0.78% VDD, power 47.1 mW, routing, drc, lvs, equivalence, gate-level bench (24 of 24), mutants (29 of 30) | `runs/2026-12-28-rebuild.rst` |
+| Top of the current RTL, global route after the rebuild (`5_1_grt`) | setup and hold met | setup +1.3 ps (SS), hold -33.9 ps (FF, 1,145 endpoints, left to the routed ECOs), no overflow in the full route, insertion 572.7 ps | `runs/2026-12-28-rebuild.rst` |
 | Slice on the current RTL (routed, threshold-voltage ECO, rail vias, two timing ECOs, final) | setup and hold met, no slew miss | flow: setup +0.5 ps (SS), hold -4.8 ps (FF) in the flow's mode, which reads the inputs 5 ps earlier than sign-off; no slew miss, 0 router violations, no overflow, utilization 58.5%, 80,116 cells | `runs/2026-12-27-repairs.rst` |
 | Slice on the current RTL before its timing ECOs (final from `5_5_rail_vias`) | `SIGNOFF PASS` | `SIGNOFF FAIL`: hold -25.8 ps (FF, 6 endpoints), 30 slew misses, record; 25 checks pass | `runs/2026-12-27-repairs.rst` |
 | Top on the current RTL, first route (`5_route`) | -- | 0 router violations (3 h 33 min, 10 threads, 33.9 GB), setup -136.9 ps (SS, register-file reads), hold -78.6 ps (FF, 1,739 endpoints), insertion 651.6 ps; drawn without the slices' macro grid (no slice supply pin connected) and set aside | `runs/2026-12-27-repairs.rst` |
@@ -139,13 +143,17 @@ large.
   three and a half hours on ten threads (two timing ECOs of about 30 to 50 minutes each after
   the rail vias), and the top's chain (route and three timing ECOs with
   detailed routes of one and a half to three and a half hours each) about ten hours more.
-  It has not been run.
+  It has not been run. Each back-end stage builds an earlier database only where it is
+  missing, so a chain stopped part way can be taken up from its last saved stage while the
+  build folder lasts; a new machine starts from synthesis (the rebuild of record "Both levels again from synthesis on a new build
+  folder" repeated the slice's figures exactly).
 - The top's timing ECO puts delay cells on the short paths of register pins without setup
-  room (`LVC_HOLD_UPSTREAM`, with 60 ps of setup room). It has been tried only without a
-  detailed route, on the route that lacked the slices' grid (hold +17.8 ps in the stage,
-  661 such cells; a fresh session on its database, with estimates for the changed nets,
-  read setup +12.7 ps and hold -2.8 ps at one scan input). The stage's own setup line read
-  -2,082.7 ps at no endpoint on those edits, and its cause was not found.
+  room (`LVC_HOLD_UPSTREAM`, with 60 ps of setup room). On the top's second route it
+  brought hold to +20.0 ps in the stage with 103 such cells, but on the global routes after
+  its edits setup fell from +0.5 ps to -16.2 ps at one endpoint, and its guard stopped it
+  before the detailed route; the endpoint was not looked up before that build folder was
+  lost. The stage's own setup line read -2,082.7 ps at no endpoint on the edits of an
+  earlier trial, and its cause was not found.
 - The top's default chain is the one that the route signed off at commit 60607f1 went
   through, up to `5_10_vt`. That route needed two more stages with named nets and one jog
   to pass; a new route may leave routing markers that no stage of the chain mends.
