@@ -72,6 +72,15 @@ Setup +0.6 ps and hold +0.4 ps, drop 0.67% on VSS and 0.78% on VDD (0.8% each), 
 47.1 mW: every figure it wrote to ``runs/signoff.csv`` equals the one there, which left the
 file unchanged. The mutant draw catches 29 of 30.
 
+On the same final, ``scripts/macro_test_logic.py --slice-only`` and the slice's scan shift:
+
+.. code-block:: text
+
+   macro-test-logic: PASS (8 macros; 640 input pins with 4692 paths, the worst with 1 gate of
+   test logic into u_unit0_queue_mem/u_sram/u_macro/csb0; 512 read-data pins with 14256 paths,
+   the worst with 0 gates of test logic; 0 findings; 8 s)
+   sim-scan: PASS (lvc_slice at 6_final: 32 chains, 11344 flops, longest 355, 67 s of simulation)
+
 Slice views for the top's early stages
 --------------------------------------
 
@@ -166,6 +175,6 @@ database and is not judged here.
 Not run
 -------
 
-The top's detailed route, ECO chain, final and sign-off; the netlist simulations (scan
-shift, BIST), ``make macro-test-logic`` on the top, flat timing, clock insertion and the
+The top's detailed route, ECO chain, final and sign-off; the netlist simulations at the top
+(scan shift, BIST), ``make macro-test-logic`` on the top, flat timing, clock insertion and the
 targets report; ``make signoff``.
