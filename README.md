@@ -40,7 +40,7 @@ and a timing ECO that its own guard stopped; the top was rebuilt from synthesis,
 global route reads setup +1.3 ps and hold -33.9 ps with no overflow, after a last setup
 repair without buffers that global routing now ends with. Its detailed route had not
 finished when this was written. `make signoff` has not been run. CI (`make ci`) passes in a
-fresh checkout in about 20 to 25 minutes on three threads.
+fresh checkout in about 20 to 26 minutes on three threads.
 
 ## Targets and results
 
