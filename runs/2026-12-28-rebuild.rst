@@ -94,6 +94,10 @@ balanced on ``4_cts`` latency, about 20 to 40 ps high, would leave hold short on
 views). The stages from the top's global route on read the final views once the slice's
 final is written.
 
+The slice's LEF from ``5_route`` is the same, byte for byte, as the final's, and the
+clock-tree paths of the SS view differ by less than 0.4 ps (199.6 to 254.7 ps against
+199.7 to 254.4 ps), so the top's tree is balanced to the final slice's insertion.
+
 On the ``4_cts`` view, ``cfg_rvalid``'s clock-to-output arc at SS is 453.3 ps at the
 smallest load, of which about 250 ps is the slice's tree.
 
