@@ -137,6 +137,15 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 Link `build/` to a folder under `/var/cache` before a long run, since the flow's databases are
 large.
 
+The two levels can be built side by side, as the record "Both levels again from synthesis
+on a new build folder" did: `make slice-cts`, then `make slice-final FLOW_THREADS=10`
+beside `make slice-views LVC_VIEW_SOURCE=4_cts` and `make top-report top-check
+FLOW_THREADS=5`; once the slice's `5_route` stage report has run, `make slice-views
+LVC_VIEW_SOURCE=5_route` and `make top-cts top-grt FLOW_THREADS=5`, whose tree is balanced
+on the routed slice's insertion; after the slice's final, `make slice-views`, and the top's
+detailed route only when no slice detailed route runs (memory). `make signoff` runs the
+stages one after the other, with the top on the slice's final views throughout.
+
 ## Known weaknesses
 
 - `make signoff` takes longer than a working day: the slice to its final takes about
