@@ -173,12 +173,48 @@ overflow; each incremental route after it reports one edge of no capacity used o
 .. image:: images/lvc_top_rebuild_grt.png
    :alt: lvc_top of the rebuild after global routing, cells coloured by module
 
-The detailed route (``make top-route top-eco``, ten threads) was started from this
-database and is not judged here.
+Detailed route and ECOs
+-----------------------
+
+``make top-route top-eco`` on ten threads, from this global route, alone on the machine. The
+figures were read from the run's log at the time; the build folder and its logs were lost
+with the machine before the next session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (SS)
+     - Hold WNS (FF)
+     - Other
+   * - detailed route (``5_route``)
+     - -161.1 ps
+     - -117.2 ps (1,117 endpoints)
+     - 0 violations after the passes' 22,857, 3,549, 2,338, 198, 26, 16, 16 and 0;
+       2 h 34 min, peak 34.0 GB; insertion 646.5 ps, utilization 76.5%
+   * - threshold-voltage ECO (``5_4_eco``)
+     - -124.8 ps
+     - -106.2 ps (842 endpoints)
+     - worst at the register file's reads (``u_reg_file/pred_rdata[*]``), as on the earlier
+       routes; the event counters' ``preset_value`` at -74.8 ps
+
+From global route to the extracted detailed route, setup fell by 162 ps and hold by 83 ps,
+and the latest insertion rose by 74 ps (572.7 to 646.5 ps), so the global route's clock wires
+read faster than the routed ones by about that much.
+
+``make top-timing`` on ten threads then ran from ``5_4_eco``. Its log showed, in order:
+setup +11.3 ps on the global routes before the edits; -124.8 ps on the extracted wires;
+-67.3 ps after the slew repair; +15.2 ps after the setup repair; six rounds of hold repair
+with 7,536 delay cells in all (125, 401, 347, 236, 148 and 94 of them on the short paths of
+register pins without setup room), which left hold at -10.1 ps at 7 endpoints; a setup line
+of -1,270.2 ps at no endpoint after the rounds (the artifact seen before, cause not found);
+15,750 nets changed, 7,522 of them stripped, and 29,462 neighbouring nets stripped. It was in
+its incremental global route when the session ended and the run with it, so neither its
+guard's reading nor a database came out of it.
 
 Not run
 -------
 
-The top's detailed route, ECO chain, final and sign-off; the netlist simulations at the top
+The top's timing ECO to its end, the rest of its ECO chain, final and sign-off; the netlist simulations at the top
 (scan shift, BIST), ``make macro-test-logic`` on the top, flat timing, clock insertion and the
 targets report; ``make signoff``.

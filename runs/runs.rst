@@ -472,4 +472,20 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - -33.9
      - 0
      - --
-     - 41,524 cells, 76.5%; -106.0 ps before the last repair; detailed route not judged
+     - 41,524 cells, 76.5%; -106.0 ps before the last repair
+   * - ``2026-12-28-rebuild``
+     - top detailed route (``5_route``) from that global route
+     - -161.1
+     - --
+     - -117.2
+     - 0
+     - 0
+     - 76.5%; 2 h 34 min, 10 threads, 34.0 GB; insertion 646.5 ps
+   * - ``2026-12-28-rebuild``
+     - top threshold-voltage ECO (``5_4_eco``) on that route
+     - -124.8
+     - --
+     - -106.2
+     - 0
+     - --
+     - timing ECO after it: +15.2 ps after its setup repair, hold -10.1 ps after 7,536 delay cells; ended with the session in its global route; build folder lost with the machine
