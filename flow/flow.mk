@@ -393,3 +393,10 @@ top-final: | $(TOP_RESULTS)/$(TOP_FINAL_SOURCE).odb
 
 flow-clean-top:
 	rm -rf $(FLOW_BUILD)/lvc_top
+
+# Hold misses of a stage sorted by kind (flow/scripts/hold_classes.tcl), a reading aid
+# that decides nothing: make hold-classes HOLD_LEVEL=lvc_top LVC_STAGE=5_4_eco
+HOLD_LEVEL ?= lvc_top
+.PHONY: hold-classes
+hold-classes:
+	$(call openroad_step,$(HOLD_LEVEL),hold_classes.tcl,hold_classes_$(LVC_STAGE),LVC_STAGE=$(LVC_STAGE))
