@@ -1,0 +1,96 @@
+Both levels from synthesis a third time
+=======================================
+
+The machine that held the build folder was replaced again between sessions, so the top's
+detailed route, its threshold-voltage ECO and the timing ECO that had been started on it
+(record "Both levels again from synthesis on a new build folder") were lost. This session
+built both levels again from the committed files, side by side as the README describes:
+``make slice-cts``; then ``make slice-final`` on ten threads beside ``make slice-views
+LVC_VIEW_SOURCE=4_cts`` and ``make top-report top-check`` on five; once the slice's
+``5_route`` stage report had run, ``make slice-views LVC_VIEW_SOURCE=5_route`` and ``make
+top-cts top-grt`` on five; after the slice's final, ``make slice-views`` and then ``make
+top-route top-eco`` and ``make top-timing`` on ten.
+
+Slice
+-----
+
+Synthesis to the clock tree took 14 minutes on ten threads. The placed slice, read by
+``flow/scripts/report_place.tcl``:
+
+.. code-block:: text
+
+   lvc_slice at 3_place
+   core 233.280 x 114.480 um, 26705.9 um2
+   cells 73178, 10198.3 um2; taps 94.3 um2; macros 4598.4 um2
+   utilization 55.8%
+   setup WNS -47.2 ps, TNS -3444.0 ps
+
+The clock tree's stage report repeated the record before it to the last digit (setup
+-34.4 ps, hold -0.7 ps at one endpoint, utilization 58.3%, insertion 284.6 ps).
+
+Top
+---
+
+Placement on the slice's ``4_cts`` views (five threads, 22 minutes) repeated the record
+before: setup -2.8 ps, TNS -4.1 ps, 31,030 cells, utilization 76.1%, ``check_floorplan``
+PASS.
+
+The clock tree on the views of the slice's ``5_route`` (five threads) repeated the record
+before to the last digit: setup -1.1 ps, hold -35.8 ps at 552 endpoints, insertion 609.0 ps.
+Its post-tree repair inserted 8,552 hold buffers against 4,261 endpoints (hold margin 10 ps).
+The global route (five threads, 54 minutes) read -100.8 ps after its repair, -106.0 ps after
+the slew repair and +1.2 ps after the last repair without buffers:
+
+.. code-block:: text
+
+   lvc_top at 5_1_grt, wires from global route
+   cells 41524, 6793.5 um2; macros and taps 226336.8 um2; utilization 76.5%
+   setup WNS 1.2 ps, TNS 0.0 ps (SS)
+   hold WNS -33.9 ps, TNS -12330.7 ps, 1145 register endpoints below zero (FF)
+   insertion 572.7 ps late at SS, at u_probe_stage/g_group[0].group_vector[22]$_DFF_P_/CLK
+
+Against the record before (+1.3 ps, TNS -12,335.7 ps) setup differs by 0.1 ps and hold's TNS
+by 5 ps: that global route ran on the views of the slice's final, this one on those of its
+``5_route`` (the slice's final was written 22 minutes after it).
+
+The slice's chain went on beside the top's and repeated every stage of the record before:
+``5_route`` -29.8 / -34.6 ps (1 h 04 min in the router, 28.4 GB), ``5_4_eco`` 0.0 / -30.8 ps,
+13 rail via stacks with 27 crossings blocked, ``5_6_timing`` -0.9 / -8.0 ps, ``5_7_timing``
+and the final +0.5 / -4.8 ps, 80,116 cells, utilization 58.5%, insertion 277.4 ps.
+
+Where the top's hold misses are
+-------------------------------
+
+``make hold-classes`` (``flow/scripts/hold_classes.tcl``) sorts every endpoint below zero at
+FF by the kind of pin that starts and ends its worst path, with the mean of the capture
+clock's arrival less the launch clock's ("skew"), and counts them by capture clock net. On
+the top's clock tree and global route:
+
+.. code-block:: text
+
+   hold_classes: 4_cts, 552 endpoints below 0 ps at the fast corner
+   start                  end             count     worst      mean      skew
+   scan flop QN           scan flop SI      393     -35.3     -16.1      37.7
+   scan flop QN           scan flop D       120     -27.1     -12.4      59.8
+   lvc_slice evt_trigger  scan flop D        20     -35.8     -19.6      24.9
+   lvc_slice evt_discharge scan flop D       12     -24.4     -11.7      15.5
+   (7 more from the slices' event and record outputs)
+
+   hold_classes: 5_1_grt, 1145 endpoints below 0 ps at the fast corner
+   start                  end             count     worst      mean      skew
+   scan flop QN           scan flop D       751     -29.0      -9.3      47.5
+   scan flop QN           scan flop SI      394     -33.9     -13.5      41.5
+   capture clock net                                  count     worst      mean
+   clknet_leaf_5_u_event_counters/snap_clk               41     -30.8     -21.3
+   clknet_leaf_1_u_event_counters/snap_clk               37     -30.9     -17.4
+   ... (nine leaves of snap_clk: 285 endpoints)
+   clknet_3_7__leaf_u_probe_stage/g_group[1].compare_clk 14     -15.9     -10.6
+   ... (the probe stage's gated compare clocks)
+
+No miss starts at an input port. At the global route every one is between two top
+registers whose capture clock comes on average 40 to 50 ps after the launching one: scan
+shift paths between registers on different taps, and functional paths into registers behind
+the clock gates of the event counters' snapshot (``snap_clk``) and of the probe stage's
+compare groups. The tree builder balances a gated branch against the free ones only
+coarsely. The post-tree repair's hold buffers (8,552) and the timing ECO's delay cells after
+the detailed route (7,536 on the record before) pay for that skew.

@@ -47,7 +47,7 @@ of that layout measured the target.
 |---|---|---|---|
 | Slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, final from `5_7_timing`: setup +0.6 ps (SS), hold +0.4 ps (FF), no slew miss, gate-level bench 24 of 24, drc, lvs, equivalence (`runs/2026-12-28-rebuild.rst`) | `SIGNOFF PASS`, 27 checks: setup +5.3 ps, hold +4.5 ps (`runs/2026-12-27-top-markers.rst`) |
 | Top sign-off | `SIGNOFF PASS` | not run: no final. Detailed route 0 violations, setup -161.1 ps, hold -117.2 ps (1,117 endpoints); after the threshold-voltage ECO -124.8 ps and -106.2 ps (open, `runs/2026-12-28-rebuild.rst`) | `SIGNOFF PASS`, 29 checks, final from `5_13_fix`: setup +12.9 ps, hold +10.7 ps, no slew miss, routing 0 violations, drc on 642 of 3,210 windows (`runs/2026-12-27-top-markers.rst`) |
-| Slice setup at placement (SS, 5% derates, 30 ps) | WNS no worse than -50 ps | -34.4 ps after the tree (`runs/2026-12-27-repairs.rst`) | +4.2 ps (`runs/2026-12-24-slice-place.rst`) |
+| Slice setup at placement (SS, 5% derates, 30 ps) | WNS no worse than -50 ps | -47.2 ps, TNS -3,444.0 ps, utilization 55.8% (`runs/2026-12-29-third-build.rst`) | +4.2 ps (`runs/2026-12-24-slice-place.rst`) |
 | Top setup at placement | WNS no worse than -50 ps | -2.8 ps (`runs/2026-12-28-rebuild.rst`) | -- |
 | Slice insertion delay (plan's split) | 220 ps | 277.4 ps at SS after routing (open, `runs/2026-12-27-repairs.rst`) | 279.1 ps (open, `runs/2026-12-24-slice-margins.rst`) |
 | Insertion and skew across both levels | 595 ps, 100 ps | not run | 726.3 ps and 238.5 ps (open, `runs/2026-12-27-top-markers.rst`) |
@@ -113,6 +113,7 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | `make slice-timing`, `slice-timing2` | the timing ECO on the slice (stage `5_6_timing` from `5_5_rail_vias`): slew repair on the extracted wires, delay cells where hold is short, the changed nets routed again, with the nets that have a wire point on a gcell line inside one of their pins stripped first (`LVC_ECO_GCELL_STRIP`; without it the detailed route stopped on DRT-1231); then again (`5_7_timing`) with 15 ps of setup room for the delay cells instead of 30, no slew repair, and setup repair only below zero |
 | `make top-trunk` | only the signal nets with an M6 or M7 wire within 0.08 um of the clock trunk stripped and routed again, the trunk kept (`flow/scripts/trunk_repair.tcl`); not in the default chain |
 | `make top-trunk-restore` | the trunk's wires copied back from an earlier stage onto one whose route lost them, each copy checked shape by shape (`flow/scripts/trunk_restore.tcl`, `TRUNK_RESTORE_SOURCE`, `TRUNK_RESTORE_FROM`); not in the default chain |
+| `make hold-classes` | the hold misses of one stage (`HOLD_LEVEL`, `LVC_STAGE`) at FF, sorted by the pins that start and end each path and by capture clock net, with the capture clock's mean lead over the launch (`flow/scripts/hold_classes.tcl`); a reading aid, which passes or fails nothing |
 | `make scan-ports` | the proof behind the scan ports' false setup paths outside shift, on both levels' final netlists (`scripts/scan_ports.py`) |
 
 Link `build/` to a folder under `/var/cache` before a long run, since the flow's databases are
@@ -195,12 +196,17 @@ stages one after the other, with the top on the slice's final views throughout.
   carry out of bits 31:0.
 - `scripts/macro_test_logic.py` counts the scan enable and the collar select registers as
   the test controls; logic driven by other BIST registers is not counted as test logic.
-- The top's synthesis and placement read views of the slice's `4_cts`, its tree views of the
-  slice's `5_route` (the same LEF as the final's, clock paths within 0.4 ps), and its later
-  stages the final's views. A clean `make signoff` writes the final views first.
-- Hold repair at the top is heavy: a classification on a copy of an earlier tree put about
-  2,700 to 3,300 of its 13,683 hold buffers on the probe input registers and 4,500 to 6,100
-  on scan paths between clock taps, since the chains are stitched by location, not by tap.
+- Built side by side, the top's synthesis and placement read views of the slice's `4_cts`,
+  its tree and global route views of the slice's `5_route` (the same LEF as the final's,
+  clock paths within 0.4 ps), and its later stages the final's views; a global route on the
+  final's views read 0.1 ps more setup. A clean `make signoff` writes the final views first.
+- Hold repair at the top is heavy: 8,552 hold buffers after the tree, and after the
+  detailed route thousands of delay cells more. At the global route every remaining miss
+  (1,145) is between two top registers whose capture clock comes 40 to 50 ps after the
+  launching one on average: scan shift paths between clock taps (the chains are stitched by
+  location, not by tap) and paths into the registers behind the clock gates of the event
+  counters' snapshot and the probe stage's compare groups, which the tree builder balances
+  only coarsely (`make hold-classes`, record "Both levels from synthesis a third time").
 - The top's global route runs ten congestion iterations, not fifteen: with an earlier clock
   tree the router stayed 6 to 27 minutes in one 3D maze pass of its eleventh or twelfth,
   three times, and was stopped. It takes every non-default rule off while it routes, so it
