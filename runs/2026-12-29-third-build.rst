@@ -94,3 +94,23 @@ the clock gates of the event counters' snapshot (``snap_clk``) and of the probe 
 compare groups. The tree builder balances a gated branch against the free ones only
 coarsely. The post-tree repair's hold buffers (8,552) and the timing ECO's delay cells after
 the detailed route (7,536 on the record before) pay for that skew.
+
+A second run of the slice's sign-off
+------------------------------------
+
+``signoff run signoff/lvc_slice.toml -j 4`` on the rebuilt final, beside the top's detailed
+route, lost three checks to the memory limit: Verilator was killed while building the
+activity bench (power and ir), and one routing tile's ``openroad`` was killed (routing), so
+the record check found no power figure. The other 24 checks passed with the figures of the
+signed-off run (setup +0.6 ps, hold +0.4 ps, gate-level bench 24 of 24, mutants, drc, lvs,
+equivalence). It signs nothing off: the slice's sign-off of record stays the one in record
+"Both levels again from synthesis on a new build folder", on a final that this build
+repeated stage by stage. The slice's sign-off cannot run beside the top's detailed route in
+48 GB.
+
+Not run
+-------
+
+The top's detailed route had not finished when this record was written; its ECO chain,
+final and sign-off, the netlist simulations at the top, ``make macro-test-logic`` on the top,
+flat timing, clock insertion, the targets report and ``make signoff``.
