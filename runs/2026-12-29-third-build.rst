@@ -95,6 +95,43 @@ compare groups. The tree builder balances a gated branch against the free ones o
 coarsely. The post-tree repair's hold buffers (8,552) and the timing ECO's delay cells after
 the detailed route (7,536 on the record before) pay for that skew.
 
+Detailed route
+--------------
+
+``make top-route top-eco`` on ten threads, alone beside the slice's sign-off run below,
+repeated session 17's route to the last digit: passes of 22,857, 3,549, 2,338, 198, 26, 16,
+16 and 0 violations, 2 h 33 min 25 s, peak 34.4 GB; ``5_route`` setup -161.1 ps, hold
+-117.2 ps at 1,117 endpoints, insertion 646.5 ps, register clock arrivals 478.0 to 607.0 ps
+at SS (mean 531.6 ps); ``5_4_eco`` -124.8 ps and -106.2 ps at 842 endpoints.
+
+The hold misses after the route, on the stage report's extraction:
+
+.. code-block:: text
+
+   hold_classes: 5_route, 1117 endpoints below 0 ps at the fast corner
+   start                  end             count     worst      mean      skew
+   scan flop QN           scan flop SI      575    -117.2     -33.9      54.4
+   port probe_data        scan flop D       275     -27.2     -14.1      69.4
+   scan flop QN           scan flop D       231    -105.5     -32.2      77.9
+   lvc_slice evt_*        scan flop D        35     -50.4      ...
+   port probe_valid       scan flop D         1     -11.1     -11.1      56.1
+   capture clock net                                  count     worst      mean
+   clknet_leaf_2_clock_tap_east_3_registers_net          34    -111.6     -94.0
+   clknet_leaf_1_clock_tap_west_3_registers_net          33     -63.1     -16.0
+   clknet_leaf_8_clock_tap_west_4_registers_net          33     -43.2     -26.9
+   clknet_leaf_11_clock_tap_west_3_registers_net         31     -66.8     -45.2
+   ... (most of the rest on the leaves of west_3 and west_4)
+
+From the global route to the detailed route the capture-minus-launch skew of the failing
+paths grew from about 40 to 50 ps to 55 to 80 ps, and the worst misses moved from the gated
+branches to the trunk's taps: the leaves of ``clock_tap_east_3`` take the clock at their
+buffers' inputs at 600.2 to 601.0 ps at SS, and their registers (at the die's east edge,
+x = 281 to 289 um) at 632 to 640 ps, about 100 ps after the mean register; the west taps'
+leaves come at about 540 ps at their inputs and 580 ps at their registers. 275 probe inputs
+now miss too, since their budget counts from the mean arrival. The tree's taps are balanced
+on estimated wires (``post_cts.tcl``); balanced on the routed trunk, most of these misses
+would not need a delay cell.
+
 A second run of the slice's sign-off
 ------------------------------------
 
@@ -111,6 +148,7 @@ repeated stage by stage. The slice's sign-off cannot run beside the top's detail
 Not run
 -------
 
-The top's detailed route had not finished when this record was written; its ECO chain,
+The top's timing ECO (``make top-timing``, started from ``5_4_eco`` at 21:01) had not
+finished when this record was written; the rest of its ECO chain,
 final and sign-off, the netlist simulations at the top, ``make macro-test-logic`` on the top,
 flat timing, clock insertion, the targets report and ``make signoff``.

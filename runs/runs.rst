@@ -490,10 +490,18 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - --
      - timing ECO after it: +15.2 ps after its setup repair, hold -10.1 ps after 7,536 delay cells; ended with the session in its global route; build folder lost with the machine
    * - ``2026-12-29-third-build``
-     - slice and top from synthesis a third time; slice to its final, top to global route
+     - slice and top from synthesis a third time; slice to its final, top to global route (detailed route in the next row)
      - +0.5 (slice); +1.2 (top ``5_1_grt``)
      - 0; 0.0
      - -4.8; -33.9
      - 0
      - 0 (slice)
      - every slice stage as before; top global route within 0.1 ps of the record before (it read the slice's ``5_route`` views); top hold misses all register to register behind late gated branches and across taps
+   * - ``2026-12-29-third-build``
+     - top detailed route (``5_route``) and threshold-voltage ECO (``5_4_eco``)
+     - -161.1; -124.8
+     - --
+     - -117.2; -106.2
+     - 0
+     - 0
+     - 2 h 33 min, 10 threads, 34.4 GB, every figure as in session 17; worst hold misses at the leaves of clock_tap_east_3 (registers about 100 ps after the mean)

@@ -32,9 +32,9 @@ On the current RTL:
   (setup -161.1 ps at SS, hold -117.2 ps at FF) and its threshold-voltage ECO (-124.8 ps,
   -106.2 ps); the timing ECO after it did not finish before the build folder was lost with
   its machine (same record). Both levels were built again from synthesis, the slice to its
-  final with every figure as before and the top to its global route (setup +1.2 ps, hold
-  -33.9 ps, no overflow); the top's detailed route was running when this was written
-  (record "Both levels from synthesis a third time"). The top's sign-off, gate-level bench, netlist BIST and scan
+  final with every figure as before and the top through its detailed route and
+  threshold-voltage ECO, which repeated the figures above to the last digit; its timing ECO
+  was running when this was written (record "Both levels from synthesis a third time"). The top's sign-off, gate-level bench, netlist BIST and scan
   shift, the test logic check on the top's netlist, flat timing, clock insertion and the
   targets report have not been run on the current RTL, and `make signoff` has not been run.
 
