@@ -126,11 +126,11 @@ From the global route to the detailed route the capture-minus-launch skew of the
 paths grew from about 40 to 50 ps to 55 to 80 ps, and the worst misses moved from the gated
 branches to the trunk's taps: the leaves of ``clock_tap_east_3`` take the clock at their
 buffers' inputs at 600.2 to 601.0 ps at SS, and their registers (at the die's east edge,
-x = 281 to 289 um) at 632 to 640 ps, about 100 ps after the mean register; the west taps'
-leaves come at about 540 ps at their inputs and 580 ps at their registers. 275 probe inputs
+x = 281 to 289 um) at 632 to 640 ps, about 100 ps after the mean register; one leaf of
+``clock_tap_west_3`` (leaf 11) takes it at 541.9 ps and its registers at 581.9 to 584.7 ps. 275 probe inputs
 now miss too, since their budget counts from the mean arrival. The tree's taps are balanced
-on estimated wires (``post_cts.tcl``); balanced on the routed trunk, most of these misses
-would not need a delay cell.
+on estimated wires (``post_cts.tcl``); a balance on the routed trunk is the step that would
+take this skew out, and it has not been tried.
 
 A second run of the slice's sign-off
 ------------------------------------
