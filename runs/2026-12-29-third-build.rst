@@ -132,6 +132,36 @@ now miss too, since their budget counts from the mean arrival. The tree's taps a
 on estimated wires (``post_cts.tcl``); a balance on the routed trunk is the step that would
 take this skew out, and it has not been tried.
 
+Timing ECO: stopped by its guard
+--------------------------------
+
+``make top-timing`` on ten threads from ``5_4_eco`` (started 21:01) repeated session 17's run
+up to its edits: +11.3 ps on the global routes before the edits, -124.8 ps extracted,
+-67.3 ps after the slew repair, +15.2 ps after the setup repair, six hold rounds with 7,536
+delay cells leaving hold at -10.1 ps at 7 endpoints, 15,750 nets changed (7,522 stripped)
+and 29,462 nets on the cells within 1.5 um of a new or moved cell stripped. The setup line
+read -1,253.5 ps at no endpoint already after the first hold round. Its guard then stopped
+it (FLW-0973) after 48 minutes, and saved ``5_5_timing_rejected.odb``:
+
+.. code-block:: text
+
+   timing_eco: on the global routes, after the edits, setup WNS -295.3 ps at 792 endpoints,
+   hold WNS -52.3 ps at 1058 endpoints, 238 slew misses
+   timing_eco: setup on the global routes 11.3 ps before the edits, -295.3 ps after
+   [ERROR FLW-0973] timing_eco: the edits lose 306.7 ps of setup on the global routes, over
+   the 10 ps allowed; not routed (database in 5_5_timing_rejected.odb)
+
+Its worst path, read from the stage log's ``report_checks``, is a register-file read of the
+event counters (``u_reg_bridge/access_addr[2]`` to ``u_reg_file/counter_rdata[31]``). On it
+one net of the event counters' long buffered line, driven by ``u_event_counters/wire43867``
+(90.6 fF), takes 420.5 ps from that driver's output to the next buffer's output, and a hold
+delay cell (``hold_eco44634``, HB4, 107.3 ps) that went in on the extracted wires sits at the
+path's end; the capture clock arrives 97.8 ps before the launch clock. So the loss comes from
+the nets that the stage stripped and routed again globally, not from the delay cells alone:
+a net routed once on fast layers and stripped as a neighbour or a changed net is estimated on
+its new global route. Not yet done: reading which layers that net takes before and after, and
+a strip that leaves the long neighbours' wires in place.
+
 A second run of the slice's sign-off
 ------------------------------------
 
@@ -148,7 +178,6 @@ repeated stage by stage. The slice's sign-off cannot run beside the top's detail
 Not run
 -------
 
-The top's timing ECO (``make top-timing``, started from ``5_4_eco`` at 21:01) had not
-finished when this record was written; the rest of its ECO chain,
+The top's timing ECO to a routed database, the rest of its ECO chain,
 final and sign-off, the netlist simulations at the top, ``make macro-test-logic`` on the top,
 flat timing, clock insertion, the targets report and ``make signoff``.

@@ -505,3 +505,11 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - 0
      - 0
      - 2 h 33 min, 10 threads, 34.4 GB, every figure as in session 17; worst hold misses at the leaves of clock_tap_east_3 (registers about 100 ps after the mean)
+   * - ``2026-12-29-third-build``
+     - top timing ECO (``5_5_timing``) on that VT ECO
+     - +15.2 extracted; -295.3 on the global routes after the edits
+     - --
+     - -10.1 after 7,536 delay cells
+     - --
+     - --
+     - stopped by its guard (306.7 ps lost against 10 allowed) before its detailed route; worst path an event-counter read behind a re-routed long net (420.5 ps on one stage)

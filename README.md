@@ -33,8 +33,9 @@ On the current RTL:
   -106.2 ps); the timing ECO after it did not finish before the build folder was lost with
   its machine (same record). Both levels were built again from synthesis, the slice to its
   final with every figure as before and the top through its detailed route and
-  threshold-voltage ECO, which repeated the figures above to the last digit; its timing ECO
-  was running when this was written (record "Both levels from synthesis a third time"). The top's sign-off, gate-level bench, netlist BIST and scan
+  threshold-voltage ECO, which repeated the figures above to the last digit; the timing ECO
+  on it was stopped by its guard before its detailed route (setup on the global routes from
+  +11.3 ps to -295.3 ps after its edits; record "Both levels from synthesis a third time"). The top's sign-off, gate-level bench, netlist BIST and scan
   shift, the test logic check on the top's netlist, flat timing, clock insertion and the
   targets report have not been run on the current RTL, and `make signoff` has not been run.
 
@@ -49,7 +50,7 @@ of that layout measured the target.
 | Target | Limit | Current RTL | RTL of 60607f1 |
 |---|---|---|---|
 | Slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, final from `5_7_timing`: setup +0.6 ps (SS), hold +0.4 ps (FF), no slew miss, gate-level bench 24 of 24, drc, lvs, equivalence (`runs/2026-12-28-rebuild.rst`) | `SIGNOFF PASS`, 27 checks: setup +5.3 ps, hold +4.5 ps (`runs/2026-12-27-top-markers.rst`) |
-| Top sign-off | `SIGNOFF PASS` | not run: no final. Detailed route 0 violations, setup -161.1 ps, hold -117.2 ps (1,117 endpoints); after the threshold-voltage ECO -124.8 ps and -106.2 ps (open, `runs/2026-12-28-rebuild.rst`) | `SIGNOFF PASS`, 29 checks, final from `5_13_fix`: setup +12.9 ps, hold +10.7 ps, no slew miss, routing 0 violations, drc on 642 of 3,210 windows (`runs/2026-12-27-top-markers.rst`) |
+| Top sign-off | `SIGNOFF PASS` | not run: no final. Detailed route 0 violations, setup -161.1 ps, hold -117.2 ps (1,117 endpoints); after the threshold-voltage ECO -124.8 ps and -106.2 ps; the timing ECO stopped by its guard (open, `runs/2026-12-29-third-build.rst`) | `SIGNOFF PASS`, 29 checks, final from `5_13_fix`: setup +12.9 ps, hold +10.7 ps, no slew miss, routing 0 violations, drc on 642 of 3,210 windows (`runs/2026-12-27-top-markers.rst`) |
 | Slice setup at placement (SS, 5% derates, 30 ps) | WNS no worse than -50 ps | -47.2 ps, TNS -3,444.0 ps, utilization 55.8% (`runs/2026-12-29-third-build.rst`) | +4.2 ps (`runs/2026-12-24-slice-place.rst`) |
 | Top setup at placement | WNS no worse than -50 ps | -2.8 ps (`runs/2026-12-28-rebuild.rst`) | -- |
 | Slice insertion delay (plan's split) | 220 ps | 277.4 ps at SS after routing (open, `runs/2026-12-27-repairs.rst`) | 279.1 ps (open, `runs/2026-12-24-slice-margins.rst`) |
@@ -148,9 +149,11 @@ stages one after the other, with the top on the slice's final views throughout.
   and no step balances it on its routed wires.
 - The timing ECO after the route therefore carries thousands of delay cells (7,536 on the
   rebuilt top), and routes again the nets on the cells beside each new one; its detailed route
-  takes about as long as the first. On the top's second route its guard stopped it: setup on
-  the global routes fell from +0.5 ps to -16.2 ps at one endpoint after its edits, which was
-  not looked up. Its own setup line after the hold rounds reads -1,270.2 to -2,082.7 ps at no
+  takes about as long as the first. Its guard has stopped it on the last two routes: setup on
+  the global routes fell from +0.5 ps to -16.2 ps at one endpoint on the second, and from
+  +11.3 ps to -295.3 ps at 792 endpoints on the rebuilt one, whose worst path crosses a long
+  net that the stage stripped and routed again globally (420.5 ps on one stage). The ECO as
+  committed does not bring the top's current route to a routed database. Its own setup line after the hold rounds reads -1,270.2 to -2,082.7 ps at no
   endpoint; the cause is not found.
 - The top's default chain is the one that the route signed off at commit 60607f1 went
   through, up to `5_10_vt`. That route needed three more stages with named nets and one jog
