@@ -153,14 +153,17 @@ it (FLW-0973) after 48 minutes, and saved ``5_5_timing_rejected.odb``:
 
 Its worst path, read from the stage log's ``report_checks``, is a register-file read of the
 event counters (``u_reg_bridge/access_addr[2]`` to ``u_reg_file/counter_rdata[31]``). On it
-one net of the event counters' long buffered line, driven by ``u_event_counters/wire43867``
-(90.6 fF), takes 420.5 ps from that driver's output to the next buffer's output, and a hold
-delay cell (``hold_eco44634``, HB4, 107.3 ps) that went in on the extracted wires sits at the
-path's end; the capture clock arrives 97.8 ps before the launch clock. So the loss comes from
-the nets that the stage stripped and routed again globally, not from the delay cells alone:
-a net routed once on fast layers and stripped as a neighbour or a changed net is estimated on
-its new global route. Not yet done: reading which layers that net takes before and after, and
-a strip that leaves the long neighbours' wires in place.
+the net from ``u_event_counters/wire43867`` (90.6 fF) to the next buffer takes 420.5 ps, up to
+that buffer's output; a hold delay cell (``hold_eco44634``, HB4, 107.3 ps) that went in on the
+extracted wires sits at the path's end, and the capture clock arrives 97.8 ps before the
+launch clock. Read from the databases: ``wire43867`` is not in ``5_4_eco``, so this stage's
+slew repair added it, and in ``5_5_timing_rejected`` it stands at x = 34.0 um, in the west
+strip, with its one load 244.1 um east of it (x = 279.0 um) on an unrouted two-pin net. The
+slew repair places its buffers along the wire, over the slices too, and the legalisation
+moves them to the nearest rows; the same mechanism cost the top's global route 106 ps before
+it ended with a repair that adds no buffer (record "Both levels again from synthesis on a new
+build folder"). The timing ECO's slew repair has no such guard. Not yet done: the slew repair
+kept to cells without a new buffer, or its buffers kept out of the slices' shadows.
 
 A second run of the slice's sign-off
 ------------------------------------

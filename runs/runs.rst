@@ -512,4 +512,4 @@ uncertainty, with ideal clocks up to placement and the built tree after it. Hold
      - -10.1 after 7,536 delay cells
      - --
      - --
-     - stopped by its guard (306.7 ps lost against 10 allowed) before its detailed route; worst path an event-counter read behind a re-routed long net (420.5 ps on one stage)
+     - stopped by its guard (306.7 ps lost against 10 allowed) before its detailed route; worst path through a slew-repair buffer legalised into the west strip, 244 um from its load (420.5 ps on one stage)

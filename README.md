@@ -151,8 +151,9 @@ stages one after the other, with the top on the slice's final views throughout.
   rebuilt top), and routes again the nets on the cells beside each new one; its detailed route
   takes about as long as the first. Its guard has stopped it on the last two routes: setup on
   the global routes fell from +0.5 ps to -16.2 ps at one endpoint on the second, and from
-  +11.3 ps to -295.3 ps at 792 endpoints on the rebuilt one, whose worst path crosses a long
-  net that the stage stripped and routed again globally (420.5 ps on one stage). The ECO as
+  +11.3 ps to -295.3 ps at 792 endpoints on the rebuilt one, whose worst path goes through a
+  buffer that the stage's slew repair added and the legalisation put in the west strip,
+  244 um from its load (420.5 ps on one stage). The ECO as
   committed does not bring the top's current route to a routed database. Its own setup line after the hold rounds reads -1,270.2 to -2,082.7 ps at no
   endpoint; the cause is not found.
 - The top's default chain is the one that the route signed off at commit 60607f1 went
