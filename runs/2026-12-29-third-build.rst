@@ -141,7 +141,7 @@ up to its edits: +11.3 ps on the global routes before the edits, -124.8 ps extra
 delay cells leaving hold at -10.1 ps at 7 endpoints, 15,750 nets changed (7,522 stripped)
 and 29,462 nets on the cells within 1.5 um of a new or moved cell stripped. The setup line
 read -1,253.5 ps at no endpoint already after the first hold round. Its guard then stopped
-it (FLW-0973) after 48 minutes, and saved ``5_5_timing_rejected.odb``:
+it (FLW-0973) after 30 minutes, and saved ``5_5_timing_rejected.odb``:
 
 .. code-block:: text
 
